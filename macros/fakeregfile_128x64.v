@@ -1,0 +1,34 @@
+// ============================================================================
+// fakeregfile_128x64.v
+// Simulation model of the fakeregfile_128x64 register file
+// ============================================================================
+
+module fakeregfile_128x64 (
+    input  wire           rclk,
+    input  wire           ren_in,
+    input  wire [6:0]     raddr_in,
+    output reg  [63:0]    rdata_out,
+    input  wire           wclk,
+    input  wire           wen_in,
+    input  wire [6:0]     waddr_in,
+    input  wire [63:0]    wdata_in,
+    input  wire [63:0]    wmask_in
+);
+
+    reg [63:0] memory [0:127];
+
+    // Read port, old data on a same-edge write
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= memory[raddr_in];
+        end
+    end
+
+    // Write port, bit mask
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+endmodule
