@@ -1,0 +1,812 @@
+.. ============================================================================
+.. specification.rst
+.. Zugspitze-TMO block specification
+.. ============================================================================
+
+==============================
+Zugspitze-TMO Specification
+==============================
+
+1. Overview
+===========
+
+Zugspitze-TMO (block and top module ``tmo``) is the HDR tone-mapping output
+formatter of a video decoder. It reads losslessly compressed reference frames
+(10-bit PQ, BT.2020, 4:2:0, 8x4 tiles) over one 128-bit AXI4 master,
+tone-maps them with a curve built from the previous frame, and writes SDR
+raster (BT.709, RGB 10:10:10:2) back over the same master. The block runs at
+one pixel per ``clk_core`` cycle at 1.1 GHz. Two instances serve the two
+display outputs of the SoC.
+
+The main figures are listed below. Cell and area figures are estimates until
+synthesis gives counts.
+
+============================  ==============================================
+Item                          Value
+============================  ==============================================
+Core clock ``clk_core``       909 ps (1.1 GHz)
+Register clock ``clk_reg``    5.0 ns (200 MHz), asynchronous to ``clk_core``
+Throughput                    1 pixel per ``clk_core`` cycle inside a frame
+Read latency at full rate     up to 200 ``clk_core`` cycles
+Frame width                   256 to 4096 pixels, in steps of 256
+Frame height                  4 to 4096 lines, in steps of 4
+Decode lanes ``NUM_LANES``    2 (parameter, 2 or 3)
+Standard cells                about 55,000, of which about 12,500 flip-flops
+SRAM macros                   8, 4,406 um2 together
+Core outline                  about 195 x 130 um (3:2), 54% utilisation
+Implementation                one flat level in ASAP7
+============================  ==============================================
+
+2. Architecture
+===============
+
+2.1 Units
+---------
+
+Pixels pass the units below in order. Every unit boundary is a valid/ready
+interface with a registered ready (a two-entry skid buffer), so no ready path
+spans more than one unit.
+
+==================  ==========================================================
+Unit                Function
+==================  ==========================================================
+``tmo_desc``        Descriptor queue (2 entries), frame sequencing, interrupt
+``tmo_axi_rd``      AR and R channels, in-order tag FIFO that routes read data
+``tmo_hdr``         Header fetch through a 4-beat landing FIFO into the cache
+``tmo_fetch``       Payload fetch into a 32-beat buffer, tiles to the lanes
+``tmo_lane``        Bit unpacker, median predictor, reconstruction
+``tmo_merge``       Tiles back into order, chroma replicated 2x2
+``tmo_csc``         Fixed BT.2020 Y'CbCr to R'G'B'
+``tmo_pq``          64-segment interpolated PQ EOTF per component
+``tmo_stats``       log2 max(R,G,B) histogram with luminance sums
+``tmo_curve``       Curve build between frames
+``tmo_gain``        Curve lookup, interpolation, R, G and B times gain
+``tmo_gamut``       Programmable 3x3 matrix
+``tmo_oetf``        BT.1886 encoding by a fixed interpolated table
+``tmo_pack``        10:10:10:2 packing into the staging buffers
+``tmo_axi_wr``      Raster writes, 64-beat line-segment bursts
+``tmo_regs``        Register file (``clk_core``)
+``tmo_regport``     Request/acknowledge front end (``clk_reg``)
+==================  ==========================================================
+
+The pixel stream between units carries a start-of-frame flag ``sof`` on the
+first pixel and an end-of-frame flag ``eof`` on the last pixel of a frame.
+
+2.2 Frame sequence
+------------------
+
+``tmo_desc`` accepts a descriptor while ``ENABLE`` and ``READY`` are set and
+its two-entry queue has space. The front end may start reading a frame
+before the previous frame is done, so consecutive frames follow each other
+without a gap in the read stream. It fetches the headers of a tile row ahead
+of their payloads and keeps fetching while the header cache and the payload
+buffer have space.
+
+The statistics of frame N and the gain of frame N, which uses the curve built
+from frame N-1, run side by side on the linear pixel stream. When the last
+pixel of frame N has passed ``tmo_stats`` and the gain lookup, ``tmo_curve``
+builds the next curve and clears the bins. ``tmo_stats`` holds the first pixel
+of frame N+1 at its input until the build is done. Everything ahead of
+``tmo_stats`` keeps fetching and decoding in the meantime, so the build costs
+only its own cycles.
+
+A frame is done when the write response of its last burst has arrived. Frames
+complete in descriptor order.
+
+2.3 Stalls
+----------
+
+The pixel stream stalls for three reasons only. The staging buffer that
+``tmo_pack`` would fill next is still being written out, the frame barrier at
+``tmo_stats`` waits for a curve build, or ``tmo_pq`` holds a frame for a table
+access (section 6.3). Read data never stalls, because ``m_axi_rready`` is held
+high and space for each burst is reserved before its AR is issued.
+
+Inside a unit every stage register has its own clock gate, enabled by the
+registered valid of the stage that feeds it. A stage that holds its data on a
+stall keeps its gate closed.
+
+3. Frame Format
+===============
+
+3.1 Geometry and order
+----------------------
+
+A frame is ``W`` pixels wide and ``H`` lines high, with ``W = 256 * (WIDTH +
+1)`` and ``H = 4 * (HEIGHT + 1)`` from the descriptor. It is divided into tiles
+of 8 x 4 pixels. A tile row holds ``W / 8`` tiles. Tiles are numbered in raster
+order of tiles, tile row by tile row and left to right. The pixel stream inside
+the block follows the same order, and inside a tile the pixels run in raster
+order (x fastest, 32 pixels).
+
+A tile carries 48 samples, which are 8 x 4 luma (Y) and 4 x 2 of each chroma
+component (Cb, Cr). Pixel ``(x, y)`` of a tile takes ``Cb[x >> 1][y >> 1]`` and
+``Cr[x >> 1][y >> 1]``.
+
+3.2 Tile header
+---------------
+
+Each tile has a 32-bit header. Headers are stored contiguously from the
+header base, tile ``n`` at byte address ``HDR_BASE * 256 + 4 * n``, in the
+little-endian byte order of the AXI data bus.
+
+========  ==========  ========================================================
+Bits      Field       Meaning
+========  ==========  ========================================================
+3:0       ``WY``      Residual width of Y in bits, 0 to 10
+7:4       ``WCB``     Residual width of Cb in bits, 0 to 10
+11:8      ``WCR``     Residual width of Cr in bits, 0 to 10
+31:12     ``OFFSET``  Payload address, ``PAY_BASE * 256 + 64 * OFFSET``
+========  ==========  ========================================================
+
+A width field of 11 to 15 is decoded as 10, for the payload layout and for its
+length alike.
+
+3.3 Tile payload
+----------------
+
+The payload starts on a 64-byte boundary and is read as a burst of
+``ceil(BITS / 128)`` beats, with ``BITS = 30 + 31 * WY + 7 * (WCB + WCR)``
+(1 to 4 beats, at most 480 bits). Payload bit ``k`` is bit ``k mod 128`` of
+beat ``k / 128``. The fields follow one another from bit 0 without gaps:
+
+#. Y sample 0, raw, 10 bits.
+#. Y residuals of samples 1 to 31, ``WY`` bits each.
+#. Cb sample 0, raw, 10 bits.
+#. Cb residuals of samples 1 to 7, ``WCB`` bits each.
+#. Cr sample 0, raw, 10 bits.
+#. Cr residuals of samples 1 to 7, ``WCR`` bits each.
+
+Samples of a component are numbered in raster order inside the tile. A
+residual of width ``w`` is a two's-complement number of ``w`` bits, sign
+extended (``w = 0`` gives 0). Bits beyond the last field are ignored. An
+encoder may choose any width that holds every residual of the component. The
+smallest such width keeps the payload shortest.
+
+3.4 Reconstruction
+------------------
+
+Each component is reconstructed on its own, with ``L`` the sample to the left,
+``A`` the sample above and ``C`` the sample above left::
+
+    pred = L                       first row, x > 0
+    pred = A                       first column, y > 0
+    pred = median(L, A, L + A - C) otherwise
+    s    = (pred + residual) mod 1024
+
+The median of three equals ``min(L, A)`` when ``C >= max(L, A)``,
+``max(L, A)`` when ``C <= min(L, A)``, and ``L + A - C`` otherwise. A tile
+depends on no other tile, so lanes decode whole tiles independently.
+
+4. Pixel Arithmetic
+===================
+
+Every stage is bit-exact to the reference model. ``>>`` is an arithmetic shift
+(floor). Rounding is half up, written as adding half of the divisor before the
+shift. ``clip(v, lo, hi)`` saturates. Division truncates.
+
+4.1 Colour conversion (``tmo_csc``)
+-----------------------------------
+
+BT.2020 narrow-range Y'CbCr is converted to full-range 10-bit R'G'B'::
+
+    y = Y - 64          u = Cb - 512          v = Cr - 512
+    R = clip((4783 * y + 6896 * v + 2048) >> 12, 0, 1023)
+    G = clip((4783 * y - 770 * u - 2672 * v + 2048) >> 12, 0, 1023)
+    B = clip((4783 * y + 8799 * u + 2048) >> 12, 0, 1023)
+
+4.2 PQ EOTF (``tmo_pq``)
+------------------------
+
+Each component ``c`` has its own 64-word table ``T_c`` of 28-bit words, written
+by software. For a code ``x`` (10 bits)::
+
+    i = x[9:4]      f = x[3:0]      word = T_c[i]
+    base  = word[27:12]                 (16 bits)
+    slope = word[11:0]                  (12 bits, unsigned)
+    lin   = min(base + ((slope * f + 2) >> 2), 65535)
+
+The linear value is 16 bits. The slope is the rise over four codes, so a
+segment spans up to 16,380. The tables that the tests load put 1000 cd/m2 at
+65535 and saturate above it. The tables case also loads tables with 4000,
+3000 and 2000 cd/m2 at 65535 for R, G and B.
+
+4.3 Statistics (``tmo_stats``)
+------------------------------
+
+For each pixel of linear ``R, G, B``::
+
+    m   = max(R, G, B)
+    e   = floor(log2 m), 0 when m = 0
+    bin = 8 * e + (((m << 3) >> e) & 7)          (0 to 127)
+    lum = (17216 * R + 44433 * G + 3886 * B + 32768) >> 16
+
+Bin ``bin`` of the histogram adds 1 to its 24-bit count and ``lum`` to its
+40-bit luminance sum, both modulo their width. The histogram word is
+``{sum[39:0], count[23:0]}`` (count in bits 23:0). The result does not depend
+on the order of the pixels, but the read-modify-write must count every pixel
+of a run in one bin, including runs broken by one other bin (x, y, x).
+
+4.4 Curve build (``tmo_curve``)
+-------------------------------
+
+After the last pixel of a frame has passed ``tmo_stats`` and the gain lookup,
+``tmo_curve`` builds the next curve from the 128 bins (``c_b`` counts,
+``s_b`` sums) and clears them::
+
+    N    = sum of c_b
+    clip = (N >> 5) + 1
+    k_b  = min(c_b, clip)
+    r    = (N - sum of k_b) >> 7
+    a_b  = k_b + r
+    D    = sum of a_b
+    P_b  = a_0 + ... + a_(b-1)                 (P_0 = 0)
+    T_b  = min(((2 * P_b + a_b) * 65536 + D) / (2 * D), 65535)
+    Q_b  = (T_b * T_b + 32768) >> 16
+    M_b  = (2 * s_b + c_b) / (2 * c_b)        when c_b > 0
+    M_b  = ((8 + (b & 7)) << (b >> 3)) >> 3    when c_b = 0
+    M_b  = 1                                   when the above gives 0
+    g_b  = min((Q_b * 2048 + M_b) / (2 * M_b), 65535)
+
+``T_b`` is 65535 for every bin when ``D`` is 0. That happens only when all
+2^24 pixels of a 4096 x 4096 frame fall into one bin, whose count then wraps
+to 0.
+
+Candidate points ``n_p`` (p = 0 to 255) are ``n_(2b) = g_b``,
+``n_(2b+1) = (g_b + g_(b+1) + 1) >> 1`` for b < 127, and ``n_255 = g_127``.
+Each new point is blended with the old point ``o_p``::
+
+    G_p = o_p + ((n_p - o_p + 4) >> 3)
+
+Curve word ``p`` holds ``{G_p[15:0], S_p[15:0]}`` (gain in bits 31:16), with
+``S_p = clip(G_(p+1) - G_p, -32768, 32767)`` for p < 255 and ``S_255 = 0``.
+Gains are unsigned Q6.10 (1024 is unity). A build takes at most 8,192 cycles
+from the last pixel at ``tmo_stats``. After each core reset the curve is set to
+unity (``G_p = 1024``, ``S_p = 0``) and the bins are cleared before ``READY``
+rises. The first frame after a core reset is therefore mapped with unity gain.
+
+4.5 Gain (``tmo_gain``)
+-----------------------
+
+For each pixel, with ``m`` and ``e`` as in section 4.3::
+
+    q    = ((m << 8) >> e) & 255          (0 when m = 0)
+    p    = 16 * e + (q >> 4)
+    f    = q & 15
+    gain = clip(G_p + ((S_p * f + 8) >> 4), 0, 65535)
+    R'   = min((R * gain + 512) >> 10, 65535)        (likewise G', B')
+
+Frame ``N`` uses the curve built from frame ``N - 1``.
+
+4.6 Gamut matrix (``tmo_gamut``)
+--------------------------------
+
+With coefficients ``K_ij`` (signed 16-bit, Q2.13) and inputs ``x_j``::
+
+    out_i = clip((K_i0 * x_0 + K_i1 * x_1 + K_i2 * x_2 + 4096) >> 13, 0, 65535)
+
+The reset value is the BT.2020 to BT.709 conversion given below.
+
+=====  ========  ========  ========
+Row    j = 0     j = 1     j = 2
+=====  ========  ========  ========
+0      13603     -4814     -596
+1      -1021     9281      -68
+2      -149      -824      9164
+=====  ========  ========  ========
+
+Software writes coefficients to a shadow set. A commit copies all nine to the
+active set at the next frame start at ``tmo_gamut``, so every frame uses one
+complete matrix.
+
+4.7 BT.1886 encoding (``tmo_oetf``)
+-----------------------------------
+
+A fixed 64-segment table over octaves of the input ``x`` (16 bits) gives the
+output code::
+
+    e  = floor(log2 x)                         (x > 0)
+    s  = 4 * e + (((x << 2) >> e) & 3)         (0 to 63)
+    f  = ((x << 10) >> e) & 255
+    v  = B_s + ((K_s * f + 128) >> 8)
+    V  = min((v + 2) >> 2, 1023)               (V = 0 when x = 0)
+
+``B_s`` and ``K_s`` are 12-bit unsigned constants. With
+``z_s = 2^e * (1 + (s & 3) / 4)`` the start of segment ``s`` and
+``F(z) = 4092 * (z / 65535)^(1 / 2.4)``, ``B_s = floor(F(z_s) + 0.5)`` and
+``K_s = floor(F(z_(s+1)) + 0.5) - B_s``. The reference model and the RTL take
+the table from one generator. Its first entries are ``B_0 = 40``, ``K_0 = 4``
+and its last are ``B_63 = 3871``, ``K_63 = 221``.
+
+4.8 Packing (``tmo_pack``)
+--------------------------
+
+A pixel is the 32-bit word ``{2'b11, B[9:0], G[9:0], R[9:0]}``. Four pixels
+of one line fill a 128-bit beat, pixel ``4k + i`` of a segment line in bits
+``32i + 31 : 32i`` of beat ``k``.
+
+5. Memory Access
+================
+
+5.1 Frame descriptor
+--------------------
+
+A descriptor is one 128-bit transfer on the descriptor port. Its fields are
+listed below.
+
+==========  ==============  ==================================================
+Bits        Field           Meaning
+==========  ==============  ==================================================
+31:0        ``HDR_BASE``    Header base, address bits 39:8
+63:32       ``PAY_BASE``    Payload base, address bits 39:8
+93:64       ``RAS_BASE``    Raster base, address bits 39:10
+105:94      ``RAS_STRIDE``  Raster line stride in KB (1 to 4095)
+109:106     ``WIDTH``       Width in 256-pixel strips, minus 1
+119:110     ``HEIGHT``      Height in 4-line tile rows, minus 1
+127:120     reserved        Ignored
+==========  ==============  ==================================================
+
+The stride should be at least ``WIDTH + 1`` KB so that lines do not overlap.
+The block does not check it and writes every burst at the address given in
+section 5.3.
+
+5.2 Reads
+---------
+
+Headers of one tile row (``W / 8`` headers, ``W / 2`` bytes) are read in
+bursts of 4 beats (64 bytes). Each tile's payload is one burst of 1 to 4
+beats. A payload burst is issued only after its header has arrived. Every
+burst lies inside one 64-byte block, so no burst crosses a 4 KB boundary.
+Read data returns in the order of the ARs, because all reads use one ID.
+
+5.3 Raster writes
+-----------------
+
+The raster is written in segments of 256 pixels by 4 lines (one strip of one
+tile row). Each line of a segment is one 64-beat burst (1 KB) at::
+
+    RAS_BASE * 1024 + (4 * row + line) * RAS_STRIDE * 1024 + strip * 1024
+
+with ``row`` the tile row, ``line`` 0 to 3 and ``strip`` 0 to ``WIDTH``.
+Segments are written in stream order (tile row by tile row, strip by strip),
+and the four lines of a segment in line order. Beat ``k`` of a burst holds
+pixels ``4k`` to ``4k + 3`` of the segment line.
+
+6. Registers
+============
+
+6.1 Register map
+----------------
+
+Registers are 32 bits wide and addressed by word (``reg_addr[9:0]``). Every
+write is idempotent, and no read has a side effect. The map is given below.
+
+==========  ================  ====  ==========================================
+Address     Name              Type  Fields
+==========  ================  ====  ==========================================
+0x000       ``CTRL``          rw    0 ``ENABLE``, 1 ``TABLE_UPDATE``,
+                                    4 ``IRQ_ENABLE``
+0x001       ``STATUS``        ro    0 ``HOLD``, 1 ``MATRIX_PENDING``,
+                                    2 ``FRAME_ACTIVE``, 3 ``READY``,
+                                    15:8 ``PQ_FRAMES``
+0x002       ``IRQ_STATUS``    w1c   0 ``FRAME_DONE``, 1 ``RD_ERROR``,
+                                    2 ``WR_ERROR``
+0x003       ``MATRIX_COMMIT`` wo    0 ``COMMIT`` (write 1)
+0x004       ``FRAME_COUNT``   ro    15:0 frames done since reset
+0x010-018   ``MATRIX0..8``    rw    15:0 shadow coefficient, ``K_ij`` at
+                                    0x010 + 3i + j
+0x100-13F   ``PQ_R``          rw    27:0 word ``i`` of ``T_R`` at 0x100 + i
+0x140-17F   ``PQ_G``          rw    27:0 word ``i`` of ``T_G``
+0x180-1BF   ``PQ_B``          rw    27:0 word ``i`` of ``T_B``
+==========  ================  ====  ==========================================
+
+Other addresses read 0 and ignore writes. ``MATRIX_COMMIT`` reads 0. Bits
+not listed read 0 and ignore writes, so a coefficient written sign-extended to
+32 bits reads back as its 16-bit pattern. Every register except the PQ tables
+takes its reset value on a core reset. ``CTRL``, ``IRQ_STATUS`` and
+``FRAME_COUNT`` reset to 0 and the matrix to the values of section 4.6.
+
+6.2 Control and status
+----------------------
+
+* ``ENABLE`` lets descriptors be accepted. Clearing it stops new descriptors
+  only. Frames already accepted finish, with every read beat and write
+  response taken.
+* ``FRAME_ACTIVE`` is 1 while a frame has been accepted and is not yet done.
+* ``READY`` is 1 once the curve and histogram have been initialised after a
+  core reset. No descriptor is accepted before.
+* ``FRAME_DONE`` is set when a frame is done, and ``FRAME_COUNT`` counts the
+  same events modulo 2^16.
+* ``RD_ERROR`` is set by a read beat whose ``m_axi_rresp`` is not OKAY, and
+  ``WR_ERROR`` by a write response whose ``m_axi_bresp`` is not OKAY. The
+  data is used as received and the frame completes.
+* Writing 1 to a bit of ``IRQ_STATUS`` clears it. An event in the same cycle
+  as its clear leaves the bit set.
+* ``irq_frame_done`` is ``FRAME_DONE and IRQ_ENABLE``, a level.
+
+6.3 PQ table access
+-------------------
+
+A frame sees one PQ table throughout. The block offers two ways to change the
+tables:
+
+* Held update. Software sets ``TABLE_UPDATE``. The next frame is then held at
+  the input of ``tmo_pq``, and ``HOLD`` is 1 while ``TABLE_UPDATE`` is 1 and no
+  frame is in ``tmo_pq``. Table accesses made while ``HOLD`` is 1 are performed
+  at once. Clearing ``TABLE_UPDATE`` releases the frame.
+* Single access. A PQ access made while ``HOLD`` is 0 waits until no frame is in
+  ``tmo_pq``, and the next frame is held until the access is done. During a
+  stream of back-to-back frames such an access completes at a frame end.
+
+``PQ_FRAMES`` counts frames whose first pixel has entered ``tmo_pq``, modulo
+256. Software can read it to learn which frames used the old tables. The PQ
+tables are undefined after reset and must be written before ``ENABLE`` is set.
+
+6.4 Matrix commit
+-----------------
+
+Writing 1 to ``COMMIT`` marks the shadow set for loading. ``MATRIX_PENDING``
+is 1 from the commit until the active set is loaded at the next frame start at
+``tmo_gamut``. A commit made in the cycle of a load stays pending for the
+following frame. Shadow writes made while ``MATRIX_PENDING`` is 1 are loaded
+with the pending commit if they land before the frame start, so software
+should wait for ``MATRIX_PENDING`` to fall before writing the next set.
+
+7. Memories
+===========
+
+7.1 Macros
+----------
+
+Each macro is used behind a wrapper module (``tmo_sram_*``). All are
+single-port except the histogram register file. Read data appears after the
+clock edge that samples the address and is registered before any logic. The
+kit's views are typical-only, so their timing carries a 10% derate and
+figures that rest on them are estimates. The macros are listed below.
+
+=================  ==================  ==============  =======================
+Instance           Macro               Size (um)       Role
+=================  ==================  ==============  =======================
+``u_hdr_cache``    fakeram_256x64      16.72 x 42.0    Tile headers
+``u_pq_lut0..2``   fakeram7_64x28      14.63 x 6.0     PQ tables R, G, B
+``u_hist``         fakeregfile_128x64  8.36 x 33.6     Histogram bins
+``u_curve``        fakeram7_256x32     8.36 x 42.0     Gain curve
+``u_stage0..1``    fakeram_256x128     16.72 x 84.0    Staging ping-pong
+=================  ==================  ==============  =======================
+
+7.2 Word layouts
+----------------
+
+The word layout and access pattern of each macro are given below.
+
+===============  ===============================  ==============================
+Memory           Word                             Access
+===============  ===============================  ==============================
+``u_hdr_cache``  Two headers, the even tile in    Written from the landing FIFO
+                 bits 31:0, the odd in 63:32.     one word a free cycle, one read
+                 Word ``n mod 256`` holds tiles   per two tiles
+                 ``2n`` and ``2n + 1``
+``u_pq_lutc``    Word ``i`` of ``T_c`` as in      One read a pixel, writes only
+                 section 4.2                      from the register file
+``u_hist``       ``{sum[39:0], count[23:0]}`` of  Read and write each cycle
+                 bin ``b`` at address ``b``       (1R1W)
+``u_curve``      ``{G_p[15:0], S_p[15:0]}`` at    One read a pixel, written by
+                 address ``p``                    the build between frames
+``u_stagek``     Beat ``k`` of line ``l`` of a    Pack writes one word each 4
+                 segment at address ``64l + k``   cycles, writer reads one a
+                                                  cycle
+===============  ===============================  ==============================
+
+The header cache is a circular buffer of 512 headers. Headers of a tile row
+are written in tile order and a word is free again once both of its tiles
+have been handed to a lane.
+
+7.3 Contents after reset
+------------------------
+
+SRAM contents are undefined after reset. After each core reset ``tmo_curve``
+writes the unity curve and clears the 128 bins before ``READY`` rises (at most
+512 ``clk_core`` cycles). The header cache and staging buffers need no
+initialisation, because every word is written before it is read. The PQ
+tables are written by software.
+
+8. Clocks, Resets and Modes
+===========================
+
+8.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other.
+
+=============  ========  =========================  ============================
+Clock          Period    Domain                     Notes
+=============  ========  =========================  ============================
+``clk_core``   909 ps    pixel path, AXI,           5.0 ns in ``shift``
+                         descriptor, interrupt,
+                         register file
+``clk_reg``    5.0 ns    register port front end    5.0 ns in both modes
+=============  ========  =========================  ============================
+
+The only crossing is the register request. ``tmo_regport`` holds address,
+data and direction stable and raises a request level. ``tmo_regs`` sees it
+through a two-flop synchronizer, copies the access, performs it, holds the
+read data and raises an acknowledge level, which returns through a two-flop
+synchronizer. The data paths are qualified by these levels. The core also
+returns a busy level, high from the copy of an access until it has seen the
+request low after its acknowledge, and the front end raises a new request only
+while busy and acknowledge are both low.
+
+8.2 Resets
+----------
+
+Both resets are asynchronous active-low inputs. Each enters its domain
+through a two-stage synchronizer with asynchronous assertion and synchronous
+deassertion. All other flip-flops reset synchronously, because ASAP7 scan
+flip-flops have no asynchronous reset. While a synchronized reset is asserted,
+every clock gate of its domain is forced open, so that the synchronous reset
+reaches every flip-flop. The only exception is the gate of the read-data hold
+in ``tmo_regs``, which stays closed in reset.
+
+The minimum reset lengths are given below. Each covers the two synchronizer
+stages, one cycle for the forced gate enables to pass the gate latches, one
+cycle to apply the synchronous reset, and a margin for the receiving side of
+the crossing.
+
+================  ===================  =========================================
+Reset             Minimum length       Afterwards
+================  ===================  =========================================
+``rst_core_n``    16 ``clk_core``      ``READY`` within 512 cycles, register
+                  cycles               requests taken from 32 cycles
+``rst_reg_n``     8 ``clk_reg`` cycles next request after the core's busy
+                                       level is seen low
+================  ===================  =========================================
+
+A core reset alone ends every frame and AXI transaction in flight (the
+interconnect is reset with it) and returns every register to its reset value.
+The descriptor queue is emptied and the curve returns to unity. A register
+request that it interrupts before the acknowledge has been seen is performed
+again after it ends, which is safe because every write is idempotent. The
+core takes no request until 32 cycles after the reset ends, so that a front
+end that saw an acknowledge just before the reset has dropped its request
+first. The read-data hold keeps its value through the reset, so an
+acknowledge already on its way returns the data that was read.
+
+A register reset alone abandons the front end's request. An access that the
+core has copied is always performed, and the core's busy level keeps the next
+request back until it is. The busy synchronizer resets to 1, so that the
+front end waits for the core to report busy low through the synchronizer
+after the reset.
+
+No port completes a transfer while the logic behind it is in reset.
+``desc_ready``, ``m_axi_*valid``, ``m_axi_rready``, ``m_axi_bready`` and
+``reg_ack`` are gated by their domain's synchronized reset level, which asserts
+asynchronously.
+
+8.3 Modes
+---------
+
+Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds
+both at 1 and runs both clocks at 200 MHz. In ``shift`` every clock gate is
+open through its test enable and both reset synchronizers are bypassed from
+their ports.
+
+9. Sizes and Margins
+====================
+
+9.1 Decode lanes
+----------------
+
+A tile holds 48 samples, and a lane reconstructs one sample a cycle, so two
+lanes deliver a tile every 24 cycles on average. The pixel stream takes a
+tile every 32 cycles. Two lanes therefore carry the 1.5 samples per pixel of
+4:2:0 with a third to spare, and each lane may spend up to 16 cycles a tile on
+loading and hand-over before the rate drops. A third lane raises the spare to
+two thirds.
+
+9.2 Payload buffer and read latency
+-----------------------------------
+
+An incompressible tile is 480 bits and takes 4 beats, so full rate needs one
+payload beat every 8 cycles. A buffer slot is reserved when its AR is issued
+and freed when the lane has copied the tile into its own payload register.
+A slot is therefore held for the read latency ``L`` plus the issue and return
+pipeline (about 12 cycles) plus the wait for a lane. With a lane copying a
+tile as soon as it arrives, that wait is at most one tile decode (24 cycles).
+Full rate holds while::
+
+    (L + 12 + 24) / 8 <= 32 beats        that is  L <= 220 cycles
+
+The specification states full rate up to 200 cycles (about 180 ns), which
+leaves 20 cycles of margin. On compressed content a tile takes fewer beats,
+and the tolerated latency grows in proportion. A 16-beat buffer would hold
+full rate only to 92 cycles.
+
+9.3 Header cache
+----------------
+
+A 4096-pixel tile row has 512 tiles, and two 32-bit headers fill one 64-bit
+word, so the 256-word cache holds exactly one tile row. A header burst of 4
+beats returns 8 cache words in 4 cycles, while the single-port cache also
+serves one lookup per two tiles. The four-beat landing FIFO takes the burst at
+full bus rate and drains into the cache one word in each cycle that the
+lookup leaves free. Space in the FIFO is reserved before each header AR. At
+full rate the cache needs one header beat every 128 cycles and one lookup
+every 64 cycles, so the drain always keeps up.
+
+9.4 Staging buffers
+-------------------
+
+A segment is 256 pixels by 4 lines, 1,024 pixels of 4 bytes, which is 256
+beats and exactly one 256x128 macro. ``tmo_pack`` fills one buffer in 1,024
+cycles, writing one word every 4 cycles, while ``tmo_axi_wr`` drains the other
+at up to one beat a cycle. The writer needs 256 cycles of W transfers per
+segment, so the write channel may be stalled for up to 768 cycles a segment,
+or three quarters of the time, before the pixel stream stalls.
+
+9.5 AXI port budget
+-------------------
+
+The AXI ports have an input and output delay of 590 ps against the 909 ps
+period. Taking off 27 ps of setup uncertainty, a 30 ps window of port-register
+clock skew, about 20 ps of OCV on the clock paths and about 20 ps of flip-flop
+setup leaves about 220 ps for logic and wire inside the block. Every AXI and
+descriptor input is therefore captured in a flip-flop at once, and a ready
+input updates only a few pointer and valid flip-flops. Each output channel
+holds its beats in two registers selected by a registered pointer, so the
+output path has one mux after its flip-flops and no wide select hangs on a
+ready. This logic uses LVT or SLVT cells. The descriptor and interrupt ports
+have 410 ps of delay and about 400 ps inside the block.
+
+9.6 Curve build and vertical blanking
+-------------------------------------
+
+A build reads the 128 bins twice to form ``N`` and the clipped total, then
+handles one bin at a time with three sequential divisions and two blended
+points. That takes about 47 cycles a bin, or about 6,300 cycles in all, and
+the bound is 8,192 cycles. A 4K120 frame of 3840 x 2160 pixels at 1.1 GHz
+leaves about 870,000 cycles of vertical blanking, a hundred times the bound.
+On short test frames the build shows as a gap between frames, which the
+throughput figure excludes (section 12.2).
+
+9.7 Outline
+-----------
+
+At the planned 55,000 cells (about 9,300 um2 of standard cells) and 4,406 um2
+of macros, a starting utilisation of 54% gives a core of about 25,400 um2,
+which is about 195 x 130 um at 3:2. The outline is fixed from the first
+synthesis by the same calculation.
+
+10. Floorplan
+=============
+
+The data flow forms a U. Reads enter in the north-west, pixels move down the
+west side to the statistics in the south centre, and turn up the east side to
+the raster writes in the north-east. Macros sit flush with the core edge,
+because rows shorter than 14 um beside a macro get no tap cells. The pins of
+every macro are on its left edge on M4, so each is mirrored to face its logic.
+No macro is rotated, because a rotated macro's M4 supply stripes would run
+parallel to the M5 straps and never meet them. The placement of the macros is
+given below.
+
+=================  ==============================================  ===========  ==========
+Macro              Place                                           Orientation  Pins face
+=================  ==============================================  ===========  ==========
+``u_hdr_cache``    north-west corner                               MY           east
+``u_pq_lut0..2``   south edge west of centre, side by side         R0 or MY     ``tmo_pq``
+``u_hist``         south edge centre-west, upright                 MY           east
+``u_curve``        south edge centre-east, about 40 um east of     R0           west
+                   ``u_hist``
+``u_stage0``       east edge, against the north edge               R0           west
+``u_stage1``       west of ``u_stage0`` with a 20 um channel,      MY           east
+                   against the north edge
+=================  ==============================================  ===========  ==========
+
+The statistics, curve build and gain lookup sit between ``u_hist`` and
+``u_curve``. The pack and raster-write logic lives in the channel between the
+two staging buffers, which opens onto the AXI write pins. The lanes, merge,
+conversion and PQ occupy the west half, and the gain, matrix and encoding the
+east half south of the staging buffers.
+
+The pin sides are listed below.
+
+=====================================  =================================
+Interface                              Edge
+=====================================  =================================
+AXI read channels                      north, west half
+AXI write channels                     north, east half
+Descriptor, interrupt                  west
+``clk_core``, ``rst_core_n``           west
+Register port, ``clk_reg``,            south
+``rst_reg_n``, scan
+=====================================  =================================
+
+The clock enters on the west edge and its root buffer sits at the core
+centre. SRAM clock pins hang on the register tree after the tree is built.
+Registers on port paths are kept within 30 ps of the mean clock arrival,
+measured at every corner after the tree is built. Port registers sit behind
+gates held open while the block is enabled, so their gate depth equals the
+rest of the tree. Signals route on M2 to M7, and M8 and M9 carry power.
+
+11. Power
+=========
+
+11.1 Clock gating
+-----------------
+
+Every register stage has a clock gate whose enable is its registered valid,
+so that at least 90% of the flip-flops are gated. Above these fine gates each
+unit has a coarse gate near the root of its branch, enabled one cycle ahead of
+work from a registered look-ahead. An idle block clocks only the root, the
+coarse gates and the always-on flip-flops. The multipliers stay quiet because
+their input and pipeline registers hold while gated. No operand is isolated by
+logic in the data path, so the critical paths do not grow.
+
+11.2 Power grid
+---------------
+
+The grid uses M1 and M2 rails, M5 and M6 straps at about 5.4 um (also over the
+macros, whose supply pins are horizontal M4 stripes crossed by the M5
+straps), and M8 and M9 straps, with via stacks through M7. The supply pins of
+the block are its M9 straps. For IR analysis each SRAM is taken at 5 mW. The
+static drop must stay within 3% per rail at TT (21 mV).
+
+11.3 Power targets
+------------------
+
+Power is analysed at TT on the final netlist with extracted parasitics, using
+the activity of three testbench runs on short frames. The targets are given
+below.
+
+=============  ==========================================  ===================
+Load           Run                                         Target
+=============  ==========================================  ===================
+Full           back-to-back frames (``test=workload``)     reference
+Half           the same frames at half duty (4K60)         at most 60% of full
+Idle           configured and enabled, no descriptor       at most 15% of full
+=============  ==========================================  ===================
+
+12. Test
+========
+
+12.1 Scan
+---------
+
+Scan uses SDFH flip-flops swapped in after the floorplan and stitched by
+location after global placement, in eight chains. Chain 7 holds the
+``clk_reg`` domain and chains 0 to 6 the ``clk_core`` domain, balanced in
+length. Reset-synchronizer flip-flops are not scanned, and no chain ends on a
+synchronizer's first stage. A scan shift simulation flushes every chain.
+
+12.2 Verification
+-----------------
+
+The reference model (``model/tmo_model.py``) computes the write beats of a
+case from its memory image, descriptors and register writes. Its own check
+(``model/check_model.py``) covers hand-worked values of every stage, tile
+round trips and the committed cases. The testbench is written from this
+specification and checks every write beat, in order, against the model's
+output for the cases below.
+
+==========  =============  ===================================================
+Case        Frames         Content
+==========  =============  ===================================================
+basic       2 x 256x8      Natural content, mixed widths, permuted payloads
+workload    3 x 512x8      Incompressible, compressed, incompressible;
+                           read latency 200
+wide        1 x 4096x4     One tile row of 512 tiles
+flat        2 x 256x8      Flat tiles at 0, 100, 700 and 1023, width 0,
+                           width fields above 10
+samebin     2 x 256x8      Same-bin runs of 1, 2 and 3 and x, y, x
+tables      3 x 256x8      Held PQ table update before frame 2
+matrix      3 x 256x8      Matrix change with commit before frame 1
+==========  =============  ===================================================
+
+The workload run prints ``FIGURE pixels_per_kcycle N``. That is 1000 times
+the pixels of a frame's staging segments 1 to K-1 divided by the core cycles
+between the first write beat of segment 1 and the first write beat of segment
+K (the frame's last), and the lowest over the workload's frames. It must be at
+least 990. Other runs cover half load, idle, random AXI stalls, register
+traffic and table updates during frames, each reset alone and both together
+in mid-traffic and at their minimum lengths from random start states, and
+error responses. The design review table lists the run that covers each
+finding.
