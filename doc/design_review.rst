@@ -1,0 +1,171 @@
+.. ============================================================================
+.. design_review.rst
+.. Zugspitze-TMO design review findings and their coverage
+.. ============================================================================
+
+==============================
+Zugspitze-TMO Design Review
+==============================
+
+1. Review of the Plan
+=====================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. Each finding below came
+with a concrete failing case, and each is fixed in the Zugspitze-TMO
+Specification. Bench runs are named by their ``test=`` argument. Cases are
+those of the Specification, section 12.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 4-beat header burst returns one beat a cycle. Each beat is two words
+       of the single-port header cache, so 8 writes arrive in 4 cycles while
+       lookups also need the port. A one-beat holding register is
+       overwritten and the lanes decode with wrong widths and offsets.
+     - high
+     - A four-beat landing FIFO with space reserved before each header AR,
+       bursts of at most 4 beats, drained one word per free cycle.
+     - ``test=wide`` (512 headers in one tile row, back-to-back header beats)
+   * - R2
+     - With 16 beats of payload buffer, incompressible tiles keep full rate
+       only to about 92 cycles of read latency. At 330 cycles the block runs
+       at 0.41 pixel a cycle.
+     - high
+     - A 32-beat buffer. Full rate is specified up to 200 cycles of read
+       latency (Specification, section 9.2).
+     - ``test=workload`` at 200 cycles with incompressible frames,
+       ``pixels_per_kcycle`` at least 990
+   * - R3
+     - A flat luma tile at code 100 predicted from a constant 512 gives a
+       residual of -412, so all 32 samples take 10 bits and ordinary content
+       approaches the 480-bit worst case.
+     - medium
+     - The first sample of each component is stored raw and the width
+       covers the other samples.
+     - Case flat (flat tiles at 0, 100, 700 and 1023, width 0, width fields
+       above 10) and the model check
+   * - R4
+     - With back-to-back frames a PQ write waits for a frame end, so a
+       192-word update takes 192 frames and each frame mixes old and new
+       segments.
+     - medium
+     - ``TABLE_UPDATE`` holds the next frame at the input of ``tmo_pq`` at a
+       frame boundary, and table accesses are then performed at once.
+     - ``test=tables`` (all three tables replaced between back-to-back
+       frames)
+   * - R5
+     - With the histogram read data registered, pixels one and two behind can
+       still be in flight to the same bin. Forwarding from one pixel back
+       loses a count in the runs x, x, x and x, y, x.
+     - medium
+     - The adder input selects among the registered read data and the
+       results of the two pixels behind.
+     - ``test=samebin`` (runs of 1, 2 and 3 and x, y, x). The model check
+       shows that frame 1 of the case changes when counts are lost.
+   * - R6
+     - From a random start a coarse gate's look-ahead flop resets to 0, the
+       gate never opens and the flops behind it miss their synchronous
+       reset. A beat counter left at 37 ends a burst after 27 beats.
+     - high
+     - Every clock gate of a domain is forced open while its synchronized
+       reset is asserted. The minimum reset length covers the gate stage.
+     - ``test=resets_core`` and ``test=resets_both`` at minimum length from a
+       random start, the four-state simulation after reset, gate-level
+       simulation in sign-off
+   * - R7
+     - A PQ write is held by the core when ``rst_reg_n`` pulses. The front
+       end then issues a status read and takes the write's acknowledge as
+       its answer.
+     - high
+     - The core always performs a copied access and returns a busy level
+       until it sees the request low. The front end raises a request only
+       while busy and acknowledge are low.
+     - ``test=resets_reg`` (reset in each cycle of a held and of an ordinary
+       access, then a read of a known register)
+   * - R8
+     - ``rst_core_n`` falls between two edges while ``desc_ready`` is still 1
+       from its flop, and the picture manager sees a transfer that the reset
+       clears.
+     - medium
+     - Every handshake output is gated by its domain's asynchronously
+       asserted reset level.
+     - ``test=resets_core``, ``test=resets_reg``, ``test=resets_both``
+       (reset in every cycle of a descriptor and a register transfer)
+   * - R9
+     - ``m_axi_wready`` selecting about 300 inputs through a buffer tree
+       takes 177 ps in LVT at SS before wire, against about 220 ps left
+       inside the block.
+     - high
+     - A ready updates only pointer and valid flops. Each channel holds its
+       beats in two registers selected by a registered pointer. The logic is
+       LVT or SLVT.
+     - Routed timing of the ``m_axi_`` paths at SS, worst path in the run
+       record
+   * - R10
+     - Port registers that must clock at all times would arrive about 90 ps
+       before the gated flops, outside the 30 ps window.
+     - medium
+     - Port registers sit behind gates held open while the block is
+       enabled, so their gate depth equals the rest.
+     - Sign-off clock checks and the skew measurement at every corner
+   * - R11
+     - ``u_hist`` and ``u_curve`` placed R270 turn their M4 supply stripes
+       parallel to the M5 straps, which then never cross them.
+     - medium
+     - No macro is rotated. ``u_hist`` (MY) and ``u_curve`` (R0) stand
+       upright on the south edge.
+     - Sign-off macro and grid checks, floorplan check in CI
+
+2. Later Findings
+=================
+
+The cases below were found after the review and are fixed in the design as
+specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Clearing ``ENABLE`` during a frame closed the port registers' clock
+       gates while read beats and write responses were still due, so they
+       were lost and the frame never completed.
+     - high
+     - The port gates stay open while any transfer is outstanding. Clearing
+       ``ENABLE`` stops only new descriptors.
+     - ``test=idle`` (``ENABLE`` cleared during a frame, then every beat
+       checked)
+   * - L2
+     - Matrix writes during streaming took effect coefficient by
+       coefficient, so one frame used a mix of old and new coefficients.
+     - medium
+     - Writes go to a shadow set. A commit loads all nine at the next frame
+       start.
+     - Case matrix (change with commit before frame 1)
+   * - L3
+     - After a register reset the busy synchronizer read 0 before the core's
+       busy level had passed it, so a new request took an old acknowledge.
+     - high
+     - The busy synchronizer resets to 1.
+     - ``test=resets_reg``
+   * - L4
+     - Forcing clock gates open in a core reset also opened the gate of the
+       read-data hold, whose input then overwrote the data of an acknowledge
+       already on its way.
+     - medium
+     - That gate is excluded from the forced opening and its load enable is
+       low in reset.
+     - ``test=resets_core`` (reset during a read, value checked)
