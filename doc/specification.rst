@@ -381,24 +381,24 @@ pixels ``4k`` to ``4k + 3`` of the segment line.
 Registers are 32 bits wide and addressed by word (``reg_addr[9:0]``). Every
 write is idempotent, and no read has a side effect. The map is given below.
 
-==========  ================  ====  ==========================================
-Address     Name              Type  Fields
-==========  ================  ====  ==========================================
-0x000       ``CTRL``          rw    0 ``ENABLE``, 1 ``TABLE_UPDATE``,
-                                    4 ``IRQ_ENABLE``
-0x001       ``STATUS``        ro    0 ``HOLD``, 1 ``MATRIX_PENDING``,
-                                    2 ``FRAME_ACTIVE``, 3 ``READY``,
-                                    15:8 ``PQ_FRAMES``
-0x002       ``IRQ_STATUS``    w1c   0 ``FRAME_DONE``, 1 ``RD_ERROR``,
-                                    2 ``WR_ERROR``
-0x003       ``MATRIX_COMMIT`` wo    0 ``COMMIT`` (write 1)
-0x004       ``FRAME_COUNT``   ro    15:0 frames done since reset
-0x010-018   ``MATRIX0..8``    rw    15:0 shadow coefficient, ``K_ij`` at
-                                    0x010 + 3i + j
-0x100-13F   ``PQ_R``          rw    27:0 word ``i`` of ``T_R`` at 0x100 + i
-0x140-17F   ``PQ_G``          rw    27:0 word ``i`` of ``T_G``
-0x180-1BF   ``PQ_B``          rw    27:0 word ``i`` of ``T_B``
-==========  ================  ====  ==========================================
+==========  =================  ====  ==========================================
+Address     Name               Type  Fields
+==========  =================  ====  ==========================================
+0x000       ``CTRL``           rw    0 ``ENABLE``, 1 ``TABLE_UPDATE``,
+                                     4 ``IRQ_ENABLE``
+0x001       ``STATUS``         ro    0 ``HOLD``, 1 ``MATRIX_PENDING``,
+                                     2 ``FRAME_ACTIVE``, 3 ``READY``,
+                                     15:8 ``PQ_FRAMES``
+0x002       ``IRQ_STATUS``     w1c   0 ``FRAME_DONE``, 1 ``RD_ERROR``,
+                                     2 ``WR_ERROR``
+0x003       ``MATRIX_COMMIT``  wo    0 ``COMMIT`` (write 1)
+0x004       ``FRAME_COUNT``    ro    15:0 frames done since reset
+0x010-018   ``MATRIX0..8``     rw    15:0 shadow coefficient, ``K_ij`` at
+                                     0x010 + 3i + j
+0x100-13F   ``PQ_R``           rw    27:0 word ``i`` of ``T_R`` at 0x100 + i
+0x140-17F   ``PQ_G``           rw    27:0 word ``i`` of ``T_G``
+0x180-1BF   ``PQ_B``           rw    27:0 word ``i`` of ``T_B``
+==========  =================  ====  ==========================================
 
 Other addresses read 0 and ignore writes. ``MATRIX_COMMIT`` reads 0. Bits
 not listed read 0 and ignore writes, so a coefficient written sign-extended to
@@ -552,14 +552,14 @@ stages, one cycle for the forced gate enables to pass the gate latches, one
 cycle to apply the synchronous reset, and a margin for the receiving side of
 the crossing.
 
-================  ===================  =========================================
-Reset             Minimum length       Afterwards
-================  ===================  =========================================
-``rst_core_n``    16 ``clk_core``      ``READY`` within 512 cycles, register
-                  cycles               requests taken from 32 cycles
-``rst_reg_n``     8 ``clk_reg`` cycles next request after the core's busy
-                                       level is seen low
-================  ===================  =========================================
+================  ====================  ========================================
+Reset             Minimum length        Afterwards
+================  ====================  ========================================
+``rst_core_n``    16 ``clk_core``       ``READY`` within 512 cycles, register
+                  cycles                requests taken from 32 cycles
+``rst_reg_n``     8 ``clk_reg``         next request after the core's busy
+                  cycles                level is seen low
+================  ====================  ========================================
 
 A core reset alone ends every frame and AXI transaction in flight (the
 interconnect is reset with it) and returns every register to its reset value.
