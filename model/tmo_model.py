@@ -549,7 +549,7 @@ def read_memory(path):
     return memory
 
 
-def run_case(case_dir):
+def run_case(case_dir, trace=None):
     info = read_hex_words(os.path.join(case_dir, "info.hex"))
     memory = read_memory(os.path.join(case_dir, "mem.hex"))
     setup = read_hex_words(os.path.join(case_dir, "regs.hex"))
@@ -563,6 +563,7 @@ def run_case(case_dir):
 
     beats = []
     frame_beats = []
+    curves = []
     for frame in range(frame_count):
         if frame == midrun_frame:
             for word in midrun:
@@ -572,13 +573,30 @@ def run_case(case_dir):
         written = model.run_frame(memory, descriptors[frame])
         beats.extend(written)
         frame_beats.append(len(written))
+        curves.append(curve_words(model.gains))
+    if trace is not None:
+        trace.extend(curves)
     return beats, frame_beats
 
 
+def write_curves(case_dir, curves):
+    path = os.path.join(case_dir, "curves.txt")
+    with open(path, "w") as handle:
+        for frame, words in enumerate(curves):
+            handle.write(f"// curve built from frame {frame}\n")
+            for word in words:
+                handle.write(f"{word:08x}\n")
+    print(f"{path}: {len(curves)} curves")
+
+
 def main(arguments):
+    dump = "--curves" in arguments
     failures = 0
-    for case_dir in arguments:
-        beats, frame_beats = run_case(case_dir)
+    for case_dir in [a for a in arguments if not a.startswith("--")]:
+        curves = []
+        beats, frame_beats = run_case(case_dir, curves)
+        if dump:
+            write_curves(case_dir, curves)
         expected = read_hex_words(os.path.join(case_dir, "expect.hex"))
         counts = read_hex_words(os.path.join(case_dir, "frames.hex"))
         produced = [(address << 128) | data for address, data in beats]
