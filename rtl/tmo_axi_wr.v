@@ -104,12 +104,12 @@ module tmo_axi_wr (
     reg  [1:0]  frame_queue_count;
 
     reg  [8:0]  read_count;
+    reg  [8:0]  beat_count;
     reg  [2:0]  address_count;
-    wire        reads_done     = read_count[8];
     wire        addresses_done = address_count[2];
 
     reg         segment_active;
-    wire        segment_end    = segment_active & reads_done & addresses_done;
+    wire        segment_end    = segment_active & beat_count[8] & addresses_done;
     wire        last_strip     = (strip == width);
     wire        last_row       = (row == height);
     wire        take_frame     = bd_valid & bd_ready;
@@ -263,33 +263,47 @@ module tmo_axi_wr (
     // Staging buffer reads
     // ------------------------------------------------------------------------
 
-    // A read is issued only while the beat it returns is sure of a W slot.
-    // Credits count the two slots and every read still in flight, and the
-    // ready returns one only through the credit flops.
+    // Reads run ahead of the W slots. A beat that finds no free slot is
+    // dropped and read again, and the beats behind it are ignored by their
+    // tags, so a W stall costs a few cycles but never reorders beats.
     reg        read_issue;
     reg  [7:0] read_addr;
     reg        read_buffer;
     reg        macro_valid;
     reg        macro_buffer;
-    reg        macro_last;
+    reg  [7:0] macro_tag;
     reg        data_valid;
     reg        data_buffer;
+    reg        data_match;
     reg        data_last;
+    reg  [1:0] w_valid;
+    reg        w_load_pointer;
 
-    reg  [1:0] credits_used;
-    wire       read_go = segment_active & ~reads_done & ~credits_used[1];
+    wire       slot_free = w_load_pointer ? ~w_valid[1] : ~w_valid[0];
+    wire       beat_load = data_valid & data_match & slot_free;
+    wire       beat_drop = data_valid & data_match & ~slot_free;
+    wire       read_go   = segment_active & ~read_count[8] & ~(w_valid[0] & w_valid[1]) & ~beat_drop;
+
+    wire [8:0] beat_next = beat_count + {8'd0, beat_load};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            read_count   <= 9'd0;
-            read_issue   <= 1'b0;
-            macro_valid  <= 1'b0;
-            data_valid   <= 1'b0;
+            read_count  <= 9'd0;
+            beat_count  <= 9'd0;
+            read_issue  <= 1'b0;
+            macro_valid <= 1'b0;
+            data_valid  <= 1'b0;
         end else begin
             if (segment_release) begin
                 read_count <= 9'd0;
-            end else if (read_go) begin
-                read_count <= read_count + 9'd1;
+                beat_count <= 9'd0;
+            end else begin
+                if (beat_drop) begin
+                    read_count <= beat_count;
+                end else if (read_go) begin
+                    read_count <= read_count + 9'd1;
+                end
+                beat_count <= beat_next;
             end
             read_issue  <= read_go;
             macro_valid <= read_issue;
@@ -298,6 +312,7 @@ module tmo_axi_wr (
     end
 
     wire read_clk;
+    wire macro_clk;
     wire tag_clk;
 
     tmo_clkgate u_read_gate (
@@ -317,24 +332,40 @@ module tmo_axi_wr (
         end
     end
 
+    tmo_clkgate u_macro_gate (
+        .clk     (clk),
+        .en      (read_issue | ~rst_n),
+        .test_en (test_en),
+        .gclk    (macro_clk)
+    );
+
+    always @(posedge macro_clk) begin
+        if (!rst_n) begin
+            macro_buffer <= 1'b0;
+            macro_tag    <= 8'd0;
+        end else begin
+            macro_buffer <= read_buffer;
+            macro_tag    <= read_addr;
+        end
+    end
+
+    // The match is taken against the beat count after this edge's load
     tmo_clkgate u_tag_gate (
         .clk     (clk),
-        .en      (read_issue | macro_valid | ~rst_n),
+        .en      (macro_valid | ~rst_n),
         .test_en (test_en),
         .gclk    (tag_clk)
     );
 
     always @(posedge tag_clk) begin
         if (!rst_n) begin
-            macro_buffer <= 1'b0;
-            macro_last   <= 1'b0;
-            data_buffer  <= 1'b0;
-            data_last    <= 1'b0;
+            data_buffer <= 1'b0;
+            data_match  <= 1'b0;
+            data_last   <= 1'b0;
         end else begin
-            macro_buffer <= read_buffer;
-            macro_last   <= (read_addr[5:0] == 6'd63);
-            data_buffer  <= macro_buffer;
-            data_last    <= macro_last;
+            data_buffer <= macro_buffer;
+            data_match  <= ({1'b0, macro_tag} == beat_next);
+            data_last   <= (macro_tag[5:0] == 6'd63);
         end
     end
 
@@ -407,8 +438,6 @@ module tmo_axi_wr (
     // W channel
     // ------------------------------------------------------------------------
 
-    reg  [1:0]   w_valid;
-    reg          w_load_pointer;
     reg          w_out_pointer;
     reg  [127:0] w_slot0;
     reg  [127:0] w_slot1;
@@ -417,7 +446,7 @@ module tmo_axi_wr (
     wire         w_clk1;
 
     wire         w_taken = (w_out_pointer ? w_valid[1] : w_valid[0]) & m_axi_wready;
-    wire [1:0]   w_set   = {data_valid & w_load_pointer, data_valid & ~w_load_pointer};
+    wire [1:0]   w_set   = {beat_load & w_load_pointer, beat_load & ~w_load_pointer};
     wire [1:0]   w_clear = {w_taken & w_out_pointer, w_taken & ~w_out_pointer};
 
     always @(posedge port_clk) begin
@@ -425,12 +454,10 @@ module tmo_axi_wr (
             w_valid        <= 2'b00;
             w_load_pointer <= 1'b0;
             w_out_pointer  <= 1'b0;
-            credits_used   <= 2'd0;
         end else begin
             w_valid        <= (w_valid & ~w_clear) | w_set;
-            w_load_pointer <= w_load_pointer ^ data_valid;
+            w_load_pointer <= w_load_pointer ^ beat_load;
             w_out_pointer  <= w_out_pointer ^ w_taken;
-            credits_used   <= credits_used + {1'b0, read_go} - {1'b0, w_taken};
         end
     end
 
