@@ -1,0 +1,222 @@
+// ============================================================================
+// tmo_axi_rd.v
+// AXI4 read master for headers and payloads
+// ============================================================================
+
+module tmo_axi_rd (
+    input  wire           clk,
+    input  wire           rst_n,
+    input  wire           test_en,
+    input  wire           port_open,
+
+    // AXI4 read address
+    output wire           m_axi_arvalid,
+    input  wire           m_axi_arready,
+    output wire [39:0]    m_axi_araddr,
+    output wire [7:0]     m_axi_arlen,
+
+    // AXI4 read data
+    input  wire           m_axi_rvalid,
+    output wire           m_axi_rready,
+    input  wire [127:0]   m_axi_rdata,
+    input  wire [1:0]     m_axi_rresp,
+    input  wire           m_axi_rlast,
+
+    // Header requests, four beats each
+    input  wire           hdr_ar_valid,
+    output wire           hdr_ar_ready,
+    input  wire [39:0]    hdr_ar_addr,
+
+    // Payload requests
+    input  wire           pay_ar_valid,
+    output wire           pay_ar_ready,
+    input  wire [39:0]    pay_ar_addr,
+    input  wire [1:0]     pay_ar_len,
+
+    // Routed read data
+    output wire           hdr_beat_valid,
+    output wire           pay_beat_valid,
+    output wire [127:0]   beat_data,
+
+    output reg            rd_error,
+    output wire           busy
+);
+
+    // ------------------------------------------------------------------------
+    // Port clock gate
+    // ------------------------------------------------------------------------
+
+    reg  [1:0] slot_valid;
+    reg        active;
+    reg        rvalid_q;
+
+    // The port flip-flops also clock while a transfer is open, so that the
+    // protocol completes if the port is closed in the middle of a frame.
+    wire port_clk;
+
+    tmo_clkgate u_port_gate (
+        .clk     (clk),
+        .en      (port_open | active | rvalid_q | hdr_ar_valid | pay_ar_valid | ~rst_n),
+        .test_en (test_en),
+        .gclk    (port_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Read data capture
+    // ------------------------------------------------------------------------
+
+    reg  [127:0] rdata_q;
+    reg  [1:0]   rresp_q;
+    reg          rlast_q;
+
+    always @(posedge port_clk) begin
+        if (!rst_n) begin
+            rvalid_q <= 1'b0;
+        end else begin
+            rvalid_q <= m_axi_rvalid;
+        end
+    end
+
+    always @(posedge port_clk) begin
+        rdata_q <= m_axi_rdata;
+        rresp_q <= m_axi_rresp;
+        rlast_q <= m_axi_rlast;
+    end
+
+    assign m_axi_rready = rst_n;
+
+    // ------------------------------------------------------------------------
+    // Burst tags in issue order
+    // ------------------------------------------------------------------------
+
+    reg  [31:0] tags;
+    reg  [5:0]  tag_count;
+    reg         tag_room;
+
+    wire        fill;
+    wire        fill_header;
+    wire        tag_pop = rvalid_q & rlast_q;
+    wire [5:0]  tag_position = tag_count - {5'd0, tag_pop};
+    wire [31:0] tags_shifted = tag_pop ? {1'b0, tags[31:1]} : tags;
+    wire [5:0]  tag_count_next = tag_count + {5'd0, fill} - {5'd0, tag_pop};
+
+    reg  [31:0] tags_next;
+
+    integer t;
+
+    always @(*) begin
+        for (t = 0; t < 32; t = t + 1) begin
+            tags_next[t] = (fill & (tag_position == t[5:0])) ? fill_header : tags_shifted[t];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tags      <= 32'd0;
+            tag_count <= 6'd0;
+            tag_room  <= 1'b1;
+        end else begin
+            tags      <= tags_next;
+            tag_count <= tag_count_next;
+            tag_room  <= (tag_count_next < 6'd32);
+        end
+    end
+
+    assign hdr_beat_valid = rvalid_q & tags[0];
+    assign pay_beat_valid = rvalid_q & ~tags[0];
+    assign beat_data = rdata_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rd_error <= 1'b0;
+        end else begin
+            rd_error <= rvalid_q & (rresp_q != 2'b00);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Address slots
+    // ------------------------------------------------------------------------
+
+    reg  [1:0] fill_slot;
+    reg        out_slot;
+
+    wire request = hdr_ar_valid | pay_ar_valid;
+    wire open_slot = |(fill_slot & ~slot_valid) & tag_room;
+
+    assign hdr_ar_ready = open_slot;
+    assign pay_ar_ready = open_slot & ~hdr_ar_valid;
+    assign fill = request & open_slot;
+    assign fill_header = hdr_ar_valid;
+
+    wire [39:0] fill_addr = hdr_ar_valid ? hdr_ar_addr : pay_ar_addr;
+    wire [1:0]  fill_len = hdr_ar_valid ? 2'd3 : pay_ar_len;
+
+    reg  [39:0] slot0_addr;
+    reg  [1:0]  slot0_len;
+    reg  [39:0] slot1_addr;
+    reg  [1:0]  slot1_len;
+
+    wire slot0_clk;
+    wire slot1_clk;
+
+    tmo_clkgate u_slot0_gate (
+        .clk     (clk),
+        .en      (request & fill_slot[0] & ~slot_valid[0] & tag_room | ~rst_n),
+        .test_en (test_en),
+        .gclk    (slot0_clk)
+    );
+
+    tmo_clkgate u_slot1_gate (
+        .clk     (clk),
+        .en      (request & fill_slot[1] & ~slot_valid[1] & tag_room | ~rst_n),
+        .test_en (test_en),
+        .gclk    (slot1_clk)
+    );
+
+    always @(posedge slot0_clk) begin
+        slot0_addr <= fill_addr;
+        slot0_len  <= fill_len;
+    end
+
+    always @(posedge slot1_clk) begin
+        slot1_addr <= fill_addr;
+        slot1_len  <= fill_len;
+    end
+
+    // The ready input reaches only the slot pointer and valid flip-flops
+    wire       out_valid = out_slot ? slot_valid[1] : slot_valid[0];
+    wire       accepted = out_valid & m_axi_arready;
+    wire [1:0] slot_taken = {accepted & out_slot, accepted & ~out_slot};
+    wire [1:0] slot_filled = fill_slot & {2{fill}};
+    wire [1:0] slot_valid_next = (slot_valid & ~slot_taken) | slot_filled;
+
+    always @(posedge port_clk) begin
+        if (!rst_n) begin
+            slot_valid <= 2'b00;
+            out_slot   <= 1'b0;
+        end else begin
+            slot_valid <= slot_valid_next;
+            out_slot   <= out_slot ^ accepted;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fill_slot <= 2'b01;
+            active    <= 1'b0;
+        end else begin
+            if (fill) begin
+                fill_slot <= {fill_slot[0], fill_slot[1]};
+            end
+            active <= (slot_valid_next != 2'b00) | (tag_count_next != 6'd0);
+        end
+    end
+
+    assign m_axi_arvalid = out_valid & rst_n;
+    assign m_axi_araddr = out_slot ? slot1_addr : slot0_addr;
+    assign m_axi_arlen = {6'd0, out_slot ? slot1_len : slot0_len};
+
+    assign busy = active | rvalid_q;
+
+endmodule
