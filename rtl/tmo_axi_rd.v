@@ -89,36 +89,29 @@ module tmo_axi_rd (
     // Burst tags in issue order
     // ------------------------------------------------------------------------
 
+    // The queue shifts toward entry 0, which is the tag of the burst in
+    // progress. A one-hot tail marks the first free entry.
     reg  [31:0] tags;
-    reg  [5:0]  tag_count;
+    reg  [32:0] tag_tail;
     reg         tag_room;
 
     wire        fill;
     wire        fill_header;
     wire        tag_pop = rvalid_q & rlast_q;
-    wire [5:0]  tag_position = tag_count - {5'd0, tag_pop};
     wire [31:0] tags_shifted = tag_pop ? {1'b0, tags[31:1]} : tags;
-    wire [5:0]  tag_count_next = tag_count + {5'd0, fill} - {5'd0, tag_pop};
-
-    reg  [31:0] tags_next;
-
-    integer t;
-
-    always @(*) begin
-        for (t = 0; t < 32; t = t + 1) begin
-            tags_next[t] = (fill & (tag_position == t[5:0])) ? fill_header : tags_shifted[t];
-        end
-    end
+    wire [32:0] tail_shifted = tag_pop ? {1'b0, tag_tail[32:1]} : tag_tail;
+    wire [31:0] tag_write = tail_shifted[31:0] & {32{fill}};
+    wire [32:0] tag_tail_next = fill ? {tail_shifted[31:0], 1'b0} : tail_shifted;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            tags      <= 32'd0;
-            tag_count <= 6'd0;
-            tag_room  <= 1'b1;
+            tags     <= 32'd0;
+            tag_tail <= 33'd1;
+            tag_room <= 1'b1;
         end else begin
-            tags      <= tags_next;
-            tag_count <= tag_count_next;
-            tag_room  <= (tag_count_next < 6'd32);
+            tags     <= (tags_shifted & ~tag_write) | ({32{fill_header}} & tag_write);
+            tag_tail <= tag_tail_next;
+            tag_room <= ~tag_tail_next[32];
         end
     end
 
@@ -209,7 +202,7 @@ module tmo_axi_rd (
             if (fill) begin
                 fill_slot <= {fill_slot[0], fill_slot[1]};
             end
-            active <= (slot_valid_next != 2'b00) | (tag_count_next != 6'd0);
+            active <= (slot_valid_next != 2'b00) | ~tag_tail_next[0];
         end
     end
 

@@ -52,18 +52,14 @@ module tmo_fetch #(
     wire [3:0] in_width_cb = (hd_header[7:4] > 4'd10) ? 4'd10 : hd_header[7:4];
     wire [3:0] in_width_cr = (hd_header[11:8] > 4'd10) ? 4'd10 : hd_header[11:8];
 
-    // Payload bits 30 + 31 * WY + 7 * (WCB + WCR), at most 480
-    wire [4:0] chroma_width_sum = {1'b0, in_width_cb} + {1'b0, in_width_cr};
-    wire [8:0] luma_bits = {in_width_y, 5'd0} - {5'd0, in_width_y};
-    wire [7:0] chroma_bits = {chroma_width_sum, 3'd0} - {3'd0, chroma_width_sum};
-    wire [8:0] payload_bits = luma_bits + {1'b0, chroma_bits} + 9'd30;
-    wire [1:0] in_len = {1'b0, payload_bits > 9'd128} + {1'b0, payload_bits > 9'd256} + {1'b0, payload_bits > 9'd384};
 
     // ------------------------------------------------------------------------
     // Held header
     // ------------------------------------------------------------------------
 
     reg         held;
+    reg         held_fresh;
+    reg  [16:0] address_low;
     reg  [3:0]  held_width_y;
     reg  [3:0]  held_width_cb;
     reg  [3:0]  held_width_cr;
@@ -79,7 +75,6 @@ module tmo_fetch #(
 
     wire        take = hd_valid & hd_ready;
     wire        held_next = (held & ~issue) | take;
-    wire [1:0]  held_len_next = take ? in_len : held_len;
 
     wire held_clk;
 
@@ -94,7 +89,6 @@ module tmo_fetch #(
         held_width_y  <= in_width_y;
         held_width_cb <= in_width_cb;
         held_width_cr <= in_width_cr;
-        held_len      <= in_len;
         held_offset   <= hd_header[31:12];
         held_pay_base <= hd_pay_base;
         held_first    <= hd_first;
@@ -111,17 +105,19 @@ module tmo_fetch #(
     wire                 ar_valid_next = (pay_ar_valid & ~pay_ar_ready) | issue;
     wire [5:0]           issue_beats = issue ? ({4'd0, held_len} + 6'd1) : 6'd0;
     wire [5:0]           free_next = free_slots - issue_beats + {5'd0, sending};
-    wire [5:0]           fits_beats = {4'd0, held_len_next} + 6'd1;
     wire                 queue_pop;
     wire [4:0]           queue_count_next = queue_count + {4'd0, issue} - {4'd0, queue_pop};
 
     // The issue decision is registered, so that it can open the gates of the
-    // request and queue registers directly.
-    wire issue_next = held_next & ~ar_valid_next & ~queue_count_next[4] & (free_next >= fits_beats);
+    // request and queue registers directly. A header is issued no earlier
+    // than the second cycle after it is taken, once its burst length and the
+    // low half of its address are ready.
+    wire issue_next = held & ~held_fresh & ~issue & ~ar_valid_next & ~queue_count[4] & (free_slots > {4'd0, held_len});
 
     always @(posedge clk) begin
         if (!rst_n) begin
             held         <= 1'b0;
+            held_fresh   <= 1'b0;
             hd_ready     <= 1'b0;
             issue        <= 1'b0;
             pay_ar_valid <= 1'b0;
@@ -129,6 +125,7 @@ module tmo_fetch #(
             queue_count  <= 5'd0;
         end else begin
             held         <= held_next;
+            held_fresh   <= take;
             hd_ready     <= ~held_next;
             issue        <= issue_next;
             pay_ar_valid <= ar_valid_next;
@@ -136,6 +133,30 @@ module tmo_fetch #(
             queue_count  <= queue_count_next;
         end
     end
+
+    wire low_clk;
+
+    tmo_clkgate u_low_gate (
+        .clk     (clk),
+        .en      (held_fresh | ~rst_n),
+        .test_en (test_en),
+        .gclk    (low_clk)
+    );
+
+    // Payload bits 30 + 31 * WY + 7 * (WCB + WCR), at most 480
+    wire [4:0] chroma_width_sum = {1'b0, held_width_cb} + {1'b0, held_width_cr};
+    wire [8:0] luma_bits = {held_width_y, 5'd0} - {5'd0, held_width_y};
+    wire [7:0] chroma_bits = {chroma_width_sum, 3'd0} - {3'd0, chroma_width_sum};
+    wire [8:0] payload_bits = luma_bits + {1'b0, chroma_bits} + 9'd30;
+    wire [1:0] burst_len = {1'b0, payload_bits > 9'd128} + {1'b0, payload_bits > 9'd256} + {1'b0, payload_bits > 9'd384};
+
+    // Payload address bits 39:8 are PAY_BASE plus OFFSET[19:2]
+    always @(posedge low_clk) begin
+        address_low <= {1'b0, held_pay_base[15:0]} + {1'b0, held_offset[17:2]};
+        held_len    <= burst_len;
+    end
+
+    wire [15:0] address_high = held_pay_base[31:16] + {14'd0, held_offset[19:18]} + {15'd0, address_low[16]};
 
     wire request_clk;
 
@@ -147,7 +168,7 @@ module tmo_fetch #(
     );
 
     always @(posedge request_clk) begin
-        pay_ar_addr <= {held_pay_base, 8'd0} + {14'd0, held_offset, 6'd0};
+        pay_ar_addr <= {address_high, address_low[15:0], held_offset[1:0], 6'd0};
         pay_ar_len  <= held_len;
     end
 
@@ -229,8 +250,9 @@ module tmo_fetch #(
 
     reg  [NUM_LANES-1:0] lane;
     reg  [1:0]           beat_index;
+    reg  [1:0]           send_len;
 
-    wire send_last = sending & (beat_index == head_len);
+    wire send_last = sending & (beat_index == send_len);
     wire lane_free = |(tile_ready & lane);
     wire start = ~sending & (queue_count != 5'd0) & (arrived > {4'd0, head_len}) & lane_free;
 
@@ -245,6 +267,7 @@ module tmo_fetch #(
             arrived     <= 6'd0;
             sending     <= 1'b0;
             beat_index  <= 2'd0;
+            send_len    <= 2'd0;
             lane        <= {{(NUM_LANES - 1){1'b0}}, 1'b1};
             tile_load   <= {NUM_LANES{1'b0}};
             tile_end    <= 1'b0;
@@ -258,7 +281,8 @@ module tmo_fetch #(
             arrived <= arrived + {5'd0, pay_beat_valid} - {5'd0, sending};
 
             if (start) begin
-                sending <= 1'b1;
+                sending  <= 1'b1;
+                send_len <= head_len;
             end else if (send_last) begin
                 sending <= 1'b0;
             end

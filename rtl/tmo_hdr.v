@@ -84,9 +84,11 @@ module tmo_hdr (
     // ------------------------------------------------------------------------
 
     reg         request_open;
+    reg         request_load;
     reg  [4:0]  request_burst;
     reg  [9:0]  request_row;
     reg  [39:0] request_addr;
+    reg         address_carry;
     reg         issue;
     reg  [2:0]  landing_reserved;
     reg  [8:0]  issued_words;
@@ -95,13 +97,13 @@ module tmo_hdr (
     wire [4:0]  row_bursts_last = {request_width, 1'b1};
     wire        row_end = (request_burst == row_bursts_last);
     wire        frame_end = row_end & (request_row == request_height);
-    wire        frame_waiting = (request_frame != accept_frame) & ~request_open;
+    wire        frame_waiting = (request_frame != accept_frame) & ~request_open & ~request_load;
 
     wire        landing_drained;
     wire [1:0]  accept_frame_next = accept_frame + {1'b0, accept};
     wire [1:0]  read_frame_next;
     wire        ar_valid_next = (hdr_ar_valid & ~hdr_ar_ready) | issue;
-    wire        request_open_next = (request_open & ~(issue & frame_end)) | frame_waiting;
+    wire        request_open_next = (request_open & ~(issue & frame_end)) | request_load;
     wire [2:0]  landing_reserved_next = issue ? 3'd4 : landing_reserved - {2'd0, landing_drained};
     wire [8:0]  issued_words_next = issued_words + (issue ? 9'd8 : 9'd0);
     wire        read_now;
@@ -118,6 +120,7 @@ module tmo_hdr (
             request_frame    <= 2'd0;
             fd_ready         <= 1'b0;
             request_open     <= 1'b0;
+            request_load     <= 1'b0;
             request_burst    <= 5'd0;
             request_row      <= 10'd0;
             issue            <= 1'b0;
@@ -128,6 +131,7 @@ module tmo_hdr (
             accept_frame     <= accept_frame_next;
             fd_ready         <= ((accept_frame_next - read_frame_next) != 2'd2);
             request_open     <= request_open_next;
+            request_load     <= frame_waiting;
             issue            <= issue_next;
             hdr_ar_valid     <= ar_valid_next;
             landing_reserved <= landing_reserved_next;
@@ -149,7 +153,7 @@ module tmo_hdr (
 
     tmo_clkgate u_address_gate (
         .clk     (clk),
-        .en      (frame_waiting | issue | ~rst_n),
+        .en      (request_load | issue | address_carry | ~rst_n),
         .test_en (test_en),
         .gclk    (address_clk)
     );
@@ -161,11 +165,20 @@ module tmo_hdr (
         .gclk    (ar_clk)
     );
 
+    // Bursts are hundreds of cycles apart, so the carry into the upper
+    // address bits is taken one cycle after each increment.
+    wire [10:0] address_low_next = {1'b0, request_addr[15:6]} + 11'd1;
+
     always @(posedge address_clk) begin
-        if (frame_waiting) begin
-            request_addr <= {request_hdr_base, 8'd0};
+        if (request_load) begin
+            request_addr  <= {request_hdr_base, 8'd0};
+            address_carry <= 1'b0;
+        end else if (issue) begin
+            request_addr[15:6] <= address_low_next[9:0];
+            address_carry      <= address_low_next[10];
         end else begin
-            request_addr <= request_addr + 40'd64;
+            request_addr[39:16] <= request_addr[39:16] + 24'd1;
+            address_carry       <= 1'b0;
         end
     end
 

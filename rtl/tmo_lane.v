@@ -215,8 +215,10 @@ module tmo_lane (
         end
     end
 
-    wire [511:0] payload = {32'd0, beat3, beat2, beat1, beat0};
-    wire [9:0]   field = payload[bit_pointer +: 10];
+    // The field is cut out in two steps: a 26-bit window on a 16-bit
+    // boundary here, and the shift inside the window in the next stage.
+    wire [527:0] payload = {48'd0, beat3, beat2, beat1, beat0};
+    wire [25:0]  window_next = payload[{1'b0, bit_pointer[8:4], 4'd0} +: 26];
 
     // Sample position inside its component
     wire       chroma = (component != 2'd0);
@@ -238,6 +240,37 @@ module tmo_lane (
     end
 
     // ------------------------------------------------------------------------
+    // Stage 0: payload window
+    // ------------------------------------------------------------------------
+
+    reg         valid0;
+    reg  [25:0] window;
+    reg  [3:0]  window_shift;
+    reg  [3:0]  width0;
+    reg  [1:0]  mode0;
+    reg         chroma0;
+    reg         target0;
+    reg         last0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            valid0 <= 1'b0;
+        end else begin
+            valid0 <= extracting;
+        end
+    end
+
+    always @(posedge extract_clk) begin
+        window       <= window_next;
+        window_shift <= bit_pointer[3:0];
+        width0       <= field_width;
+        mode0        <= sample_mode;
+        chroma0      <= chroma;
+        target0      <= ~write_bank;
+        last0        <= extract_end;
+    end
+
+    // ------------------------------------------------------------------------
     // Stage 1: residual and neighbours
     // ------------------------------------------------------------------------
 
@@ -249,21 +282,32 @@ module tmo_lane (
     reg        target1;
     reg        last1;
 
+    wire [9:0] window_field = window[{1'b0, window_shift} +: 10];
+
+    wire stage1_clk;
+
+    tmo_clkgate u_stage1_gate (
+        .clk     (clk),
+        .en      (valid0 | ~rst_n),
+        .test_en (test_en),
+        .gclk    (stage1_clk)
+    );
+
     always @(posedge clk) begin
         if (!rst_n) begin
             valid1 <= 1'b0;
         end else begin
-            valid1 <= extracting;
+            valid1 <= valid0;
         end
     end
 
-    always @(posedge extract_clk) begin
-        field1  <= field;
-        width1  <= field_width;
-        mode1   <= sample_mode;
-        chroma1 <= chroma;
-        target1 <= ~write_bank;
-        last1   <= extract_end;
+    always @(posedge stage1_clk) begin
+        field1  <= window_field;
+        width1  <= width0;
+        mode1   <= mode0;
+        chroma1 <= chroma0;
+        target1 <= target0;
+        last1   <= last0;
     end
 
     // Sign extension by width (width 0 gives 0)
@@ -367,8 +411,12 @@ module tmo_lane (
     end
 
     // Only the comparisons with the left sample and the final select wait for
-    // the previous sample; both sums with it are formed in parallel.
+    // the previous sample. The two sums with it are formed in parallel from
+    // their own copies of the sample register, so that synthesis cannot
+    // share one adder behind the select.
     reg  [9:0] sample;
+    reg  [9:0] sample_left;
+    reg  [9:0] sample_gradient;
     reg  [9:0] reconstructed;
 
     wire [9:0] left = sample;
@@ -377,8 +425,8 @@ module tmo_lane (
     wire       use_max = (corner3 <= left) & corner_le_above3;
     wire       take_above = use_min ? left_ge_above : (use_max & ~left_ge_above);
     wire       take_left = use_min ? ~left_ge_above : (use_max & left_ge_above);
-    wire [9:0] left_sum = left + residual3;
-    wire [9:0] gradient_sum = left + gradient3;
+    wire [9:0] left_sum = sample_left + residual3;
+    wire [9:0] gradient_sum = sample_gradient + gradient3;
 
     always @(*) begin
         case (mode3)
@@ -407,7 +455,9 @@ module tmo_lane (
     );
 
     always @(posedge sample_clk) begin
-        sample <= reconstructed;
+        sample          <= reconstructed;
+        sample_left     <= reconstructed;
+        sample_gradient <= reconstructed;
     end
 
     always @(posedge clk) begin
@@ -503,7 +553,7 @@ module tmo_lane (
         if (!rst_n) begin
             busy <= 1'b0;
         end else begin
-            busy <= loaded | extracting | valid1 | valid2 | valid3 | shift_valid | (|bank_full);
+            busy <= loaded | extracting | valid0 | valid1 | valid2 | valid3 | shift_valid | (|bank_full);
         end
     end
 

@@ -38,9 +38,13 @@ module tmo_merge #(
 
     reg  [NUM_LANES-1:0] lane;
     reg                  reading;
+    reg                  index_last;
     reg  [1:0]           count;
 
-    wire                 tile_done = reading & (rd_index == 5'd31);
+    // The last-pixel flag has its own flip-flop, because the index itself
+    // fans out to the read multiplexers of every lane.
+    wire                 tile_done = reading & index_last;
+    wire [4:0]           index_next = rd_index + {4'd0, reading};
     wire [NUM_LANES-1:0] lane_rotated = {lane[NUM_LANES-2:0], lane[NUM_LANES-1]};
     wire [NUM_LANES-1:0] lane_next = tile_done ? lane_rotated : lane;
     wire                 next_valid = |(lane_valid & lane_next);
@@ -54,12 +58,14 @@ module tmo_merge #(
         if (!rst_n) begin
             lane         <= {{(NUM_LANES - 1){1'b0}}, 1'b1};
             reading      <= 1'b0;
+            index_last   <= 1'b0;
             rd_index     <= 5'd0;
             lane_release <= {NUM_LANES{1'b0}};
         end else begin
             lane         <= lane_next;
             reading      <= read_next;
-            rd_index     <= rd_index + {4'd0, reading};
+            rd_index     <= index_next;
+            index_last   <= (index_next == 5'd31);
             lane_release <= tile_done ? lane : {NUM_LANES{1'b0}};
         end
     end
