@@ -50,8 +50,8 @@ those of the Specification, section 12.2.
      - medium
      - The first sample of each component is stored raw and the width
        covers the other samples.
-     - Case flat (flat tiles at 0, 100, 700 and 1023, width 0, width fields
-       above 10) and the model check
+     - ``test=flat`` (flat tiles at 0, 100, 700 and 1023, width 0, width
+       fields above 10) and the model check
    * - R4
      - With back-to-back frames a PQ write waits for a frame end, so a
        192-word update takes 192 frames and each frame mixes old and new
@@ -146,15 +146,16 @@ specified.
      - high
      - The port gates stay open while any transfer is outstanding. Clearing
        ``ENABLE`` stops only new descriptors.
-     - ``test=idle`` (``ENABLE`` cleared during a frame, then every beat
-       checked)
+     - ``test=flat`` (``ENABLE`` cleared while frames are in flight, every
+       beat checked, a later descriptor left waiting)
    * - L2
      - Matrix writes during streaming took effect coefficient by
        coefficient, so one frame used a mix of old and new coefficients.
      - medium
      - Writes go to a shadow set. A commit loads all nine at the next frame
        start.
-     - Case matrix (change with commit before frame 1)
+     - ``test=tables`` with the matrix case as its second case (change with
+       commit before frame 1)
    * - L3
      - After a register reset the busy synchronizer read 0 before the core's
        busy level had passed it, so a new request took an old acknowledge.

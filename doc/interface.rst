@@ -116,8 +116,8 @@ Every read is a burst of 1 to 4 beats (``m_axi_arlen`` 0 to 3) at a 16-byte
 aligned address, and no burst crosses a 64-byte boundary. Header reads are
 4-beat bursts and payload reads are 1 to 4 beats, as given in the
 Specification, section 5.2. The slave must return exactly
-``m_axi_arlen + 1`` beats for each AR, in AR order. The block counts the beats
-itself and does not check ``m_axi_rlast``.
+``m_axi_arlen + 1`` beats for each AR, in AR order, with ``m_axi_rlast`` on the
+last. The block ends a burst on ``m_axi_rlast``.
 
 ``m_axi_rready`` is 1 in every cycle that the core is out of reset, because
 space for every burst is reserved before its AR is issued. The number of
@@ -136,8 +136,10 @@ segment) at a 1 KB aligned address, so no burst crosses a 4 KB boundary.
 ``m_axi_wstrb`` is all ones and ``m_axi_wlast`` is 1 on beat 63. Bursts are
 issued in the order of the Specification, section 5.3. The W beats of a burst
 can be offered before, with or after its AW, and the slave must accept either
-order. AW and W hold their values stable from the rise of their valid until
-the handshake.
+order. In normal operation the four AWs of a segment are offered as soon as
+the segment is complete, and its W beats follow a few cycles later. AW and W
+hold their values stable from the rise of their valid until the handshake.
+The block does not wait for write responses before issuing further bursts.
 
 ``m_axi_bready`` is 1 in every cycle that the core is out of reset. A response
 with ``m_axi_bresp`` other than OKAY sets ``WR_ERROR``, and the frame still
@@ -150,9 +152,9 @@ completes. A frame is done when the response to its last burst has arrived.
 number of cycles. The block never withdraws a valid or changes its payload
 before the handshake, except in a core reset. A low ``m_axi_arready`` delays
 reads and, once the payload buffer runs dry, the pixel stream. A low
-``m_axi_awready`` or ``m_axi_wready`` is absorbed by the staging buffers for up
-to 768 cycles a segment before the pixel stream stalls. The block does not
-apply back-pressure on R or B.
+``m_axi_awready`` or ``m_axi_wready`` is absorbed by the staging buffers. The
+margin is given in the Specification, section 9.4. The block does not apply
+back-pressure on R or B.
 
 2.5 Order of reads and writes
 -----------------------------
@@ -182,9 +184,11 @@ descriptors.
 4. Interrupt
 ============
 
-``irq_frame_done`` is the level ``FRAME_DONE and IRQ_ENABLE``. It rises in the
-cycles after the write response of a frame's last burst, and falls when
-software clears ``FRAME_DONE`` or ``IRQ_ENABLE``. A frame that completes in
+``irq_frame_done`` is the level ``FRAME_DONE and IRQ_ENABLE``. ``FRAME_DONE``
+and ``FRAME_COUNT`` change at the second ``clk_core`` edge after the edge that
+takes the write response of a frame's last burst. ``RD_ERROR`` and
+``WR_ERROR`` are set a few cycles after their beat or response. The interrupt
+falls when software clears ``FRAME_DONE`` or ``IRQ_ENABLE``. A frame that completes in
 the cycle of the clear leaves ``FRAME_DONE`` set, so no completion is lost.
 ``FRAME_COUNT`` gives the number of completions since the last core reset.
 
@@ -196,8 +200,8 @@ the cycle of the clear leaves ``FRAME_DONE`` set, so no completion is lost.
 
 The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 stable and holds them until ``reg_ack`` is 1 for one ``clk_reg`` cycle. In that
-cycle the access is complete and, for a read, ``reg_rdata`` is valid.
-``reg_rdata`` holds that value until the next read completes. The master
+cycle the access is complete and, for a read, ``reg_rdata`` is valid. The
+master
 lowers ``reg_req`` in the cycle after ``reg_ack``, or keeps it high with new
 fields for the next access.
 

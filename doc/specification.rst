@@ -638,10 +638,14 @@ every 64 cycles, so the drain always keeps up.
 
 A segment is 256 pixels by 4 lines, 1,024 pixels of 4 bytes, which is 256
 beats and exactly one 256x128 macro. ``tmo_pack`` fills one buffer in 1,024
-cycles, writing one word every 4 cycles, while ``tmo_axi_wr`` drains the other
-at up to one beat a cycle. The writer needs 256 cycles of W transfers per
-segment, so the write channel may be stalled for up to 768 cycles a segment,
-or three quarters of the time, before the pixel stream stalls.
+cycles, writing one word every 4 cycles, while ``tmo_axi_wr`` drains the other.
+The pixel stream therefore needs 0.25 write beats a cycle. The writer moves
+close to one beat a cycle while ``m_axi_wready`` is high, so the write channel
+may be stalled for up to 768 cycles a segment in long stretches before the
+pixel stream stalls. Each short stall with both W registers full costs the
+writer about 3 cycles, because the staging read that found no free register
+is repeated. With ``m_axi_wready`` low at random in 25% of the cycles the
+writer still moves about 0.53 beats a cycle, twice the need.
 
 9.5 AXI port budget
 -------------------
