@@ -24,11 +24,11 @@ module tmo_lane (
     output wire           rd_valid,
     input  wire [4:0]     rd_index,
     input  wire           rd_release,
-    output wire [9:0]     rd_y,
-    output wire [9:0]     rd_cb,
-    output wire [9:0]     rd_cr,
-    output wire           rd_first,
-    output wire           rd_last,
+    output reg  [9:0]     rd_y,
+    output reg  [9:0]     rd_cb,
+    output reg  [9:0]     rd_cr,
+    output reg            rd_first,
+    output reg            rd_last,
 
     output reg            busy
 );
@@ -539,11 +539,24 @@ module tmo_lane (
     wire [5:0] cr_index = {3'b101, chroma_index};
 
     assign rd_valid = bank_full[read_bank];
-    assign rd_first = bank_first[read_bank];
-    assign rd_last = bank_last[read_bank];
-    assign rd_y = read_bank ? bank1[{1'b0, rd_index}] : bank0[{1'b0, rd_index}];
-    assign rd_cb = read_bank ? bank1[cb_index] : bank0[cb_index];
-    assign rd_cr = read_bank ? bank1[cr_index] : bank0[cr_index];
+
+    // Read data follows its index by one cycle
+    wire read_clk;
+
+    tmo_clkgate u_read_gate (
+        .clk     (clk),
+        .en      (rd_valid | ~rst_n),
+        .test_en (test_en),
+        .gclk    (read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        rd_y     <= read_bank ? bank1[{1'b0, rd_index}] : bank0[{1'b0, rd_index}];
+        rd_cb    <= read_bank ? bank1[cb_index] : bank0[cb_index];
+        rd_cr    <= read_bank ? bank1[cr_index] : bank0[cr_index];
+        rd_first <= bank_first[read_bank];
+        rd_last  <= bank_last[read_bank];
+    end
 
     // ------------------------------------------------------------------------
     // Activity

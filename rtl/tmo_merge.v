@@ -33,13 +33,14 @@ module tmo_merge #(
 );
 
     // ------------------------------------------------------------------------
-    // Lane and pixel sequence
+    // Index stage
     // ------------------------------------------------------------------------
 
     reg  [NUM_LANES-1:0] lane;
     reg                  reading;
     reg                  index_last;
-    reg  [1:0]           count;
+    reg                  data_valid;
+    reg  [2:0]           count;
 
     // The last-pixel flag has its own flip-flop, because the index itself
     // fans out to the read multiplexers of every lane.
@@ -51,7 +52,7 @@ module tmo_merge #(
 
     // A read is started only when the buffer holds a place for it even if no
     // pixel leaves, so the read decision never waits on the downstream ready.
-    wire                 room = ({1'b0, count} + {2'b00, reading}) < 3'd3;
+    wire                 room = ({1'b0, count} + {3'd0, reading} + {3'd0, data_valid}) < 4'd4;
     wire                 read_next = next_valid & room;
 
     always @(posedge clk) begin
@@ -71,8 +72,35 @@ module tmo_merge #(
     end
 
     // ------------------------------------------------------------------------
-    // Lane select
+    // Data stage
     // ------------------------------------------------------------------------
+
+    reg  [NUM_LANES-1:0] data_lane;
+    reg                  data_first_pixel;
+    reg                  data_last_pixel;
+
+    wire data_clk;
+
+    tmo_clkgate u_data_gate (
+        .clk     (clk),
+        .en      (reading | ~rst_n),
+        .test_en (test_en),
+        .gclk    (data_clk)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            data_valid <= 1'b0;
+        end else begin
+            data_valid <= reading;
+        end
+    end
+
+    always @(posedge data_clk) begin
+        data_lane        <= lane;
+        data_first_pixel <= (rd_index == 5'd0);
+        data_last_pixel  <= index_last;
+    end
 
     reg  [9:0] pick_y;
     reg  [9:0] pick_cb;
@@ -89,87 +117,68 @@ module tmo_merge #(
         pick_first = 1'b0;
         pick_last  = 1'b0;
         for (k = 0; k < NUM_LANES; k = k + 1) begin
-            pick_y     = pick_y | (lane_y[10*k +: 10] & {10{lane[k]}});
-            pick_cb    = pick_cb | (lane_cb[10*k +: 10] & {10{lane[k]}});
-            pick_cr    = pick_cr | (lane_cr[10*k +: 10] & {10{lane[k]}});
-            pick_first = pick_first | (lane_first[k] & lane[k]);
-            pick_last  = pick_last | (lane_last[k] & lane[k]);
+            pick_y     = pick_y | (lane_y[10*k +: 10] & {10{data_lane[k]}});
+            pick_cb    = pick_cb | (lane_cb[10*k +: 10] & {10{data_lane[k]}});
+            pick_cr    = pick_cr | (lane_cr[10*k +: 10] & {10{data_lane[k]}});
+            pick_first = pick_first | (lane_first[k] & data_lane[k]);
+            pick_last  = pick_last | (lane_last[k] & data_lane[k]);
         end
     end
 
-    wire       pick_sof = pick_first & (rd_index == 5'd0);
-    wire       pick_eof = pick_last & (rd_index == 5'd31);
-    wire [31:0] pick = {pick_eof, pick_sof, pick_cr, pick_cb, pick_y};
+    wire [31:0] pick = {pick_last & data_last_pixel, pick_first & data_first_pixel, pick_cr, pick_cb, pick_y};
 
     // ------------------------------------------------------------------------
     // Output buffer
     // ------------------------------------------------------------------------
 
-    reg  [2:0]  write_slot;
-    reg  [2:0]  read_slot;
-    reg  [31:0] entry0;
-    reg  [31:0] entry1;
-    reg  [31:0] entry2;
+    reg  [3:0]   write_slot;
+    reg  [3:0]   read_slot;
+    wire [127:0] entries;
 
-    wire entry0_clk;
-    wire entry1_clk;
-    wire entry2_clk;
+    genvar e;
 
-    tmo_clkgate u_entry0_gate (
-        .clk     (clk),
-        .en      (reading & write_slot[0] | ~rst_n),
-        .test_en (test_en),
-        .gclk    (entry0_clk)
-    );
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : gen_entry
+            wire       entry_clk;
+            reg [31:0] entry;
 
-    tmo_clkgate u_entry1_gate (
-        .clk     (clk),
-        .en      (reading & write_slot[1] | ~rst_n),
-        .test_en (test_en),
-        .gclk    (entry1_clk)
-    );
+            tmo_clkgate u_entry_gate (
+                .clk     (clk),
+                .en      (data_valid & write_slot[e] | ~rst_n),
+                .test_en (test_en),
+                .gclk    (entry_clk)
+            );
 
-    tmo_clkgate u_entry2_gate (
-        .clk     (clk),
-        .en      (reading & write_slot[2] | ~rst_n),
-        .test_en (test_en),
-        .gclk    (entry2_clk)
-    );
+            always @(posedge entry_clk) begin
+                entry <= pick;
+            end
 
-    always @(posedge entry0_clk) begin
-        entry0 <= pick;
-    end
-
-    always @(posedge entry1_clk) begin
-        entry1 <= pick;
-    end
-
-    always @(posedge entry2_clk) begin
-        entry2 <= pick;
-    end
+            assign entries[32*e +: 32] = entry & {32{read_slot[e]}};
+        end
+    endgenerate
 
     wire       pop = out_valid & out_ready;
-    wire [1:0] count_next = count + {1'b0, reading} - {1'b0, pop};
+    wire [2:0] count_next = count + {2'd0, data_valid} - {2'd0, pop};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_slot <= 3'b001;
-            read_slot  <= 3'b001;
-            count      <= 2'd0;
+            write_slot <= 4'b0001;
+            read_slot  <= 4'b0001;
+            count      <= 3'd0;
             out_valid  <= 1'b0;
         end else begin
-            if (reading) begin
-                write_slot <= {write_slot[1:0], write_slot[2]};
+            if (data_valid) begin
+                write_slot <= {write_slot[2:0], write_slot[3]};
             end
             if (pop) begin
-                read_slot <= {read_slot[1:0], read_slot[2]};
+                read_slot <= {read_slot[2:0], read_slot[3]};
             end
             count     <= count_next;
-            out_valid <= (count_next != 2'd0);
+            out_valid <= (count_next != 3'd0);
         end
     end
 
-    wire [31:0] head = (entry0 & {32{read_slot[0]}}) | (entry1 & {32{read_slot[1]}}) | (entry2 & {32{read_slot[2]}});
+    wire [31:0] head = entries[31:0] | entries[63:32] | entries[95:64] | entries[127:96];
 
     assign out_y = head[9:0];
     assign out_cb = head[19:10];
@@ -181,7 +190,7 @@ module tmo_merge #(
         if (!rst_n) begin
             busy <= 1'b0;
         end else begin
-            busy <= reading | (count != 2'd0);
+            busy <= reading | data_valid | (count != 3'd0);
         end
     end
 
