@@ -59,7 +59,9 @@ module tmo_fetch #(
 
     reg         held;
     reg         held_fresh;
-    reg  [16:0] address_low;
+    reg         held_second;
+    reg  [12:0] address_low;
+    reg  [12:0] address_middle;
     reg  [3:0]  held_width_y;
     reg  [3:0]  held_width_cb;
     reg  [3:0]  held_width_cr;
@@ -110,14 +112,15 @@ module tmo_fetch #(
 
     // The issue decision is registered, so that it can open the gates of the
     // request and queue registers directly. A header is issued no earlier
-    // than the second cycle after it is taken, once its burst length and the
-    // low half of its address are ready.
-    wire issue_next = held & ~held_fresh & ~issue & ~ar_valid_next & ~queue_count[4] & (free_slots > {4'd0, held_len});
+    // than the third cycle after it is taken, once its burst length and the
+    // lower parts of its address are ready.
+    wire issue_next = held & ~held_fresh & ~held_second & ~issue & ~ar_valid_next & ~queue_count[4] & (free_slots > {4'd0, held_len});
 
     always @(posedge clk) begin
         if (!rst_n) begin
             held         <= 1'b0;
             held_fresh   <= 1'b0;
+            held_second  <= 1'b0;
             hd_ready     <= 1'b0;
             issue        <= 1'b0;
             pay_ar_valid <= 1'b0;
@@ -126,6 +129,7 @@ module tmo_fetch #(
         end else begin
             held         <= held_next;
             held_fresh   <= take;
+            held_second  <= held_fresh;
             hd_ready     <= ~held_next;
             issue        <= issue_next;
             pay_ar_valid <= ar_valid_next;
@@ -135,6 +139,7 @@ module tmo_fetch #(
     end
 
     wire low_clk;
+    wire middle_clk;
 
     tmo_clkgate u_low_gate (
         .clk     (clk),
@@ -143,20 +148,102 @@ module tmo_fetch #(
         .gclk    (low_clk)
     );
 
-    // Payload bits 30 + 31 * WY + 7 * (WCB + WCR), at most 480
-    wire [4:0] chroma_width_sum = {1'b0, held_width_cb} + {1'b0, held_width_cr};
-    wire [8:0] luma_bits = {held_width_y, 5'd0} - {5'd0, held_width_y};
-    wire [7:0] chroma_bits = {chroma_width_sum, 3'd0} - {3'd0, chroma_width_sum};
-    wire [8:0] payload_bits = luma_bits + {1'b0, chroma_bits} + 9'd30;
-    wire [1:0] burst_len = {1'b0, payload_bits > 9'd128} + {1'b0, payload_bits > 9'd256} + {1'b0, payload_bits > 9'd384};
+    tmo_clkgate u_middle_gate (
+        .clk     (clk),
+        .en      (held_second | ~rst_n),
+        .test_en (test_en),
+        .gclk    (middle_clk)
+    );
 
-    // Payload address bits 39:8 are PAY_BASE plus OFFSET[19:2]
+    // A payload of 30 + 31 * WY + 7 * (WCB + WCR) bits takes 2, 3 or 4 beats
+    // from the smallest chroma width sum below, by luma width.
+    reg  [4:0] two_beats;
+    reg  [4:0] three_beats;
+    reg  [4:0] four_beats;
+
+    always @(*) begin
+        case (held_width_y)
+            4'd0 : begin
+                two_beats   = 5'd15;
+                three_beats = 5'd21;
+                four_beats  = 5'd21;
+            end
+            4'd1 : begin
+                two_beats   = 5'd10;
+                three_beats = 5'd21;
+                four_beats  = 5'd21;
+            end
+            4'd2 : begin
+                two_beats   = 5'd6;
+                three_beats = 5'd21;
+                four_beats  = 5'd21;
+            end
+            4'd3 : begin
+                two_beats   = 5'd1;
+                three_beats = 5'd20;
+                four_beats  = 5'd21;
+            end
+            4'd4 : begin
+                two_beats   = 5'd0;
+                three_beats = 5'd15;
+                four_beats  = 5'd21;
+            end
+            4'd5 : begin
+                two_beats   = 5'd0;
+                three_beats = 5'd11;
+                four_beats  = 5'd21;
+            end
+            4'd6 : begin
+                two_beats   = 5'd0;
+                three_beats = 5'd6;
+                four_beats  = 5'd21;
+            end
+            4'd7 : begin
+                two_beats   = 5'd0;
+                three_beats = 5'd2;
+                four_beats  = 5'd20;
+            end
+            4'd8 : begin
+                two_beats   = 5'd0;
+                three_beats = 5'd0;
+                four_beats  = 5'd16;
+            end
+            4'd9 : begin
+                two_beats   = 5'd0;
+                three_beats = 5'd0;
+                four_beats  = 5'd11;
+            end
+            4'd10: begin
+                two_beats   = 5'd0;
+                three_beats = 5'd0;
+                four_beats  = 5'd7;
+            end
+            default: begin
+                two_beats   = 5'd0;
+                three_beats = 5'd0;
+                four_beats  = 5'd7;
+            end
+        endcase
+    end
+
+    wire [4:0] chroma_width_sum = {1'b0, held_width_cb} + {1'b0, held_width_cr};
+    wire       beats_over_one = (chroma_width_sum >= two_beats);
+    wire       beats_over_two = (chroma_width_sum >= three_beats);
+    wire       beats_over_three = (chroma_width_sum >= four_beats);
+    wire [1:0] burst_len = {beats_over_two, beats_over_one ^ beats_over_two ^ beats_over_three};
+
+    // Payload address bits 39:8 are PAY_BASE plus OFFSET[19:2], added in
+    // three parts over three cycles.
     always @(posedge low_clk) begin
-        address_low <= {1'b0, held_pay_base[15:0]} + {1'b0, held_offset[17:2]};
+        address_low <= {1'b0, held_pay_base[11:0]} + {1'b0, held_offset[13:2]};
         held_len    <= burst_len;
     end
 
-    wire [15:0] address_high = held_pay_base[31:16] + {14'd0, held_offset[19:18]} + {15'd0, address_low[16]};
+    always @(posedge middle_clk) begin
+        address_middle <= {1'b0, held_pay_base[23:12]} + {7'd0, held_offset[19:14]} + {12'd0, address_low[12]};
+    end
+
+    wire [7:0] address_high = held_pay_base[31:24] + {7'd0, address_middle[12]};
 
     wire request_clk;
 
@@ -168,7 +255,7 @@ module tmo_fetch #(
     );
 
     always @(posedge request_clk) begin
-        pay_ar_addr <= {address_high, address_low[15:0], held_offset[1:0], 6'd0};
+        pay_ar_addr <= {address_high, address_middle[11:0], address_low[11:0], held_offset[1:0], 6'd0};
         pay_ar_len  <= held_len;
     end
 

@@ -89,6 +89,7 @@ module tmo_hdr (
     reg  [9:0]  request_row;
     reg  [39:0] request_addr;
     reg         address_carry;
+    reg         address_carry_high;
     reg         issue;
     reg  [2:0]  landing_reserved;
     reg  [8:0]  issued_words;
@@ -153,7 +154,7 @@ module tmo_hdr (
 
     tmo_clkgate u_address_gate (
         .clk     (clk),
-        .en      (request_load | issue | address_carry | ~rst_n),
+        .en      (request_load | issue | address_carry | address_carry_high | ~rst_n),
         .test_en (test_en),
         .gclk    (address_clk)
     );
@@ -165,20 +166,28 @@ module tmo_hdr (
         .gclk    (ar_clk)
     );
 
-    // Bursts are hundreds of cycles apart, so the carry into the upper
-    // address bits is taken one cycle after each increment.
+    // Bursts are many cycles apart, so each carry into the upper address
+    // bits is taken one cycle after the increment below it.
     wire [10:0] address_low_next = {1'b0, request_addr[15:6]} + 11'd1;
+    wire [12:0] address_middle_next = {1'b0, request_addr[27:16]} + 13'd1;
 
     always @(posedge address_clk) begin
         if (request_load) begin
-            request_addr  <= {request_hdr_base, 8'd0};
-            address_carry <= 1'b0;
+            request_addr       <= {request_hdr_base, 8'd0};
+            address_carry      <= 1'b0;
+            address_carry_high <= 1'b0;
         end else if (issue) begin
             request_addr[15:6] <= address_low_next[9:0];
             address_carry      <= address_low_next[10];
-        end else begin
-            request_addr[39:16] <= request_addr[39:16] + 24'd1;
+            address_carry_high <= 1'b0;
+        end else if (address_carry) begin
+            request_addr[27:16] <= address_middle_next[11:0];
             address_carry       <= 1'b0;
+            address_carry_high  <= address_middle_next[12];
+        end else begin
+            request_addr[39:28] <= request_addr[39:28] + 12'd1;
+            address_carry       <= 1'b0;
+            address_carry_high  <= 1'b0;
         end
     end
 
