@@ -133,6 +133,8 @@ module tmo_axi_rd (
 
     reg  [1:0] fill_slot;
     reg        out_slot;
+    reg        out_slot_low;
+    reg        out_slot_high;
 
     wire request = hdr_ar_valid | pay_ar_valid;
     wire open_slot = |(fill_slot & ~slot_valid) & tag_room;
@@ -184,13 +186,19 @@ module tmo_axi_rd (
     wire [1:0] slot_filled = fill_slot & {2{fill}};
     wire [1:0] slot_valid_next = (slot_valid & ~slot_taken) | slot_filled;
 
+    // The output pointer has three equal copies, so that no copy drives
+    // more than about twenty output multiplexers.
     always @(posedge port_clk) begin
         if (!rst_n) begin
-            slot_valid <= 2'b00;
-            out_slot   <= 1'b0;
+            slot_valid    <= 2'b00;
+            out_slot      <= 1'b0;
+            out_slot_low  <= 1'b0;
+            out_slot_high <= 1'b0;
         end else begin
-            slot_valid <= slot_valid_next;
-            out_slot   <= out_slot ^ accepted;
+            slot_valid    <= slot_valid_next;
+            out_slot      <= out_slot ^ accepted;
+            out_slot_low  <= out_slot ^ accepted;
+            out_slot_high <= out_slot ^ accepted;
         end
     end
 
@@ -207,8 +215,9 @@ module tmo_axi_rd (
     end
 
     assign m_axi_arvalid = out_valid & rst_n;
-    assign m_axi_araddr = out_slot ? slot1_addr : slot0_addr;
-    assign m_axi_arlen = {6'd0, out_slot ? slot1_len : slot0_len};
+    assign m_axi_araddr[19:0] = out_slot_low ? slot1_addr[19:0] : slot0_addr[19:0];
+    assign m_axi_araddr[39:20] = out_slot_high ? slot1_addr[39:20] : slot0_addr[39:20];
+    assign m_axi_arlen = {6'd0, out_slot_high ? slot1_len : slot0_len};
 
     assign busy = active | rvalid_q;
 

@@ -182,7 +182,7 @@ module tmo_front #(
     wire [10*NUM_LANES-1:0] lane_cr;
     wire [NUM_LANES-1:0]    lane_release;
     wire [NUM_LANES-1:0]    lane_busy;
-    wire [4:0]              rd_index;
+    wire [4:0]              rd_index_next;
 
     genvar n;
 
@@ -203,7 +203,7 @@ module tmo_front #(
                 .tile_first      (tile_first),
                 .tile_last       (tile_last),
                 .rd_valid        (lane_valid[n]),
-                .rd_index        (rd_index),
+                .rd_index_next   (rd_index_next),
                 .rd_release      (lane_release[n]),
                 .rd_y            (lane_y[10*n +: 10]),
                 .rd_cb           (lane_cb[10*n +: 10]),
@@ -224,25 +224,25 @@ module tmo_front #(
     tmo_merge #(
         .NUM_LANES (NUM_LANES)
     ) u_merge (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .test_en      (test_en),
-        .lane_valid   (lane_valid),
-        .lane_first   (lane_first),
-        .lane_last    (lane_last),
-        .lane_y       (lane_y),
-        .lane_cb      (lane_cb),
-        .lane_cr      (lane_cr),
-        .rd_index     (rd_index),
-        .lane_release (lane_release),
-        .out_valid    (out_valid),
-        .out_ready    (out_ready),
-        .out_y        (out_y),
-        .out_cb       (out_cb),
-        .out_cr       (out_cr),
-        .out_sof      (out_sof),
-        .out_eof      (out_eof),
-        .busy         (merge_busy)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .test_en       (test_en),
+        .lane_valid    (lane_valid),
+        .lane_first    (lane_first),
+        .lane_last     (lane_last),
+        .lane_y        (lane_y),
+        .lane_cb       (lane_cb),
+        .lane_cr       (lane_cr),
+        .rd_index_next (rd_index_next),
+        .lane_release  (lane_release),
+        .out_valid     (out_valid),
+        .out_ready     (out_ready),
+        .out_y         (out_y),
+        .out_cb        (out_cb),
+        .out_cr        (out_cr),
+        .out_sof       (out_sof),
+        .out_eof       (out_eof),
+        .busy          (merge_busy)
     );
 
     // ------------------------------------------------------------------------

@@ -22,7 +22,7 @@ module tmo_lane (
 
     // Decoded tile read by the merge unit
     output wire           rd_valid,
-    input  wire [4:0]     rd_index,
+    input  wire [4:0]     rd_index_next,
     input  wire           rd_release,
     output reg  [9:0]     rd_y,
     output reg  [9:0]     rd_cb,
@@ -533,6 +533,16 @@ module tmo_lane (
     // ------------------------------------------------------------------------
     // Read port
     // ------------------------------------------------------------------------
+
+    reg  [4:0] rd_index;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rd_index <= 5'd0;
+        end else begin
+            rd_index <= rd_index_next;
+        end
+    end
 
     wire [2:0] chroma_index = {rd_index[4], rd_index[2:1]};
     wire [5:0] cb_index = {3'b100, chroma_index};

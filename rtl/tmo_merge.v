@@ -17,7 +17,7 @@ module tmo_merge #(
     input  wire [10*NUM_LANES-1:0]   lane_y,
     input  wire [10*NUM_LANES-1:0]   lane_cb,
     input  wire [10*NUM_LANES-1:0]   lane_cr,
-    output reg  [4:0]                rd_index,
+    output wire [4:0]                rd_index_next,
     output reg  [NUM_LANES-1:0]      lane_release,
 
     // Pixel stream
@@ -37,15 +37,17 @@ module tmo_merge #(
     // ------------------------------------------------------------------------
 
     reg  [NUM_LANES-1:0] lane;
+    reg  [4:0]           rd_index;
     reg                  reading;
     reg                  index_last;
     reg                  data_valid;
     reg  [2:0]           count;
 
-    // The last-pixel flag has its own flip-flop, because the index itself
-    // fans out to the read multiplexers of every lane.
+    // Each lane keeps its own copy of the index for its read multiplexers
     wire                 tile_done = reading & index_last;
     wire [4:0]           index_next = rd_index + {4'd0, reading};
+
+    assign rd_index_next = index_next;
     wire [NUM_LANES-1:0] lane_rotated = {lane[NUM_LANES-2:0], lane[NUM_LANES-1]};
     wire [NUM_LANES-1:0] lane_next = tile_done ? lane_rotated : lane;
     wire                 next_valid = |(lane_valid & lane_next);
