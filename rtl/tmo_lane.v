@@ -22,7 +22,7 @@ module tmo_lane (
 
     // Decoded tile read by the merge unit
     output wire           rd_valid,
-    input  wire [4:0]     rd_index_next,
+    input  wire [4:0]     rd_index,
     input  wire           rd_release,
     output reg  [9:0]     rd_y,
     output reg  [9:0]     rd_cb,
@@ -534,17 +534,19 @@ module tmo_lane (
     // Read port
     // ------------------------------------------------------------------------
 
-    reg  [4:0] rd_index;
+    // The index arrives one cycle ahead and is held in a register of each
+    // lane, so that no single flip-flop drives the multiplexers of all lanes.
+    reg  [4:0] read_index;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            rd_index <= 5'd0;
+            read_index <= 5'd0;
         end else begin
-            rd_index <= rd_index_next;
+            read_index <= rd_index;
         end
     end
 
-    wire [2:0] chroma_index = {rd_index[4], rd_index[2:1]};
+    wire [2:0] chroma_index = {read_index[4], read_index[2:1]};
     wire [5:0] cb_index = {3'b100, chroma_index};
     wire [5:0] cr_index = {3'b101, chroma_index};
 
@@ -561,7 +563,7 @@ module tmo_lane (
     );
 
     always @(posedge read_clk) begin
-        rd_y     <= read_bank ? bank1[{1'b0, rd_index}] : bank0[{1'b0, rd_index}];
+        rd_y     <= read_bank ? bank1[{1'b0, read_index}] : bank0[{1'b0, read_index}];
         rd_cb    <= read_bank ? bank1[cb_index] : bank0[cb_index];
         rd_cr    <= read_bank ? bank1[cr_index] : bank0[cr_index];
         rd_first <= bank_first[read_bank];

@@ -17,7 +17,7 @@ module tmo_merge #(
     input  wire [10*NUM_LANES-1:0]   lane_y,
     input  wire [10*NUM_LANES-1:0]   lane_cb,
     input  wire [10*NUM_LANES-1:0]   lane_cr,
-    output wire [4:0]                rd_index_next,
+    output wire [4:0]                rd_index,
     output reg  [NUM_LANES-1:0]      lane_release,
 
     // Pixel stream
@@ -37,17 +37,17 @@ module tmo_merge #(
     // ------------------------------------------------------------------------
 
     reg  [NUM_LANES-1:0] lane;
-    reg  [4:0]           rd_index;
+    reg  [4:0]           index;
     reg                  reading;
     reg                  index_last;
     reg                  data_valid;
     reg  [2:0]           count;
 
-    // Each lane keeps its own copy of the index for its read multiplexers
+    // Each lane registers the next index into its own copy
     wire                 tile_done = reading & index_last;
-    wire [4:0]           index_next = rd_index + {4'd0, reading};
+    wire [4:0]           index_next = index + {4'd0, reading};
 
-    assign rd_index_next = index_next;
+    assign rd_index = index_next;
     wire [NUM_LANES-1:0] lane_rotated = {lane[NUM_LANES-2:0], lane[NUM_LANES-1]};
     wire [NUM_LANES-1:0] lane_next = tile_done ? lane_rotated : lane;
     wire                 next_valid = |(lane_valid & lane_next);
@@ -62,12 +62,12 @@ module tmo_merge #(
             lane         <= {{(NUM_LANES - 1){1'b0}}, 1'b1};
             reading      <= 1'b0;
             index_last   <= 1'b0;
-            rd_index     <= 5'd0;
+            index        <= 5'd0;
             lane_release <= {NUM_LANES{1'b0}};
         end else begin
             lane         <= lane_next;
             reading      <= read_next;
-            rd_index     <= index_next;
+            index        <= index_next;
             index_last   <= (index_next == 5'd31);
             lane_release <= tile_done ? lane : {NUM_LANES{1'b0}};
         end
@@ -100,7 +100,7 @@ module tmo_merge #(
 
     always @(posedge data_clk) begin
         data_lane        <= lane;
-        data_first_pixel <= (rd_index == 5'd0);
+        data_first_pixel <= (index == 5'd0);
         data_last_pixel  <= index_last;
     end
 
