@@ -36,7 +36,7 @@ those of the Specification, section 12.2.
      - ``test=wide`` (512 headers in one tile row, back-to-back header beats)
    * - R2
      - With 16 beats of payload buffer, incompressible tiles keep full rate
-       only to about 92 cycles of read latency. At 330 cycles the block runs
+       only to about 112 cycles of read latency. At 330 cycles the block runs
        at 0.41 pixel a cycle.
      - high
      - A 32-beat buffer. Full rate is specified up to 200 cycles of read

@@ -114,15 +114,14 @@ AxQOS        0
 
 Every read is a burst of 1 to 4 beats (``m_axi_arlen`` 0 to 3) at a 16-byte
 aligned address, and no burst crosses a 64-byte boundary. Header reads are
-4-beat bursts and payload reads are 1 to 4 beats, as given in the
+always 4-beat bursts and payload reads are 1 to 4 beats, as given in the
 Specification, section 5.2. The slave must return exactly
 ``m_axi_arlen + 1`` beats for each AR, in AR order, with ``m_axi_rlast`` on the
 last. The block ends a burst on ``m_axi_rlast``.
 
 ``m_axi_rready`` is 1 in every cycle that the core is out of reset, because
-space for every burst is reserved before its AR is issued. The number of
-reads outstanding is limited only by that space (32 payload beats and 4
-header beats). ``m_axi_arvalid``, ``m_axi_araddr`` and ``m_axi_arlen`` stay
+space for every burst is reserved before its AR is issued. At most 16 payload
+bursts (32 beats) and one header burst are outstanding. ``m_axi_arvalid``, ``m_axi_araddr`` and ``m_axi_arlen`` stay
 stable from the rise of ``m_axi_arvalid`` until ``m_axi_arready`` is 1.
 
 A beat with ``m_axi_rresp`` other than OKAY (SLVERR or DECERR) sets

@@ -482,10 +482,9 @@ The word layout and access pattern of each macro are given below.
 ===============  ===============================  ==============================
 Memory           Word                             Access
 ===============  ===============================  ==============================
-``u_hdr_cache``  Two headers, the even tile in    Written from the landing FIFO
-                 bits 31:0, the odd in 63:32.     one word a free cycle, one read
-                 Word ``n mod 256`` holds tiles   per two tiles
-                 ``2n`` and ``2n + 1``
+``u_hdr_cache``  Slot ``2w`` in bits 31:0 and     Written from the landing FIFO
+                 slot ``2w + 1`` in bits 63:32    one word a free cycle, one read
+                 of word ``w``                    per two tiles
 ``u_pq_lutc``    Word ``i`` of ``T_c`` as in      One read a pixel, writes only
                  section 4.2                      from the register file
 ``u_hist``       ``{sum[39:0], count[23:0]}`` of  Read and write each cycle
@@ -497,9 +496,13 @@ Memory           Word                             Access
                                                   cycle
 ===============  ===============================  ==============================
 
-The header cache is a circular buffer of 512 headers. Headers of a tile row
-are written in tile order and a word is free again once both of its tiles
-have been handed to a lane.
+The header cache is a circular buffer of 512 header slots used as a FIFO
+across frames. Tile ``n`` of a frame sits in slot ``(h + n) mod 512``, with
+``h`` the number of headers of earlier frames since reset. A frame holds a
+multiple of 32 tiles, so a word never holds headers of two frames. A word is
+free again once both of its tiles have been handed to a lane. The headers of
+the next frame may be fetched while the current frame is read out of the
+cache.
 
 7.3 Contents after reset
 ------------------------
@@ -596,30 +599,31 @@ their ports.
 9.1 Decode lanes
 ----------------
 
-A tile holds 48 samples, and a lane reconstructs one sample a cycle, so two
-lanes deliver a tile every 24 cycles on average. The pixel stream takes a
-tile every 32 cycles. Two lanes therefore carry the 1.5 samples per pixel of
-4:2:0 with a third to spare, and each lane may spend up to 16 cycles a tile on
-loading and hand-over before the rate drops. A third lane raises the spare to
-two thirds.
+A tile holds 48 samples, and a lane reconstructs one sample a cycle. With
+its pipeline a lane turns a tile around in about 53 cycles, so two lanes
+deliver a tile about every 27 cycles. The pixel stream takes a tile every 32
+cycles. Two lanes therefore carry the 1.5 samples per pixel of 4:2:0 with a
+sixth to spare after their overhead, and a third without it. A third lane
+raises the spare to three quarters.
 
 9.2 Payload buffer and read latency
 -----------------------------------
 
 An incompressible tile is 480 bits and takes 4 beats, so full rate needs one
 payload beat every 8 cycles. A buffer slot is reserved when its AR is issued
-and freed when the lane has copied the tile into its own payload register.
-A slot is therefore held for the read latency ``L`` plus the issue and return
-pipeline (about 12 cycles) plus the wait for a lane. With a lane copying a
-tile as soon as it arrives, that wait is at most one tile decode (24 cycles).
-Full rate holds while::
+and freed when a lane has copied the tile into its own payload register. A
+slot is therefore held for the read latency ``L`` plus about 16 cycles of
+issue (6), return (2) and hand-over to a lane (2 plus one a beat). Full rate
+holds while::
 
-    (L + 12 + 24) / 8 <= 32 beats        that is  L <= 220 cycles
+    (L + 16) / 8 <= 32 beats        that is  L <= 240 cycles
 
-The specification states full rate up to 200 cycles (about 180 ns), which
-leaves 20 cycles of margin. On compressed content a tile takes fewer beats,
-and the tolerated latency grows in proportion. A 16-beat buffer would hold
-full rate only to 92 cycles.
+The front end was measured at full rate up to 240 cycles and at 942 pixels
+per 1000 cycles at 260. The specification states full rate up to 200 cycles
+(about 180 ns), which leaves 40 cycles of margin. On compressed content a
+tile takes fewer beats, and the tolerated latency grows in proportion. A
+16-beat buffer would hold full rate only to 112 cycles. At most 16 payload
+bursts and one header burst are outstanding.
 
 9.3 Header cache
 ----------------
