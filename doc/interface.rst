@@ -121,8 +121,9 @@ last. The block ends a burst on ``m_axi_rlast``.
 
 ``m_axi_rready`` is 1 in every cycle that the core is out of reset, because
 space for every burst is reserved before its AR is issued. At most 16 payload
-bursts (32 beats) and one header burst are outstanding. ``m_axi_arvalid``, ``m_axi_araddr`` and ``m_axi_arlen`` stay
-stable from the rise of ``m_axi_arvalid`` until ``m_axi_arready`` is 1.
+bursts (32 beats) and one header burst are outstanding. ``m_axi_arvalid``,
+``m_axi_araddr`` and ``m_axi_arlen`` stay stable from the rise of
+``m_axi_arvalid`` until ``m_axi_arready`` is 1.
 
 A beat with ``m_axi_rresp`` other than OKAY (SLVERR or DECERR) sets
 ``RD_ERROR``. Its data is used as received and the frame completes.
