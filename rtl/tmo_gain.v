@@ -285,7 +285,9 @@ module tmo_gain (
     // ------------------------------------------------------------------------
 
     // Stage 3 holds the multiplier inputs and stage 4 the redundant products.
-    // Both hold while gated, so idle multipliers do not switch.
+    // Both hold while gated, so idle multipliers do not switch. Each component
+    // is the Booth-recoded operand of its own multiplier, because recoding the
+    // shared gain would load its digits with all three arrays.
 
     reg         valid_4;
     reg         sof_4;
@@ -309,8 +311,8 @@ module tmo_gain (
         .WA (17),
         .WB (17)
     ) u_mul_r (
-        .a     ({1'b0, r_3}),
-        .b     ({1'b0, gain_3}),
+        .a     ({1'b0, gain_3}),
+        .b     ({1'b0, r_3}),
         .sum   (r_sum),
         .carry (r_carry)
     );
@@ -319,8 +321,8 @@ module tmo_gain (
         .WA (17),
         .WB (17)
     ) u_mul_g (
-        .a     ({1'b0, g_3}),
-        .b     ({1'b0, gain_3}),
+        .a     ({1'b0, gain_3}),
+        .b     ({1'b0, g_3}),
         .sum   (g_sum),
         .carry (g_carry)
     );
@@ -329,8 +331,8 @@ module tmo_gain (
         .WA (17),
         .WB (17)
     ) u_mul_b (
-        .a     ({1'b0, b_3}),
-        .b     ({1'b0, gain_3}),
+        .a     ({1'b0, gain_3}),
+        .b     ({1'b0, b_3}),
         .sum   (b_sum),
         .carry (b_carry)
     );
