@@ -16,37 +16,6 @@ module tmo_booth_mul #(
     localparam W      = WA + WB;
     localparam GROUPS = (WB + 1) / 2;
     localparam ROWS   = GROUPS + 1;
-    localparam LEVELS = level_count(ROWS);
-
-    // Rows left after each 3:2 level
-    function integer level_rows;
-        input integer rows;
-        input integer level;
-        integer n;
-        integer k;
-        begin
-            n = rows;
-            for (k = 0; k < level; k = k + 1) begin
-                n = (n / 3) * 2 + n % 3;
-            end
-            level_rows = n;
-        end
-    endfunction
-
-    function integer level_count;
-        input integer rows;
-        integer n;
-        integer k;
-        begin
-            n = rows;
-            k = 0;
-            while (n > 2) begin
-                n = (n / 3) * 2 + n % 3;
-                k = k + 1;
-            end
-            level_count = k;
-        end
-    endfunction
 
     // Field placed at a bit offset, cut to the product width
     function [W-1:0] place;
@@ -83,8 +52,6 @@ module tmo_booth_mul #(
     assign a_double = {a, 1'b0};
 
     genvar i;
-    genvar level;
-    genvar g;
 
     // Partial products
     // Recoding and selection follow "Booth Algorithm", chapter 3. Each row keeps
@@ -122,50 +89,13 @@ module tmo_booth_mul #(
     assign partial[GROUPS*W +: W] = {{(W - 1){1'b0}}, neg[GROUPS-1]} << (2 * GROUPS - 2);
 
     // Carry-save tree
-    generate
-        for (level = 0; level < LEVELS; level = level + 1) begin : g_level
-            localparam IN_ROWS  = level_rows(ROWS, level);
-            localparam OUT_ROWS = level_rows(ROWS, level + 1);
-            localparam TRIPLES  = IN_ROWS / 3;
-
-            wire [IN_ROWS*W-1:0]  rows_in;
-            wire [OUT_ROWS*W-1:0] rows_out;
-
-            if (level == 0) begin : g_first
-                assign rows_in = partial;
-            end else begin : g_next
-                assign rows_in = g_level[level-1].rows_out;
-            end
-
-            for (g = 0; g < TRIPLES; g = g + 1) begin : g_csa
-                wire [W-1:0] x;
-                wire [W-1:0] y;
-                wire [W-1:0] z;
-                wire [W-2:0] majority;
-
-                assign x = rows_in[(3 * g) * W +: W];
-                assign y = rows_in[(3 * g + 1) * W +: W];
-                assign z = rows_in[(3 * g + 2) * W +: W];
-
-                assign majority = (x[W-2:0] & y[W-2:0]) | (x[W-2:0] & z[W-2:0]) | (y[W-2:0] & z[W-2:0]);
-
-                assign rows_out[(2 * g) * W +: W] = x ^ y ^ z;
-                assign rows_out[(2 * g + 1) * W +: W] = {majority, 1'b0};
-            end
-
-            for (g = 3 * TRIPLES; g < IN_ROWS; g = g + 1) begin : g_pass
-                assign rows_out[(g - TRIPLES) * W +: W] = rows_in[g * W +: W];
-            end
-        end
-
-        // Redundant result
-        if (LEVELS == 0) begin : g_direct
-            assign sum = partial[0 +: W];
-            assign carry = partial[W +: W];
-        end else begin : g_tree
-            assign sum = g_level[LEVELS-1].rows_out[0 +: W];
-            assign carry = g_level[LEVELS-1].rows_out[W +: W];
-        end
-    endgenerate
+    tmo_csa_tree #(
+        .WIDTH (W),
+        .ROWS  (ROWS)
+    ) u_tree (
+        .rows  (partial),
+        .sum   (sum),
+        .carry (carry)
+    );
 
 endmodule
