@@ -106,7 +106,17 @@ module tmo_curve (
     // Sequence
     // ------------------------------------------------------------------------
 
-    always @(posedge clk) begin
+    wire        control_clk;
+
+    // Idle between frames until an end-of-frame report arrives
+    tmo_clkgate u_control_gate (
+        .clk     (clk),
+        .en      (curve_busy | build_done | stats_eof | lookup_eof | (stats_seen & lookup_seen) | ~rst_n),
+        .test_en (test_en),
+        .gclk    (control_clk)
+    );
+
+    always @(posedge control_clk) begin
         if (!rst_n) begin
             state <= S_INIT;
             index <= 8'd0;

@@ -25,6 +25,7 @@ module tmo_divider (
 
     wire        operand_clk;
     wire        iterate_clk;
+    wire        control_clk;
     wire [27:0] partial;
     wire        single_borrow;
     wire        double_borrow;
@@ -100,7 +101,14 @@ module tmo_divider (
     end
 
     // Step control
-    always @(posedge clk) begin
+    tmo_clkgate u_control_gate (
+        .clk     (clk),
+        .en      (start | running | done | ~rst_n),
+        .test_en (test_en),
+        .gclk    (control_clk)
+    );
+
+    always @(posedge control_clk) begin
         if (!rst_n) begin
             running <= 1'b0;
             step <= 3'd0;
