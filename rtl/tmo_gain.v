@@ -43,6 +43,7 @@ module tmo_gain (
     reg  [15:0] main_b;
     reg         main_sof;
     reg         main_eof;
+    reg  [15:0] main_peak;
     reg         spare_valid;
     reg  [15:0] spare_r;
     reg  [15:0] spare_g;
@@ -56,6 +57,10 @@ module tmo_gain (
     wire        main_load;
     wire        spare_load;
     wire        spare_valid_next;
+    wire [15:0] load_r;
+    wire [15:0] load_g;
+    wire [15:0] load_b;
+    wire [15:0] load_peak_rg;
     wire        main_clk;
     wire        spare_clk;
 
@@ -94,20 +99,20 @@ module tmo_gain (
         .gclk    (spare_clk)
     );
 
+    // Largest component, taken as the pixel enters so that the curve
+    // address path starts at a register
+    assign load_r = spare_valid ? spare_r : in_r;
+    assign load_g = spare_valid ? spare_g : in_g;
+    assign load_b = spare_valid ? spare_b : in_b;
+    assign load_peak_rg = (load_r > load_g) ? load_r : load_g;
+
     always @(posedge main_clk) begin
-        if (spare_valid) begin
-            main_r <= spare_r;
-            main_g <= spare_g;
-            main_b <= spare_b;
-            main_sof <= spare_sof;
-            main_eof <= spare_eof;
-        end else begin
-            main_r <= in_r;
-            main_g <= in_g;
-            main_b <= in_b;
-            main_sof <= in_sof;
-            main_eof <= in_eof;
-        end
+        main_r <= load_r;
+        main_g <= load_g;
+        main_b <= load_b;
+        main_sof <= spare_valid ? spare_sof : in_sof;
+        main_eof <= spare_valid ? spare_eof : in_eof;
+        main_peak <= (load_peak_rg > load_b) ? load_peak_rg : load_b;
     end
 
     always @(posedge spare_clk) begin
@@ -132,8 +137,6 @@ module tmo_gain (
     reg  [7:0]  point_1;
     reg  [3:0]  fraction_1;
 
-    wire [15:0] peak_rg;
-    wire [15:0] peak;
     wire [23:0] peak_extended;
     wire [7:0]  position;
     wire [7:0]  point;
@@ -141,22 +144,18 @@ module tmo_gain (
 
     integer     bit_index;
 
-    // Largest component
-    assign peak_rg = (main_r > main_g) ? main_r : main_g;
-    assign peak = (peak_rg > main_b) ? peak_rg : main_b;
-
     // Leading one
     always @(*) begin
         exponent = 4'd0;
         for (bit_index = 1; bit_index < 16; bit_index = bit_index + 1) begin
-            if (peak[bit_index]) begin
+            if (main_peak[bit_index]) begin
                 exponent = bit_index[3:0];
             end
         end
     end
 
     // Eight bits below the leading one
-    assign peak_extended = {peak, 8'd0};
+    assign peak_extended = {main_peak, 8'd0};
     assign position = peak_extended[exponent + 5'd7 -: 8];
     assign point = {exponent, position[7:4]};
 
