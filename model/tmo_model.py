@@ -8,6 +8,8 @@ import sys
 
 import numpy as np
 
+import oetf_table
+
 # ----------------------------------------------------------------------------
 # Constants
 # ----------------------------------------------------------------------------
@@ -415,13 +417,8 @@ def apply_matrix(red, green, blue, matrix):
     return tuple(outputs)
 
 
-def bt1886_segments():
-    starts = [(1 << (s >> 2)) * (4 + (s & 3)) / 4 for s in range(65)]
-    levels = [int(np.floor(4092 * (z / 65535) ** (1 / 2.4) + 0.5)) for z in starts]
-    return levels[:64], [levels[s + 1] - levels[s] for s in range(64)]
-
-
-BT1886_BASE, BT1886_SLOPE = bt1886_segments()
+BT1886_BASE = oetf_table.BASE
+BT1886_SLOPE = oetf_table.SLOPE
 
 
 def encode_bt1886(value):
