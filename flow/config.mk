@@ -1,0 +1,63 @@
+# ==============================================================================
+# config.mk
+# Layout settings of the tmo block
+# ==============================================================================
+
+LAYOUT_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME  = tmo
+export PLATFORM     = asap7
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+export SRAMS           = fakeram_256x64 fakeram7_64x28 fakeregfile_128x64 fakeram7_256x32 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+
+# The platform sets its own list after this file, so this one is held.
+# Flops map to DFFHQN, whose scan twin SDFH is swapped in after the floorplan.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+export SDC_FILE       = $(LAYOUT_DIR)/tmo_flow.sdc
+export SYNTH_NETLIST_FILES = $(abspath $(LAYOUT_DIR)/../build/synth/tmo.v)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# 3:2 core, where standard cells and SRAMs fill 54%
+export CORE_UTILIZATION  = 54
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN       = 2
+
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export TAPCELL_TCL         = $(LAYOUT_DIR)/tapcell.tcl
+export PDN_TCL             = $(LAYOUT_DIR)/pdn.tcl
+export IO_CONSTRAINTS      = $(LAYOUT_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(LAYOUT_DIR)/scan_swap.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.62
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_DIR)/write_global.tcl
+export POST_DETAIL_PLACE_TCL         = $(LAYOUT_DIR)/write_placed.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

@@ -1,0 +1,49 @@
+# ==============================================================================
+# pdn.tcl
+# Power grid of the tmo block
+# ==============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+# The M9 straps are the supply pins of the block
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# Rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# Local straps, also over the SRAMs
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Upper straps. Each M8 strap sits in the gap between two M6 pairs, so the
+# stacks from M5 leave no M6 landing on a strap of the other supply.
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.8 -offset 2.750
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.800 -pitch 10.8 -offset 2.750
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Stacks through M6 and M7; cuts at 78 nm keep the V6 and V7 spacing
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+
+# Cuts at 114 nm keep the V8 arrays legal
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# SRAM grid
+# ------------------------------------------------------------------------------
+
+# The SRAM supply pins are horizontal M4 stripes, crossed by the core's M5 straps
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAMS) \
+  -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+add_pdn_connect -grid sram -layers {M4 M5}
