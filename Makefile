@@ -1,0 +1,153 @@
+# ==============================================================================
+# Makefile
+# Synthesis, layout and checks of the tmo block
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+include flow/config.mk
+include tools/tools.mk
+
+RTL_DIR ?= rtl
+RTL     := $(sort $(wildcard $(RTL_DIR)/*.v))
+
+BUILD   ?= build
+SYNTH   := $(BUILD)/synth
+LAYOUT  := $(BUILD)/layout
+EQ      := $(BUILD)/equivalence
+NETLIST := $(SYNTH)/tmo.v
+
+OPENROAD ?= openroad
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
+STD_LIBS  := $(foreach vt,$(ASAP7_USE_VT),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
+TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+STD_LEFS  := $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export STD_LIBS SRAM_LIBS TECH_LEF STD_LEFS SRAM_LEFS
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+.PHONY: all synth floorplan place picture ci ci-place check-placed equivalence \
+        signoff-early check-floorplan clean
+
+all: place picture
+
+synth: $(NETLIST)
+
+floorplan: $(LAYOUT)/floorplan.def
+
+place: $(LAYOUT)/placed.def
+
+picture: $(LAYOUT)/placed.png
+
+# Continuous integration: flow through global placement and its checks
+ci: check-placed equivalence signoff-early check-floorplan
+
+ci-place: $(LAYOUT)/global.def
+
+clean:
+	rm -rf $(BUILD)/*
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(NETLIST): $(RTL) constraints/tmo_func.sdc tools/synth.tcl flow/config.mk
+	mkdir -p $(SYNTH)
+	$(SYNTHESIZE) $(RTL_DIR) constraints/tmo_func.sdc $@.new $(SYNTH)/stages $(SYNTH)/reports \
+	  2>&1 | tee $(SYNTH)/synth.log
+	mv $@.new $@
+	grep -E '^(cells|registers|area|worst slack)' $(SYNTH)/reports/results.txt
+
+# ------------------------------------------------------------------------------
+# Layout, by stage of the flow
+# ------------------------------------------------------------------------------
+
+FLOW_WORK    := $(abspath $(BUILD))/tmo
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tmo/base
+
+# The flow takes the netlist as given and never synthesizes again itself
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 $(ROUTER_SETTINGS) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_FILES := flow/config.mk flow/tmo_flow.sdc constraints/tmo_func.sdc flow/macros.tcl \
+  flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
+PLACE_FILES := flow/scan_stitch.tcl flow/write_global.tcl
+
+# A new netlist or new settings start the flow again from that stage
+$(FLOW_RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOORPLAN_FILES)
+	rm -rf $(FLOW_RESULTS) && mkdir -p $(FLOW_RESULTS)
+	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp flow/tmo_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW) floorplan
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_FILES)
+	rm -f $(FLOW_RESULTS)/3_*
+	$(FLOW) 3_3_place_gp
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/write_placed.tcl
+	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.*
+	$(FLOW) place
+
+$(LAYOUT)/floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb flow/write_db_def.tcl
+	mkdir -p $(LAYOUT)
+	DB=$< DEF=$@ $(ROUTER_RUN) flow/write_db_def.tcl
+
+$(LAYOUT)/global.def: $(FLOW_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(LAYOUT)
+	cp $(FLOW_RESULTS)/3_3_place_gp.def $@
+
+$(LAYOUT)/placed.def: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(LAYOUT)
+	cp $(FLOW_RESULTS)/3_5_place_dp.def $@
+
+$(LAYOUT)/placed.png: $(LAYOUT)/placed.def flow/picture.tcl
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Unconstrained endpoints, constraints that match nothing, macros, supplies
+check-placed: $(FLOW_RESULTS)/3_3_place_gp.odb flow/check_placed.tcl
+	mkdir -p $(LAYOUT)
+	DB=$< SDC=flow/tmo_flow.sdc $(ROUTER_RUN) flow/check_placed.tcl 2>&1 | tee $(LAYOUT)/check_placed.log
+
+# The last netlist of the placement flow against the RTL
+EQ_DIR := $(abspath $(realpath $(BUILD)))/equivalence
+
+export EQ_JOB
+
+equivalence: $(FLOW_RESULTS)/3_3_place_gp.odb $(NETLIST) flow/eq_netlist.tcl
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	cp -r $(SYNTH)/stages $(EQ_DIR)/in/stages
+	$(EQ_REFERENCE) -o $(EQ_DIR)/in/reference.v $(RTL)
+	DB=$< NETLIST=$(EQ_DIR)/in/netlist.v $(ROUTER_RUN) flow/eq_netlist.tcl
+	printf '%s\n' "$$EQ_JOB" > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQ_CHECK) job.yaml
+
+# Constraints and taps of the placed design at every mode and corner
+SIGNOFF_CONFIG ?= $(firstword $(wildcard signoff/tmo.toml) /tmp/tmo-early.toml)
+EARLY_DEF      ?= $(LAYOUT)/global.def
+
+signoff-early: $(EARLY_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff-early
+
+# Floorplan and scan targets of the placed design
+FLOORPLAN_DEF ?= $(LAYOUT)/global.def
+
+check-floorplan: $(FLOORPLAN_DEF) scripts/check_floorplan.tcl
+	DEF=$(FLOORPLAN_DEF) SYNTH_REPORT=$(SYNTH)/reports/results.txt \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
