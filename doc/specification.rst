@@ -261,7 +261,8 @@ Each new point is blended with the old point ``o_p``::
 Curve word ``p`` holds ``{G_p[15:0], S_p[15:0]}`` (gain in bits 31:16), with
 ``S_p = clip(G_(p+1) - G_p, -32768, 32767)`` for p < 255 and ``S_255 = 0``.
 Gains are unsigned Q6.10 (1024 is unity). A build takes at most 8,192 cycles
-from the last pixel at ``tmo_stats``. After each core reset the curve is set to
+from the curve lookup of the frame's last pixel in ``tmo_gain`` to the end of
+the build. After each core reset the curve is set to
 unity (``G_p = 1024``, ``S_p = 0``) and the bins are cleared before ``READY``
 rises. The first frame after a core reset is therefore mapped with unity gain.
 
@@ -508,8 +509,8 @@ cache.
 ------------------------
 
 SRAM contents are undefined after reset. After each core reset ``tmo_curve``
-writes the unity curve and clears the 128 bins before ``READY`` rises (at most
-512 ``clk_core`` cycles). The header cache and staging buffers need no
+writes the unity curve and clears the 128 bins before ``READY`` rises, 258
+``clk_core`` cycles after the synchronized reset ends. The header cache and staging buffers need no
 initialisation, because every word is written before it is read. The PQ
 tables are written by software.
 
@@ -558,7 +559,7 @@ the crossing.
 ================  ====================  ========================================
 Reset             Minimum length        Afterwards
 ================  ====================  ========================================
-``rst_core_n``    16 ``clk_core``       ``READY`` within 512 cycles, register
+``rst_core_n``    16 ``clk_core``       ``READY`` after 258 cycles, register
                   cycles                requests taken from 32 cycles
 ``rst_reg_n``     8 ``clk_reg``         next request after the core's busy
                   cycles                level is seen low
@@ -668,13 +669,17 @@ have 410 ps of delay and about 400 ps inside the block.
 9.6 Curve build and vertical blanking
 -------------------------------------
 
-A build reads the 128 bins twice to form ``N`` and the clipped total, then
-handles one bin at a time with three sequential divisions and two blended
-points. That takes about 47 cycles a bin, or about 6,300 cycles in all, and
-the bound is 8,192 cycles. A 4K120 frame of 3840 x 2160 pixels at 1.1 GHz
-leaves about 870,000 cycles of vertical blanking, a hundred times the bound.
-On short test frames the build shows as a gap between frames, which the
-throughput figure excludes (section 12.2).
+A build reads the 128 bins twice to form ``N`` and the clipped total (131
+cycles each), then handles one bin at a time with up to three sequential
+divisions and two blended points. A bin takes 44 cycles, or 36 when it is
+empty and its mean division is skipped. Only 111 bins can be reached (bins 1
+to 7, 9 to 11, 13 to 15, 17, 19, 21 and 23 need mantissa bits that a value
+below 8 does not have), so the longest build was measured at 5,773 cycles
+from the last pixel at ``tmo_stats``, against the bound of 8,192. A 4K120
+frame of 3840 x 2160 pixels at 1.1 GHz leaves about 870,000 cycles of
+vertical blanking, more than a hundred times the bound. On short test frames
+the build shows as a gap between frames, which the throughput figure excludes
+(section 12.2).
 
 9.7 Outline
 -----------
