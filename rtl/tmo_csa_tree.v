@@ -1,18 +1,18 @@
 // ============================================================================
 // tmo_csa_tree.v
-// Carry-save reduction of many rows to two
+// Carry-save reduction of many rows to a few
 // ============================================================================
 
 module tmo_csa_tree #(
-    parameter WIDTH = 16,
-    parameter ROWS  = 3
+    parameter WIDTH    = 16,
+    parameter ROWS     = 3,
+    parameter OUT_ROWS = 2
 ) (
-    input  wire [ROWS*WIDTH-1:0] rows,
-    output wire [WIDTH-1:0]      sum,
-    output wire [WIDTH-1:0]      carry
+    input  wire [ROWS*WIDTH-1:0]     rows,
+    output wire [OUT_ROWS*WIDTH-1:0] reduced
 );
 
-    localparam LEVELS = level_count(ROWS);
+    localparam LEVELS = level_count(ROWS, OUT_ROWS);
 
     // Rows left after each 3:2 level
     function integer level_rows;
@@ -31,12 +31,13 @@ module tmo_csa_tree #(
 
     function integer level_count;
         input integer count;
+        input integer last;
         integer n;
         integer k;
         begin
             n = count;
             k = 0;
-            while (n > 2) begin
+            while (n > last) begin
                 n = (n / 3) * 2 + n % 3;
                 k = k + 1;
             end
@@ -49,12 +50,12 @@ module tmo_csa_tree #(
 
     generate
         for (level = 0; level < LEVELS; level = level + 1) begin : g_level
-            localparam IN_ROWS  = level_rows(ROWS, level);
-            localparam OUT_ROWS = level_rows(ROWS, level + 1);
-            localparam TRIPLES  = IN_ROWS / 3;
+            localparam IN_ROWS   = level_rows(ROWS, level);
+            localparam NEXT_ROWS = level_rows(ROWS, level + 1);
+            localparam TRIPLES   = IN_ROWS / 3;
 
-            wire [IN_ROWS*WIDTH-1:0]  rows_in;
-            wire [OUT_ROWS*WIDTH-1:0] rows_out;
+            wire [IN_ROWS*WIDTH-1:0]   rows_in;
+            wire [NEXT_ROWS*WIDTH-1:0] rows_out;
 
             if (level == 0) begin : g_first
                 assign rows_in = rows;
@@ -87,11 +88,9 @@ module tmo_csa_tree #(
 
         // Redundant result
         if (LEVELS == 0) begin : g_direct
-            assign sum = rows[0 +: WIDTH];
-            assign carry = rows[WIDTH +: WIDTH];
+            assign reduced = rows;
         end else begin : g_tree
-            assign sum = g_level[LEVELS-1].rows_out[0 +: WIDTH];
-            assign carry = g_level[LEVELS-1].rows_out[WIDTH +: WIDTH];
+            assign reduced = g_level[LEVELS-1].rows_out;
         end
     endgenerate
 

@@ -118,9 +118,8 @@ module tmo_csc (
         .WIDTH (W),
         .ROWS  (11)
     ) u_red_tree (
-        .rows  (red_rows),
-        .sum   (red_sum),
-        .carry (red_carry)
+        .rows    (red_rows),
+        .reduced ({red_carry, red_sum})
     );
 
     // Green: -770 = -2^10 + 2^8 - 2^1, -2672 = -2^11 - 2^9 - 2^7 + 2^4
@@ -144,9 +143,8 @@ module tmo_csc (
         .WIDTH (W),
         .ROWS  (14)
     ) u_green_tree (
-        .rows  (green_rows),
-        .sum   (green_sum),
-        .carry (green_carry)
+        .rows    (green_rows),
+        .reduced ({green_carry, green_sum})
     );
 
     // Blue: 8799 = 2^13 + 2^9 + 2^7 - 2^5 - 2^0
@@ -168,9 +166,8 @@ module tmo_csc (
         .WIDTH (W),
         .ROWS  (12)
     ) u_blue_tree (
-        .rows  (blue_rows),
-        .sum   (blue_sum),
-        .carry (blue_carry)
+        .rows    (blue_rows),
+        .reduced ({blue_carry, blue_sum})
     );
 
     // Stage 1 registers

@@ -133,9 +133,33 @@ module tmo_gamut (
     // Active matrix
     // ------------------------------------------------------------------------
 
-    reg  [143:0] matrix;
+    // The active set is held as Booth digits, so no recoding lies between its
+    // registers and the partial products.
+    reg  [215:0] digits;
+    wire [215:0] shadow_digits;
+    wire [215:0] reset_digits;
     wire         matrix_load;
     wire         matrix_clk;
+
+    genvar k;
+
+    generate
+        for (k = 0; k < 9; k = k + 1) begin : g_encode
+            tmo_booth_encode #(
+                .WB (16)
+            ) u_shadow (
+                .b      (mtx_shadow[16*k +: 16]),
+                .digits (shadow_digits[24*k +: 24])
+            );
+
+            tmo_booth_encode #(
+                .WB (16)
+            ) u_reset (
+                .b      (MATRIX_RESET[16*k +: 16]),
+                .digits (reset_digits[24*k +: 24])
+            );
+        end
+    endgenerate
 
     assign matrix_load = main_load & load_sof & mtx_pending;
 
@@ -148,9 +172,9 @@ module tmo_gamut (
 
     always @(posedge matrix_clk) begin
         if (!rst_n) begin
-            matrix <= MATRIX_RESET;
+            digits <= reset_digits;
         end else if (matrix_load) begin
-            matrix <= mtx_shadow;
+            digits <= shadow_digits;
         end
     end
 
@@ -216,7 +240,7 @@ module tmo_gamut (
         .red         (main_r),
         .green       (main_g),
         .blue        (main_b),
-        .coefficient (matrix[47:0]),
+        .digits      (digits[71:0]),
         .value       (out_r)
     );
 
@@ -226,7 +250,7 @@ module tmo_gamut (
         .red         (main_r),
         .green       (main_g),
         .blue        (main_b),
-        .coefficient (matrix[95:48]),
+        .digits      (digits[143:72]),
         .value       (out_g)
     );
 
@@ -236,7 +260,7 @@ module tmo_gamut (
         .red         (main_r),
         .green       (main_g),
         .blue        (main_b),
-        .coefficient (matrix[143:96]),
+        .digits      (digits[215:144]),
         .value       (out_b)
     );
 

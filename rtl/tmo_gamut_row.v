@@ -9,83 +9,85 @@ module tmo_gamut_row (
     input  wire [15:0] red,
     input  wire [15:0] green,
     input  wire [15:0] blue,
-    input  wire [47:0] coefficient,
+    input  wire [71:0] digits,
     output reg  [15:0] value
 );
 
-    // Inputs enter the multipliers as positive 18-bit numbers, so every
-    // product and the row sum hold their sign within 34 bits.
+    // Inputs enter as positive 18-bit numbers, so every product and the row
+    // sum hold their sign within 34 bits.
     localparam W = 34;
 
     // ------------------------------------------------------------------------
-    // Stage 1: products and row sum in carry-save form
+    // Stage 1: partial products to four rows
     // ------------------------------------------------------------------------
 
-    wire [W-1:0]   red_sum;
-    wire [W-1:0]   red_carry;
-    wire [W-1:0]   green_sum;
-    wire [W-1:0]   green_carry;
-    wire [W-1:0]   blue_sum;
-    wire [W-1:0]   blue_carry;
-    wire [W-1:0]   row_sum;
-    wire [W-1:0]   row_carry;
+    // The tree stops at four rows, which keeps this stage to five adder
+    // levels after the selection. The last two levels are in stage 2.
+    wire [9*W-1:0] red_rows;
+    wire [9*W-1:0] green_rows;
+    wire [9*W-1:0] blue_rows;
+    wire [4*W-1:0] reduced;
 
-    reg  [W-1:0]   row_sum_1;
-    reg  [W-1:0]   row_carry_1;
+    reg  [4*W-1:0] reduced_1;
 
-    // The coefficient is the recoded operand, so the encoders change only
-    // when a new matrix is loaded.
-    tmo_booth_mul #(
+    tmo_booth_rows #(
         .WA (18),
         .WB (16)
-    ) u_red_mul (
-        .a     ({2'b00, red}),
-        .b     (coefficient[15:0]),
-        .sum   (red_sum),
-        .carry (red_carry)
+    ) u_red_rows (
+        .a      ({2'b00, red}),
+        .digits (digits[23:0]),
+        .rows   (red_rows)
     );
 
-    tmo_booth_mul #(
+    tmo_booth_rows #(
         .WA (18),
         .WB (16)
-    ) u_green_mul (
-        .a     ({2'b00, green}),
-        .b     (coefficient[31:16]),
-        .sum   (green_sum),
-        .carry (green_carry)
+    ) u_green_rows (
+        .a      ({2'b00, green}),
+        .digits (digits[47:24]),
+        .rows   (green_rows)
     );
 
-    tmo_booth_mul #(
+    tmo_booth_rows #(
         .WA (18),
         .WB (16)
-    ) u_blue_mul (
-        .a     ({2'b00, blue}),
-        .b     (coefficient[47:32]),
-        .sum   (blue_sum),
-        .carry (blue_carry)
+    ) u_blue_rows (
+        .a      ({2'b00, blue}),
+        .digits (digits[71:48]),
+        .rows   (blue_rows)
     );
 
+    // Rounding constant as the last row
     tmo_csa_tree #(
-        .WIDTH (W),
-        .ROWS  (6)
+        .WIDTH    (W),
+        .ROWS     (28),
+        .OUT_ROWS (4)
     ) u_tree (
-        .rows  ({blue_carry, blue_sum, green_carry, green_sum, red_carry, red_sum}),
-        .sum   (row_sum),
-        .carry (row_carry)
+        .rows    ({34'd4096, blue_rows, green_rows, red_rows}),
+        .reduced (reduced)
     );
 
     always @(posedge stage_1_clk) begin
-        row_sum_1 <= row_sum;
-        row_carry_1 <= row_carry;
+        reduced_1 <= reduced;
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: final add, round and clip
+    // Stage 2: final add, scale and clip
     // ------------------------------------------------------------------------
 
+    wire [W-1:0] sum;
+    wire [W-1:0] carry;
     wire [W-1:0] total;
 
-    assign total = row_sum_1 + row_carry_1 + 34'd4096;
+    tmo_csa_tree #(
+        .WIDTH (W),
+        .ROWS  (4)
+    ) u_final_tree (
+        .rows    (reduced_1),
+        .reduced ({carry, sum})
+    );
+
+    assign total = sum + carry;
 
     always @(posedge stage_2_clk) begin
         if (total[W-1]) begin

@@ -99,9 +99,8 @@ module tmo_oetf_channel (
         .WIDTH (W),
         .ROWS  (10)
     ) u_tree (
-        .rows  (rows),
-        .sum   (sum),
-        .carry (carry)
+        .rows    (rows),
+        .reduced ({carry, sum})
     );
 
     assign total = sum + carry;
