@@ -38,10 +38,10 @@ export STD_LIBS SRAM_LIBS TECH_LEF STD_LEFS SRAM_LEFS
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: all synth floorplan place picture ci ci-place check-placed equivalence \
+.PHONY: all synth floorplan place picture timing ci ci-place check-placed equivalence \
         signoff-early check-floorplan clean
 
-all: place picture
+all: place picture timing
 
 synth: $(NETLIST)
 
@@ -50,6 +50,8 @@ floorplan: $(LAYOUT)/floorplan.def
 place: $(LAYOUT)/placed.def
 
 picture: $(LAYOUT)/placed.png
+
+timing: $(LAYOUT)/timing.txt
 
 # Continuous integration: flow through global placement and its checks
 ci: check-placed equivalence signoff-early check-floorplan
@@ -115,6 +117,12 @@ $(LAYOUT)/placed.def: $(FLOW_RESULTS)/3_place.odb
 
 $(LAYOUT)/placed.png: $(LAYOUT)/placed.def flow/picture.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+
+# Worst setup paths of the placement at the slow corner
+$(LAYOUT)/timing.txt: $(FLOW_RESULTS)/3_place.odb flow/report_placed.tcl
+	mkdir -p $(LAYOUT)
+	DB=$< SDC=flow/tmo_flow.sdc $(ROUTER_RUN) flow/report_placed.tcl > $@
+	grep -E '^(worst slack|tns)' $@
 
 # ------------------------------------------------------------------------------
 # Checks
