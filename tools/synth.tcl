@@ -34,7 +34,9 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $sdc
 
 # Clock gates stay, also those whose enable is always on
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_dont_touch $clock_gates
+puts "Clock gates kept: [llength $clock_gates]"
 
 # ------------------------------------------------------------------------------
 # Build
