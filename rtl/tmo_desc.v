@@ -153,13 +153,15 @@ module tmo_desc (
     // Activity
     // ------------------------------------------------------------------------
 
+    // Frame activity rises with the accepting edge and stays up across the
+    // writer's take, so it can open the units' coarse gates ahead of work.
     always @(posedge clk) begin
         if (!rst_n) begin
             port_open    <= 1'b1;
             frame_active <= 1'b0;
         end else begin
             port_open    <= enable | (|entry_valid) | fe_busy | wr_busy;
-            frame_active <= (|entry_valid) | wr_busy;
+            frame_active <= (|valid_next) | wr_busy | back_move;
         end
     end
 

@@ -21,9 +21,7 @@ module tmo_pack (
     output reg            stage_buffer,
     output reg  [7:0]     stage_addr,
     output wire [127:0]   stage_wdata,
-    output reg            stage_commit,
-
-    output reg            busy
+    output reg            stage_commit
 );
 
     // ------------------------------------------------------------------------
@@ -50,14 +48,12 @@ module tmo_pack (
             in_ready     <= 1'b0;
             stage_we     <= 1'b0;
             stage_commit <= 1'b0;
-            busy         <= 1'b0;
         end else begin
             position     <= position_next;
             buffer       <= buffer_next;
             in_ready     <= (position_next != 10'd0) | ~full_next;
             stage_we     <= accept & (position[1:0] == 2'd3);
             stage_commit <= segment_end;
-            busy         <= (position_next != 10'd0);
         end
     end
 
