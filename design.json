@@ -11,6 +11,8 @@
         "rtl/tmo_sram_curve.v",
         "rtl/tmo_sram_stage.v",
         "rtl/tmo_csa_tree.v",
+        "rtl/tmo_booth_encode.v",
+        "rtl/tmo_booth_rows.v",
         "rtl/tmo_booth_mul.v",
         "rtl/tmo_divider.v",
         "rtl/tmo_desc.v",
@@ -20,6 +22,7 @@
         "rtl/tmo_lane.v",
         "rtl/tmo_merge.v",
         "rtl/tmo_csc.v",
+        "rtl/tmo_pq_interp.v",
         "rtl/tmo_pq.v",
         "rtl/tmo_stats.v",
         "rtl/tmo_curve.v",
@@ -73,7 +76,7 @@
     },
     "spec": "doc/specification.rst",
     "model": "model/tmo_model.py",
-    "macros": [],
+    "macros": ["fakeram_256x64", "fakeram7_64x28", "fakeram7_256x32", "fakeram_256x128", "fakeregfile_128x64"],
     "platform": "asap7",
     "flow": {"config": "flow/config.mk", "sdc": ["constraints/tmo_func.sdc"]},
     "goal": {"figure": "bench_pixels_per_kcycle", "claimed": null},

@@ -105,6 +105,8 @@ module tmo_tb;
     int unsigned reg_half_ps        = 2500;
     logic [63:0] random_state       = 64'h5851_f42d_4c95_7f2d;
     longint      core_cycle         = 0;
+    realtime     next_core_edge     = 0;
+    realtime     next_reg_edge      = 0;
     longint      reg_cycle          = 0;
     longint      progress_cycle     = 0;
     longint      watchdog_limit     = 3000000;
@@ -129,6 +131,9 @@ module tmo_tb;
     bit          irq_service_enabled = 1'b1;
     int unsigned pq_frames_expected  = 0;
     longint      play_start_cycle    = 0;
+    realtime     play_start_time     = 0;
+    longint      frame_done_at [0:DESCRIPTOR_LIMIT-1];
+    realtime     frame_done_time     = 0;
     bit          control_writing     = 1'b0;
     bit          status_checks       = 1'b0;
     int unsigned accepted_base       = 0;
@@ -263,21 +268,25 @@ module tmo_tb;
         core_high_ps  = period_ps - core_low_ps;
         reg_offset_ps = 100 + int'(next_random() % 4800);
 
+        next_core_edge = core_low_ps * 1ps;
+        next_reg_edge  = reg_offset_ps * 1ps;
         fork
             forever begin
                 #((core_low_ps - STROBE_PS) * 1ps);
                 core_sample = 1'b1;
                 #(STROBE_PS * 1ps);
-                clk_core    = 1'b1;
-                core_sample = 1'b0;
+                clk_core       = 1'b1;
+                core_sample    = 1'b0;
+                next_core_edge = $realtime + (core_low_ps + core_high_ps) * 1ps;
                 #(core_high_ps * 1ps);
                 clk_core    = 1'b0;
             end
             begin
                 #(reg_offset_ps * 1ps);
                 forever begin
-                    clk_reg    = 1'b1;
-                    reg_sample = 1'b0;
+                    clk_reg       = 1'b1;
+                    reg_sample    = 1'b0;
+                    next_reg_edge = $realtime + 2 * reg_half_ps * 1ps;
                     #(reg_half_ps * 1ps);
                     clk_reg    = 1'b0;
                     #((reg_half_ps - STROBE_PS) * 1ps);
@@ -291,6 +300,14 @@ module tmo_tb;
     always @(posedge core_sample) begin
         core_cycle = core_cycle + 1;
     end
+
+    // A reset input changes clear of its own clock's strobe and edge
+    function automatic bit clear_of_edges(input realtime next_edge, input int unsigned period_ps);
+        realtime to_edge;
+
+        to_edge = next_edge - $realtime;
+        return to_edge > (STROBE_PS + 40) * 1ps && to_edge < (period_ps - 40) * 1ps;
+    endfunction
 
     always @(posedge reg_sample) begin
         reg_cycle = reg_cycle + 1;
@@ -498,6 +515,10 @@ module tmo_tb;
     // Frame acceptances and completions, so a status read can tell whether the
     // frame state stood still for the whole access
     always @(posedge core_sample) begin
+        if (u_memory.frames_done > last_frames_done && u_memory.frames_done <= DESCRIPTOR_LIMIT) begin
+            frame_done_at[u_memory.frames_done - 1] = core_cycle;
+            frame_done_time                         = $realtime;
+        end
         if (u_desc.accepted != last_accepted || u_memory.frames_done != last_frames_done) begin
             frame_events     = frame_events + 1;
             last_event_cycle = core_cycle;
@@ -587,6 +608,42 @@ module tmo_tb;
         core_cycles(cycles);
         core_phase();
         release_core_reset();
+    endtask
+
+    // Both resets asserted at one instant, each released after its own minimum length
+    task automatic pulse_both_resets();
+        core_phase();
+        while (!clear_of_edges(next_reg_edge, 2 * reg_half_ps)) begin
+            #(23ps);
+        end
+        if (!clear_of_edges(next_core_edge, core_low_ps + core_high_ps)) begin
+            core_phase();
+            while (!clear_of_edges(next_reg_edge, 2 * reg_half_ps) || !clear_of_edges(next_core_edge, core_low_ps + core_high_ps)) begin
+                #(23ps);
+            end
+        end
+        assert_core_reset();
+        rst_reg_n = 1'b0;
+        fork
+            begin
+                core_cycles(CORE_RESET_CYCLES);
+                core_phase();
+                release_core_reset();
+            end
+            begin
+                repeat (REG_RESET_CYCLES) @(posedge clk_reg);
+                reg_phase();
+                rst_reg_n = 1'b1;
+            end
+        join
+    endtask
+
+    task automatic pulse_resets(input bit with_reg_reset);
+        if (with_reg_reset) begin
+            pulse_both_resets();
+        end else begin
+            pulse_core_reset(CORE_RESET_CYCLES);
+        end
     endtask
 
     task automatic pulse_reg_reset(input int cycles);
@@ -769,26 +826,14 @@ module tmo_tb;
         write_control(control);
     endtask
 
-    task automatic feed_descriptors(input bit half_load);
-        longint accept_cycle;
-
+    // Back to back, or one frame a period from the first offer on
+    task automatic feed_descriptors(input longint period);
         for (int frame = 0; frame < int'(frame_total) && !play_over; frame++) begin
-            u_desc.push(descriptor[frame]);
-            if (half_load) begin
-                while (!(u_desc.accepted > frame || play_over)) begin
-                    @(posedge core_sample);
-                end
-                accept_cycle = u_desc.accept_cycle;
-                while (!(u_memory.frames_done > frame || play_over)) begin
-                    @(posedge core_sample);
-                end
-
-                // 4K60 duty: idle for as long as the frame took
-                for (longint gap = 0; gap < u_memory.frame_done_cycle - accept_cycle && !play_over; gap++) begin
-                    @(posedge clk_core);
-                end
-                progress_cycle = core_cycle;
+            while (period != 0 && core_cycle < play_start_cycle + frame * period && !play_over) begin
+                @(posedge core_sample);
             end
+            u_desc.push(descriptor[frame]);
+            progress_cycle = core_cycle;
         end
     endtask
 
@@ -922,14 +967,15 @@ module tmo_tb;
     endtask
 
     // Frames of the loaded case; returns early when a core reset aborts them
-    task automatic play(input bit half_load, input bit traffic);
+    task automatic play(input longint period, input bit traffic);
         step($sformatf("%0d frames of case %s", frame_total, case_name));
         play_over        = 1'b0;
         play_start_cycle = core_cycle;
+        play_start_time  = $realtime;
         accepted_base    = u_desc.accepted;
         status_checks    = 1'b1;
         fork
-            feed_descriptors(half_load);
+            feed_descriptors(period);
             service_interrupts();
             begin
                 if (midrun_kind == 1 && midrun_frame != 0 && midrun_frame < frame_total) begin
@@ -999,10 +1045,10 @@ module tmo_tb;
     endtask
 
     // Load, set up and play a case from a fresh core reset
-    task automatic run_case(input bit half_load, input bit traffic, input bit errors_expected);
+    task automatic run_case(input longint period, input bit traffic, input bit errors_expected);
         start_session(CTRL_ENABLE | CTRL_IRQ_ENABLE);
         check_setup_reads();
-        play(half_load, traffic);
+        play(period, traffic);
         check_session_end(errors_expected);
     endtask
 
@@ -1011,16 +1057,39 @@ module tmo_tb;
     // ------------------------------------------------------------------------
 
     // R2: full rate on incompressible tiles at the stated read latency
-    task automatic run_workload(input bit half_load);
-        run_case(half_load, 1'b0, 1'b0);
-        if (!half_load) begin
-            if (u_memory.figure_frames == 0) begin
-                fail("no frame of two or more segments to measure");
-            end else begin
-                $display("FIGURE pixels_per_kcycle %0d", u_memory.figure_minimum);
-            end
+    task automatic run_workload();
+        run_case(0, 1'b0, 1'b0);
+        $display("FIGURE power_start_ns %0d", int'(play_start_time));
+        $display("FIGURE power_end_ns %0d", int'(frame_done_time));
+        if (u_memory.figure_frames == 0) begin
+            fail("no frame of two or more segments to measure");
+        end else begin
+            $display("FIGURE pixels_per_kcycle %0d", u_memory.figure_minimum);
         end
         $display("FIGURE cycles %0d", u_memory.frame_done_cycle - play_start_cycle);
+    endtask
+
+    // 4K60 duty: the frames back to back give the full-load frame period,
+    // then after a core reset they start at twice that period. Power is
+    // taken over the second pass alone.
+    task automatic run_half_load();
+        longint period;
+
+        run_case(0, 1'b0, 1'b0);
+        if (frame_total < 2) begin
+            fail("half load needs two frames or more");
+            return;
+        end
+        period = (frame_done_at[frame_total - 1] - frame_done_at[0]) / (frame_total - 1);
+        $display("full-load frame period %0d cycles", period);
+
+        pulse_core_reset(CORE_RESET_CYCLES);
+        run_case(2 * period, 1'b0, 1'b0);
+        while (core_cycle < play_start_cycle + frame_total * 2 * period) begin
+            @(posedge core_sample);
+        end
+        $display("FIGURE power_start_ns %0d", int'(play_start_time));
+        $display("FIGURE power_end_ns %0d", int'($realtime));
     endtask
 
     // Configured and enabled, no descriptor: the port must stay silent
@@ -1029,6 +1098,7 @@ module tmo_tb;
 
         start_session(CTRL_ENABLE | CTRL_IRQ_ENABLE);
         step("idle");
+        $display("FIGURE power_start_ns %0d", int'($realtime));
         for (int interval = 0; interval < 20; interval++) begin
             progress_cycle = core_cycle;
             core_cycles(1500);
@@ -1037,6 +1107,7 @@ module tmo_tb;
                 fail($sformatf("STATUS 0x%08x while idle", data));
             end
         end
+        $display("FIGURE power_end_ns %0d", int'($realtime));
         if (u_memory.read_requests != 0 || u_memory.write_requests != 0 || u_memory.write_beats != 0) begin
             fail("AXI traffic without a descriptor");
         end
@@ -1060,7 +1131,7 @@ module tmo_tb;
         u_memory.seed(64'(seed));
         u_memory.stall_percent  = percent;
         u_memory.response_delay = 3;
-        run_case(1'b0, 1'b0, 1'b0);
+        run_case(0, 1'b0, 1'b0);
     endtask
 
     // Error responses on some read beats and write bursts; data is still used
@@ -1069,7 +1140,7 @@ module tmo_tb;
 
         u_memory.read_error_period  = 37;
         u_memory.write_error_period = 5;
-        run_case(1'b0, 1'b0, 1'b1);
+        run_case(0, 1'b0, 1'b1);
         if (u_memory.read_errors_sent == 0 || u_memory.write_errors_sent == 0) begin
             fail("no error response was sent");
         end
@@ -1087,21 +1158,21 @@ module tmo_tb;
         pq_traffic_allowed = 1'b0;
         start_session(CTRL_ENABLE | CTRL_IRQ_ENABLE);
         check_setup_reads();
-        play(1'b0, 1'b1);
+        play(0, 1'b1);
         check_session_end(1'b0);
 
         if (next_case_name != "") begin
             pulse_core_reset(CORE_RESET_CYCLES);
             load_case(next_case_name);
             pq_traffic_allowed = 1'b0;
-            run_case(1'b0, 1'b1, 1'b0);
+            run_case(0, 1'b1, 1'b0);
         end
     endtask
 
     // PQ accesses without HOLD during back-to-back frames, then the frames must still match
     task automatic run_single_pq_accesses();
         pq_traffic_allowed = 1'b1;
-        run_case(1'b0, 1'b1, 1'b0);
+        run_case(0, 1'b1, 1'b0);
         pq_traffic_allowed = 1'b0;
     endtask
 
@@ -1110,7 +1181,7 @@ module tmo_tb;
         logic [31:0] data;
 
         start_session(CTRL_ENABLE);
-        play(1'b0, 1'b0);
+        play(0, 1'b0);
         check_session_end(1'b0);
         core_samples(200);
         if (irq_frame_done) begin
@@ -1140,7 +1211,7 @@ module tmo_tb;
         start_session(CTRL_ENABLE | CTRL_IRQ_ENABLE);
         play_over = 1'b0;
         fork
-            feed_descriptors(1'b0);
+            feed_descriptors(0);
             service_interrupts();
             begin
                 while (u_desc.accepted != frame_total) begin
@@ -1227,14 +1298,7 @@ module tmo_tb;
                         @(posedge core_sample);
                     end
                     core_cycles(offset);
-                    if (with_reg_reset) begin
-                        fork
-                            pulse_core_reset(CORE_RESET_CYCLES);
-                            pulse_reg_reset(REG_RESET_CYCLES);
-                        join
-                    end else begin
-                        pulse_core_reset(CORE_RESET_CYCLES);
-                    end
+                    pulse_resets(with_reg_reset);
                 end
             join
 
@@ -1294,8 +1358,8 @@ module tmo_tb;
     endtask
 
     // R8: a core reset in each cycle around a descriptor transfer
-    task automatic sweep_core_reset_descriptor();
-        step("core reset around a descriptor transfer");
+    task automatic sweep_core_reset_descriptor(input bit with_reg_reset);
+        step($sformatf("%s around a descriptor transfer", reset_names(with_reg_reset)));
         for (int offset = 0; offset < 8; offset++) begin
             wait_ready();
             aborting = 1'b0;
@@ -1307,13 +1371,30 @@ module tmo_tb;
                     @(posedge clk_core);
                     core_cycles(offset / 2);
                     if (offset % 2 == 1) begin
-                        #((core_low_ps + core_high_ps - 120) * 1ps);
+                        #((core_low_ps + core_high_ps - STROBE_PS - 60) * 1ps);
                         assert_core_reset();
-                        core_cycles(CORE_RESET_CYCLES);
-                        core_phase();
-                        release_core_reset();
+                        while (with_reg_reset && !clear_of_edges(next_reg_edge, 2 * reg_half_ps)) begin
+                            #(23ps);
+                        end
+                        if (with_reg_reset) begin
+                            rst_reg_n = 1'b0;
+                        end
+                        fork
+                            begin
+                                core_cycles(CORE_RESET_CYCLES);
+                                core_phase();
+                                release_core_reset();
+                            end
+                            begin
+                                if (with_reg_reset) begin
+                                    repeat (REG_RESET_CYCLES) @(posedge clk_reg);
+                                    reg_phase();
+                                    rst_reg_n = 1'b1;
+                                end
+                            end
+                        join
                     end else begin
-                        pulse_core_reset(CORE_RESET_CYCLES);
+                        pulse_resets(with_reg_reset);
                     end
                 end
             join
@@ -1329,7 +1410,7 @@ module tmo_tb;
             step($sformatf("%s in traffic, point %0d", reset_names(with_reg_reset), point));
             start_session(CTRL_ENABLE | CTRL_IRQ_ENABLE);
             fork
-                play(1'b0, 1'b0);
+                play(0, 1'b0);
                 begin
                     case (point)
                         0: begin
@@ -1354,14 +1435,7 @@ module tmo_tb;
                             end
                         end
                     endcase
-                    if (with_reg_reset) begin
-                        fork
-                            pulse_core_reset(CORE_RESET_CYCLES);
-                            pulse_reg_reset(REG_RESET_CYCLES);
-                        join
-                    end else begin
-                        pulse_core_reset(CORE_RESET_CYCLES);
-                    end
+                    pulse_resets(with_reg_reset);
                 end
             join
         end
@@ -1372,9 +1446,9 @@ module tmo_tb;
         first_access_after_core_reset();
         sweep_core_reset_access(1'b0, 1'b0);
         sweep_core_reset_access(1'b1, 1'b0);
-        sweep_core_reset_descriptor();
+        sweep_core_reset_descriptor(1'b0);
         core_resets_in_traffic(1'b0);
-        run_case(1'b0, 1'b0, 1'b0);
+        run_case(0, 1'b0, 1'b0);
     endtask
 
     // R7: a register reset in each register cycle of an access, then at once
@@ -1437,7 +1511,7 @@ module tmo_tb;
         start_session(CTRL_ENABLE | CTRL_IRQ_ENABLE);
         irq_service_enabled = 1'b0;
         fork
-            play(1'b0, 1'b0);
+            play(0, 1'b0);
             begin
                 for (int frame = 0; frame < int'(frame_total); frame++) begin
                     forever begin
@@ -1476,7 +1550,7 @@ module tmo_tb;
         step("register resets in traffic");
         start_session(CTRL_ENABLE | CTRL_IRQ_ENABLE);
         fork
-            play(1'b0, 1'b1);
+            play(0, 1'b1);
             begin
                 for (int pulse = 0; pulse < 6 && !play_over; pulse++) begin
                     core_cycles(300 + int'(next_random() % 600));
@@ -1517,17 +1591,15 @@ module tmo_tb;
         sweep_core_reset_access(1'b1, 1'b1);
 
         // An access raised in the first cycle after both end
-        fork
-            pulse_core_reset(CORE_RESET_CYCLES);
-            pulse_reg_reset(REG_RESET_CYCLES);
-        join
+        pulse_both_resets();
         reg_read(ADDRESS_MATRIX, data);
         if (data != 32'd13603) begin
             fail($sformatf("first read after both resets gave 0x%08x", data));
         end
 
+        sweep_core_reset_descriptor(1'b1);
         core_resets_in_traffic(1'b1);
-        run_case(1'b0, 1'b1, 1'b0);
+        run_case(0, 1'b1, 1'b0);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1553,20 +1625,21 @@ module tmo_tb;
         start_clocks();
         initial_reset();
 
+        // Review findings covered by each run
         case (test_name)
-            "workload":    run_workload(1'b0);
-            "halfload":    run_workload(1'b1);
+            "workload":    run_workload();                // R2
+            "halfload":    run_half_load();
             "idle":        run_idle();
             "stalls":      run_stalls();
             "errors":      run_errors();
-            "tables":      run_tables();
-            "resets_core": run_resets_core();
-            "resets_reg":  run_resets_reg();
-            "resets_both": run_resets_both();
-            "wide":        run_single_pq_accesses();
-            "samebin":     run_masked_interrupt();
-            "flat":        run_enable_clear();
-            default:       run_case(1'b0, 1'b0, 1'b0);
+            "tables":      run_tables();                  // R4
+            "resets_core": run_resets_core();             // R6, R8
+            "resets_reg":  run_resets_reg();              // R6, R7
+            "resets_both": run_resets_both();             // R6, R7, R8
+            "wide":        run_single_pq_accesses();      // R1
+            "samebin":     run_masked_interrupt();        // R5
+            "flat":        run_enable_clear();            // R3
+            default:       run_case(0, 1'b0, 1'b0);
         endcase
 
         finish_run();
