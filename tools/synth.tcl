@@ -38,6 +38,12 @@ set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch $clock_gates
 puts "Clock gates kept: [llength $clock_gates]"
 
+# Synchronizers keep their form, so the reset bypass stays a multiplexer that a
+# constant test_mode shuts in timing, and no logic joins a synchronizer's flops
+set synchronizers [get_cells -hierarchical *_sync]
+set_dont_touch $synchronizers
+puts "Synchronizers kept: [lmap cell $synchronizers { get_full_name $cell }]"
+
 # ------------------------------------------------------------------------------
 # Build
 # ------------------------------------------------------------------------------
