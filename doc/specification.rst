@@ -72,7 +72,40 @@ Unit                Function
 The pixel stream between units carries a start-of-frame flag ``sof`` on the
 first pixel and an end-of-frame flag ``eof`` on the last pixel of a frame.
 
-2.2 Frame sequence
+2.2 Pipeline
+------------
+
+The latencies of the units without stalls are given below. They were taken in
+simulation at a read latency of 40 cycles and are counted in ``clk_core``
+cycles from the item at the unit's input to the same item at its output.
+
+======================================  =========  ==========================
+Step                                    Cycles     Item
+======================================  =========  ==========================
+Descriptor accepted to first AR         6          frame
+Header taken to payload AR              6          tile
+R port to payload buffer                2          beat
+Payload buffer to lane                  2 + beats  tile
+Lane decode                             54         tile (48 samples)
+Lane bank full to ``tmo_merge`` output  3          tile
+``tmo_csc``                             3          pixel
+``tmo_pq``                              4          pixel
+``tmo_stats``                           1          pixel
+``tmo_gain``                            6          pixel
+``tmo_gamut``                           3          pixel
+``tmo_oetf``                            4          pixel
+``tmo_pack`` to staging write           4          four pixels
+Segment complete to first AW            2          segment
+AW to first W                           3          burst
+======================================  =========  ==========================
+
+The first pixel of a frame leaves ``tmo_merge`` about 160 cycles after its
+descriptor at that read latency. The pixel path from ``tmo_merge`` to the
+staging buffer takes 25 cycles. The first write burst of a frame follows
+about 1,050 cycles after the first pixel, once its first segment is complete.
+The histogram write of a pixel follows 5 edges after ``tmo_stats`` takes it.
+
+2.3 Frame sequence
 ------------------
 
 ``tmo_desc`` accepts a descriptor while ``ENABLE`` and ``READY`` are set and
@@ -93,7 +126,7 @@ only its own cycles.
 A frame is done when the write response of its last burst has arrived. Frames
 complete in descriptor order.
 
-2.3 Stalls
+2.4 Stalls
 ----------
 
 The pixel stream stalls for three reasons only. The staging buffer that
