@@ -312,7 +312,8 @@ seen by the front end                         after the reset. The master sees
                                               one acknowledge.
 ``rst_core_n`` after the acknowledge has      The master sees the acknowledge.
 left the core                                 Read data is the value read before
-                                              the reset.
+                                              the reset. A write is undone by
+                                              the reset like every register.
 Request in the first cycle after either       Held at the port and performed,
 reset ends                                    at the earliest 32 ``clk_core``
                                               cycles after a core reset.
