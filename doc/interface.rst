@@ -187,9 +187,10 @@ descriptors.
 ``irq_frame_done`` is the level ``FRAME_DONE and IRQ_ENABLE``. ``FRAME_DONE``
 and ``FRAME_COUNT`` change at the second ``clk_core`` edge after the edge that
 takes the write response of a frame's last burst. ``RD_ERROR`` and
-``WR_ERROR`` are set a few cycles after their beat or response. The interrupt
-falls when software clears ``FRAME_DONE`` or ``IRQ_ENABLE``. A frame that completes in
-the cycle of the clear leaves ``FRAME_DONE`` set, so no completion is lost.
+``WR_ERROR`` are set a few cycles after their beat or response. The
+interrupt falls when software clears ``FRAME_DONE`` or ``IRQ_ENABLE``. A frame
+that completes in the cycle of the clear leaves ``FRAME_DONE`` set, so no
+completion is lost.
 ``FRAME_COUNT`` gives the number of completions since the last core reset.
 
 5. Register Port
