@@ -350,6 +350,7 @@ module tmo_regs (
     // ------------------------------------------------------------------------
 
     reg [31:0] read_value;
+    integer    m;
 
     always @(*) begin
         read_value = 32'd0;
@@ -365,9 +366,9 @@ module tmo_regs (
         if (select_count) begin
             read_value = {16'd0, frame_count};
         end
-        for (k = 0; k < 9; k = k + 1) begin
-            if (select_matrix[k]) begin
-                read_value = {16'd0, mtx_shadow[16 * k +: 16]};
+        for (m = 0; m < 9; m = m + 1) begin
+            if (select_matrix[m]) begin
+                read_value = {16'd0, mtx_shadow[16 * m +: 16]};
             end
         end
     end
