@@ -4,7 +4,7 @@
 // ============================================================================
 
 module tmo #(
-    parameter NUM_LANES = 2
+    parameter NUM_LANES = 3
 ) (
     input  wire           clk_core,
     input  wire           rst_core_n,
