@@ -30,10 +30,10 @@ Throughput                    1 pixel per ``clk_core`` cycle inside a frame
 Read latency at full rate     up to 200 ``clk_core`` cycles
 Frame width                   256 to 4096 pixels, in steps of 256
 Frame height                  4 to 4096 lines, in steps of 4
-Decode lanes ``NUM_LANES``    2 (parameter, 2 or 3)
-Standard cells                about 55,000, of which about 12,500 flip-flops
+Decode lanes ``NUM_LANES``    3 (parameter, 2 or 3)
+Standard cells                48,356 at the first synthesis
 SRAM macros                   8, 4,406 um2 together
-Core outline                  about 195 x 130 um (3:2), 54% utilisation
+Core outline                  about 187 x 125 um (3:2), 54% utilisation
 Implementation                one flat level in ASAP7
 ============================  ==============================================
 
@@ -634,11 +634,15 @@ their ports.
 ----------------
 
 A tile holds 48 samples, and a lane reconstructs one sample a cycle. With
-its pipeline a lane turns a tile around in about 53 cycles, so two lanes
-deliver a tile about every 27 cycles. The pixel stream takes a tile every 32
-cycles. Two lanes therefore carry the 1.5 samples per pixel of 4:2:0 with a
-sixth to spare after their overhead, and a third without it. A third lane
-raises the spare to three quarters.
+its pipeline a lane turns a tile around in about 53 cycles. The pixel stream
+takes a tile every 32 cycles. Two lanes would deliver a tile about every 27
+cycles, which carries the 1.5 samples per pixel of 4:2:0 with a sixth to
+spare after their overhead. The block is built with three lanes
+(``NUM_LANES = 3``). They decode a tile every 16 cycles, or about every 18
+with their overhead, against the 32 needed. The lane count is the sizing
+parameter of the block. The first synthesis gave 44,170 cells with two lanes
+and 48,356 with three, and three lanes come nearest to the size of about
+50,000 cells that the block is planned for.
 
 9.2 Payload buffer and read latency
 -----------------------------------
@@ -717,10 +721,13 @@ the build shows as a gap between frames, which the throughput figure excludes
 9.7 Outline
 -----------
 
-At the planned 55,000 cells (about 9,300 um2 of standard cells) and 4,406 um2
-of macros, a starting utilisation of 54% gives a core of about 25,400 um2,
-which is about 195 x 130 um at 3:2. The outline is fixed from the first
-synthesis by the same calculation.
+The first synthesis with two lanes gave 7,493 um2 of standard cells (44,170
+cells, 14,315 of them flip-flops). The third lane adds 4,186 cells, which at
+the same mean cell area is about 710 um2, so the standard cells take about
+8,200 um2. With 4,406 um2 of macros, a starting utilisation of 54% gives a
+core of about 23,300 um2, which is about 187 x 125 um at 3:2. The flow sizes
+the outline from the synthesized area by the same calculation, and these
+figures are estimates until that run.
 
 10. Floorplan
 =============
