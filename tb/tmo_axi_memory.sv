@@ -61,6 +61,7 @@ module tmo_axi_memory (
     int unsigned read_latency       = 40;
     int unsigned response_delay     = 8;
     int unsigned stall_percent      = 0;
+    int unsigned write_stall_percent = 0;
     int unsigned read_error_period  = 0;
     int unsigned write_error_period = 0;
     logic [63:0] random_state       = 64'h9e37_79b9_7f4a_7c15;
@@ -176,11 +177,15 @@ module tmo_axi_memory (
         return random_state;
     endfunction
 
-    function automatic bit stall();
-        if (stall_percent == 0) begin
+    function automatic bit stall_at(input int unsigned percent);
+        if (percent == 0) begin
             return 1'b0;
         end
-        return (next_random() % 100) < stall_percent;
+        return (next_random() % 100) < percent;
+    endfunction
+
+    function automatic bit stall();
+        return stall_at(stall_percent);
     endfunction
 
     function automatic bit crosses_4k(input logic [39:0] address, input logic [7:0] length);
@@ -519,7 +524,7 @@ module tmo_axi_memory (
 
         next_arready = !stall();
         next_awready = !stall();
-        next_wready  = !stall();
+        next_wready  = !stall() && !stall_at(write_stall_percent);
     end
 
 endmodule

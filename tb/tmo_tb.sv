@@ -335,19 +335,32 @@ module tmo_tb;
         return bench_errors + u_memory.errors + u_desc.errors + u_reg.errors;
     endfunction
 
-    // Input changes keep clear of the receiving clock's edges
-    task automatic core_phase();
-        int unsigned delay_ps;
+    // Input changes land 15 to 85 percent into a cycle of the receiving clock,
+    // clear of its strobe and edge, whenever the caller starts
+    task automatic phase_delay(input realtime next_edge, input int unsigned period_ps);
+        int unsigned to_edge_ps;
+        int unsigned into_cycle_ps;
+        int unsigned target_ps;
 
-        delay_ps = (core_low_ps + core_high_ps) * (15 + int'(next_random() % 70)) / 100;
-        #(delay_ps * 1ps);
+        to_edge_ps = int'((next_edge - $realtime) / 1ps);
+        if (to_edge_ps == 0 || to_edge_ps > period_ps) begin
+            to_edge_ps = period_ps;
+        end
+        into_cycle_ps = period_ps - to_edge_ps;
+        target_ps     = period_ps * (15 + int'(next_random() % 70)) / 100;
+        if (target_ps > into_cycle_ps) begin
+            #((target_ps - into_cycle_ps) * 1ps);
+        end else begin
+            #((to_edge_ps + target_ps) * 1ps);
+        end
+    endtask
+
+    task automatic core_phase();
+        phase_delay(next_core_edge, core_low_ps + core_high_ps);
     endtask
 
     task automatic reg_phase();
-        int unsigned delay_ps;
-
-        delay_ps = 2 * reg_half_ps * (15 + int'(next_random() % 70)) / 100;
-        #(delay_ps * 1ps);
+        phase_delay(next_reg_edge, 2 * reg_half_ps);
     endtask
 
     // Each step restarts the watchdog
@@ -913,6 +926,12 @@ module tmo_tb;
             fail($sformatf("frame %0d was written before the matrix commit", midrun_frame));
         end
         reg_write(ADDRESS_MATRIX_COMMIT, 32'd1);
+
+        // The next frame start at the matrix is a curve build away
+        read_status(status);
+        if (!(status & STATUS_MATRIX_PENDING)) begin
+            fail($sformatf("STATUS 0x%08x just after a commit, expected MATRIX_PENDING", status));
+        end
         check_read(ADDRESS_MATRIX_COMMIT);
         for (int i = 0; i < 9; i++) begin
             check_read(ADDRESS_MATRIX + 10'(i));
@@ -1121,16 +1140,20 @@ module tmo_tb;
         end
     endtask
 
-    // Random stalls on every channel that the slave drives
+    // Random stalls on every channel that the slave drives; wready is low
+    // often enough that the staging buffers fill and the pixel path stalls
     task automatic run_stalls();
         int unsigned seed = 1;
         int unsigned percent = 30;
+        int unsigned write_percent = 60;
 
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("stall=%d", percent));
+        void'($value$plusargs("write_stall=%d", write_percent));
         u_memory.seed(64'(seed));
-        u_memory.stall_percent  = percent;
-        u_memory.response_delay = 3;
+        u_memory.stall_percent       = percent;
+        u_memory.write_stall_percent = write_percent;
+        u_memory.response_delay      = 3;
         run_case(0, 1'b0, 1'b0);
     endtask
 
@@ -1502,13 +1525,18 @@ module tmo_tb;
     endtask
 
     // R7: a register reset while the core holds a PQ access that waits for a frame
+    // The reset comes late in the access, once the core has copied it
     task automatic held_pq_access_resets();
         logic [31:0] data;
         logic [31:0] status;
         bit          completed;
+        int          core_length;
+        int          reg_length;
+        int          offset;
 
         step("register resets during held PQ accesses");
         start_session(CTRL_ENABLE | CTRL_IRQ_ENABLE);
+        measure_access(core_length, reg_length);
         irq_service_enabled = 1'b0;
         fork
             play(0, 1'b0);
@@ -1523,16 +1551,21 @@ module tmo_tb;
                     if (play_over || status[15:8] != frame + 1 || u_memory.frames_done > frame) begin
                         break;
                     end
+                    offset = reg_length - 1 - 2 * (frame % 2);
                     fork
                         u_reg.access(1'b0, ADDRESS_PQ + 10'(frame), '0, data, completed);
                         begin
                             while (!reg_req) begin
                                 @(posedge reg_sample);
                             end
-                            repeat (1 + frame % 3) @(posedge clk_reg);
+                            repeat (offset) @(posedge clk_reg);
                             pulse_reg_reset(REG_RESET_CYCLES);
                         end
                     join
+                    if (completed) begin
+                        fail($sformatf("PQ read acknowledged %0d register cycles in, with frame %0d in the PQ stage",
+                                       offset, frame));
+                    end
                     u_reg.access(1'b0, ADDRESS_MATRIX + 10'd1, '0, data, completed);
                     if (!completed || data != expected_read[ADDRESS_MATRIX + 1]) begin
                         fail($sformatf("read after a register reset during a held PQ access gave 0x%08x, expected 0x%08x",
