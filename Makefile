@@ -59,7 +59,7 @@ ci: check-placed equivalence signoff-early check-floorplan
 ci-place: $(LAYOUT)/global.def
 
 clean:
-	rm -rf $(BUILD)/*
+	rm -rf $(SYNTH) $(FLOW_WORK) $(LAYOUT) $(EQ) $(BUILD)/signoff-early
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -133,18 +133,17 @@ check-placed: $(FLOW_RESULTS)/3_3_place_gp.odb flow/check_placed.tcl
 	mkdir -p $(LAYOUT)
 	DB=$< SDC=flow/tmo_flow.sdc $(ROUTER_RUN) flow/check_placed.tcl 2>&1 | tee $(LAYOUT)/check_placed.log
 
-# The last netlist of the placement flow against the RTL
-EQ_DIR := $(abspath $(realpath $(BUILD)))/equivalence
-
+# The last netlist of the placement flow against the RTL. The check refuses paths
+# through links, so it runs in the real folder, with its inputs one folder below.
 export EQ_JOB
 
 equivalence: $(FLOW_RESULTS)/3_3_place_gp.odb $(NETLIST) flow/eq_netlist.tcl
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	cp -r $(SYNTH)/stages $(EQ_DIR)/in/stages
-	$(EQ_REFERENCE) -o $(EQ_DIR)/in/reference.v $(RTL)
-	DB=$< NETLIST=$(EQ_DIR)/in/netlist.v $(ROUTER_RUN) flow/eq_netlist.tcl
-	printf '%s\n' "$$EQ_JOB" > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQ_CHECK) job.yaml
+	rm -rf $(EQ) && mkdir -p $(EQ)/in
+	cp -r $(SYNTH)/stages $(EQ)/in/stages
+	$(EQ_REFERENCE) -o $(EQ)/in/reference.v $(RTL)
+	DB=$< NETLIST=$(EQ)/in/netlist.v $(ROUTER_RUN) flow/eq_netlist.tcl
+	printf '%s\n' "$$EQ_JOB" > $(EQ)/job.yaml
+	cd $$(realpath $(EQ)) && $(EQ_CHECK) job.yaml
 
 # Constraints and taps of the placed design at every mode and corner
 SIGNOFF_CONFIG ?= $(firstword $(wildcard signoff/tmo.toml) /tmp/tmo-early.toml)

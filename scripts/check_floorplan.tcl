@@ -249,7 +249,11 @@ verdict "pin sides" $faults
 set faults {}
 
 proc buffering {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
+}
+
+proc inverting {inst} {
+  regexp {^(INV|CKINV)} [[$inst getMaster] getName]
 }
 
 proc scan_flop {inst} {
@@ -338,14 +342,15 @@ proc first_stage {inst clock} {
   return 0
 }
 
-# Nets that scan_en reaches through buffers
-proc fanout_nets {net} {
-  set found [list $net]
+# Nets that scan_en reaches through buffers, with the number of inversions on the way
+proc fanout_nets {net inversions} {
+  set found [list $net $inversions]
   foreach pin [$net getITerms] {
-    if {![$pin isOutputSignal] && [buffering [$pin getInst]]} {
-      foreach out [[$pin getInst] getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isOutputSignal] && [buffering $inst]} {
+      foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend found {*}[fanout_nets [$out getNet]]
+          lappend found {*}[fanout_nets [$out getNet] [expr {$inversions + [inverting $inst]}]]
         }
       }
     }
@@ -353,8 +358,10 @@ proc fanout_nets {net} {
   return $found
 }
 set enable_nets {}
-foreach net [fanout_nets [[$block findBTerm scan_en] getNet]] {
-  dict set enable_nets [$net getName] 1
+foreach {net inversions} [fanout_nets [[$block findBTerm scan_en] getNet] 0] {
+  if {$inversions % 2 == 0} {
+    dict set enable_nets [$net getName] 1
+  }
 }
 
 set all_flops {}
