@@ -310,7 +310,10 @@ For each pixel, with ``m`` and ``e`` as in section 4.3::
     gain = clip(G_p + ((S_p * f + 8) >> 4), 0, 65535)
     R'   = min((R * gain + 512) >> 10, 65535)        (likewise G', B')
 
-Frame ``N`` uses the curve built from frame ``N - 1``.
+Frame ``N`` uses the curve built from frame ``N - 1``. For a curve written by
+the build, the interpolated gain lies between ``G_p`` and ``G_(p+1)``, or
+between ``G_p`` and the saturated slope's end, so the clip never acts. It
+bounds the result for any curve word.
 
 4.6 Gamut matrix (``tmo_gamut``)
 --------------------------------
@@ -350,7 +353,8 @@ output code::
 ``F(z) = 4092 * (z / 65535)^(1 / 2.4)``, ``B_s = floor(F(z_s) + 0.5)`` and
 ``K_s = floor(F(z_(s+1)) + 0.5) - B_s``. The reference model and the RTL take
 the table from one generator. Its first entries are ``B_0 = 40``, ``K_0 = 4``
-and its last are ``B_63 = 3871``, ``K_63 = 221``.
+and its last are ``B_63 = 3871``, ``K_63 = 221``. Segments 1, 2, 3, 5 and 7
+are never selected, because inputs below 4 have too few bits to reach them.
 
 4.8 Packing (``tmo_pack``)
 --------------------------
@@ -846,9 +850,10 @@ Case        Frames         Content
 basic       2 x 256x8      Natural content, mixed widths, permuted payloads
 workload    3 x 512x8      Incompressible, compressed, incompressible;
                            read latency 200
-wide        1 x 4096x4     One tile row of 512 tiles
-flat        2 x 256x8      Flat tiles at 0, 100, 700 and 1023, width 0,
-                           width fields above 10
+wide        1 x 4096x4     One tile row of 512 tiles, headers across a
+                           64 KB boundary
+flat        2 x 256x8      Flat tiles at 0, 100, 700 and 1023, widths 0
+                           and 1, width fields above 10
 samebin     2 x 256x8      Same-bin runs of 1, 2 and 3 and x, y, x
 tables      3 x 256x8      Held PQ table update before frame 2
 matrix      3 x 256x8      Matrix change with commit before frame 1

@@ -160,8 +160,13 @@ def flat_frame(width, height, rng, variant):
                 luma_tile = np.full((4, 8), level)
                 luma_tile[3, 7] = other
 
+            # falling ramp, residuals of -1 and 0 only
+            elif kind == 7:
+                luma_tile = level - np.arange(8)[None, :] + 0 * np.arange(4)[:, None]
+                blue_tile = np.full((2, 4), level) - np.arange(4)[None, :]
+
             luma[4 * row:4 * row + 4, 8 * column:8 * column + 8] = np.asarray(luma_tile) % 1024
-            blue[2 * row:2 * row + 2, 4 * column:4 * column + 4] = np.clip(blue_tile, 0, 1023)
+            blue[2 * row:2 * row + 2, 4 * column:4 * column + 4] = np.asarray(blue_tile) % 1024
             red[2 * row:2 * row + 2, 4 * column:4 * column + 4] = np.clip(red_tile, 0, 1023)
     return luma, blue, red
 
@@ -225,12 +230,13 @@ class Frame:
         self.permute_slots = permute_slots
         self.wide_fields = wide_fields
         self.stride_kb = None
+        self.header_address = None
 
 
 def store_frame(memory, frame, index, rng):
     luma, blue, red = frame.planes
     height, width = luma.shape
-    header_base = HEADER_REGION + index * FRAME_HEADER_SPACE
+    header_base = frame.header_address or HEADER_REGION + index * FRAME_HEADER_SPACE
     payload_base = PAYLOAD_REGION + index * FRAME_PAYLOAD_SPACE
     raster_base = RASTER_REGION + index * FRAME_RASTER_SPACE
     stride_kb = frame.stride_kb or width // 256
@@ -376,6 +382,9 @@ def case_workload():
 def case_wide():
     rng = np.random.default_rng(31)
     frames = [Frame(natural_frame(4096, 4, rng, shift=5))]
+
+    # header bursts cross the 64 KB boundary at 0x10000
+    frames[0].header_address = 0xFC00
     write_case("wide", frames, table_writes(DEFAULT_TABLES), seed=32)
 
 
