@@ -119,8 +119,9 @@ Specification, section 5.2. The slave must return exactly
 ``m_axi_arlen + 1`` beats for each AR, in AR order, with ``m_axi_rlast`` on the
 last. The block ends a burst on ``m_axi_rlast``.
 
-``m_axi_rready`` is 1 in every cycle that the core is out of reset, because
-space for every burst is reserved before its AR is issued. At most 16 payload
+``m_axi_rready`` is 1 from the sixth ``clk_core`` edge after ``rst_core_n``
+rises until the next core reset, because space for every burst is reserved
+before its AR is issued. At most 16 payload
 bursts (32 beats) and one header burst are outstanding. ``m_axi_arvalid``,
 ``m_axi_araddr`` and ``m_axi_arlen`` stay stable from the rise of
 ``m_axi_arvalid`` until ``m_axi_arready`` is 1.
@@ -141,7 +142,8 @@ the segment is complete, and its W beats follow a few cycles later. AW and W
 hold their values stable from the rise of their valid until the handshake.
 The block does not wait for write responses before issuing further bursts.
 
-``m_axi_bready`` is 1 in every cycle that the core is out of reset. A response
+``m_axi_bready`` is 1 from the sixth ``clk_core`` edge after ``rst_core_n``
+rises until the next core reset. A response
 with ``m_axi_bresp`` other than OKAY sets ``WR_ERROR``, and the frame still
 completes. A frame is done when the response to its last burst has arrived.
 
