@@ -38,7 +38,7 @@ export STD_LIBS SRAM_LIBS TECH_LEF STD_LEFS SRAM_LEFS
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: all synth floorplan place picture timing ci ci-place check-placed equivalence \
+.PHONY: all synth floorplan place picture timing test bench ci ci-place check-placed equivalence \
         signoff-early check-floorplan clean
 
 all: place picture timing
@@ -53,7 +53,9 @@ picture: $(LAYOUT)/placed.png
 
 timing: $(LAYOUT)/timing.txt
 
-# Continuous integration: flow through global placement and its checks
+# Continuous integration: the bench, then the flow through global placement and its checks
+test: bench ci
+
 ci: check-placed equivalence signoff-early check-floorplan
 
 ci-place: $(LAYOUT)/global.def
@@ -145,9 +147,14 @@ equivalence: $(FLOW_RESULTS)/3_3_place_gp.odb $(NETLIST) flow/eq_netlist.tcl
 	printf '%s\n' "$$EQ_JOB" > $(EQ)/job.yaml
 	cd $$(realpath $(EQ)) && $(EQ_CHECK) job.yaml
 
+SIGNOFF_CONFIG ?= signoff/tmo.toml
+
+# The testbench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
 # Constraints and taps of the placed design at every mode and corner
-SIGNOFF_CONFIG ?= $(firstword $(wildcard signoff/tmo.toml) /tmp/tmo-early.toml)
-EARLY_DEF      ?= $(LAYOUT)/global.def
+EARLY_DEF ?= $(LAYOUT)/global.def
 
 signoff-early: $(EARLY_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff-early
