@@ -151,7 +151,7 @@ SIGNOFF_CONFIG ?= signoff/tmo.toml
 
 # The testbench on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
 
 # Constraints and taps of the placed design at every mode and corner
 EARLY_DEF ?= $(LAYOUT)/global.def

@@ -48,6 +48,86 @@ name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
 # ------------------------------------------------------------------------------
+# Port drivers and loads
+# ------------------------------------------------------------------------------
+
+# AXI: a repeater at the NoC bridge boundary, about 50 um of M5/M6 to the pins
+[[timing.port]]
+name    = "m_axi_*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Descriptor, interrupt and register port: neighbouring blocks
+[[timing.port]]
+name    = "desc_*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "irq_*"
+load_ff = 5
+
+[[timing.port]]
+name    = "reg_*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Last buffer of the SoC clock tree
+[[timing.port]]
+name   = "clk_*"
+driver = "BUFx8_ASAP7_75t_R"
+
+# Scan ports: the chains' end flops drive scan_out in func too
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.410]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.410]
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Functional ports keep their budgets in shift
+[[timing.port]]
+name      = "m_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name      = "desc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name      = "irq_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Resets, scan_en and test_mode from the SoC reset and test controller
+[[timing.port]]
+name   = "*"
+driver = "BUFx2_ASAP7_75t_R"
+
+# ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
 
