@@ -73,7 +73,6 @@ module tmo_axi_memory (
     int unsigned errors              = 0;
     longint      cycle               = 0;
     longint      last_activity_cycle = 0;
-    int unsigned sessions            = 0;
     int unsigned read_requests       = 0;
     int unsigned read_beats          = 0;
     int unsigned write_requests      = 0;
@@ -92,7 +91,6 @@ module tmo_axi_memory (
     int unsigned release_edges   = 0;
     bit          reset_seen      = 1'b0;
     bit          reset_active    = 1'b1;
-    bit          in_reset        = 1'b0;
 
     // Read bursts waiting for their latency
     logic [39:0] read_address_queue [$];
@@ -472,13 +470,8 @@ module tmo_axi_memory (
         end
 
         if (reset_active) begin
-            if (!in_reset) begin
-                sessions = sessions + 1;
-            end
-            in_reset = 1'b1;
             abort();
         end else begin
-            in_reset = 1'b0;
             if (reset_seen) begin
                 check_stability();
 

@@ -20,8 +20,6 @@ module tmo_desc_source (
     int unsigned  release_edges = 0;
     bit           reset_seen    = 1'b0;
     bit           reset_active  = 1'b1;
-    longint       cycle         = 0;
-    longint       accept_cycle  = 0;
     logic         next_valid    = 1'b0;
     logic [127:0] next_data     = '0;
     logic [127:0] waiting [$];
@@ -52,8 +50,6 @@ module tmo_desc_source (
     endtask
 
     always @(posedge sample) begin
-        cycle = cycle + 1;
-
         if (!rst_n) begin
             release_edges = 0;
         end else if (release_edges < 3) begin
@@ -75,8 +71,7 @@ module tmo_desc_source (
         end
 
         if (desc_valid && desc_ready && !reset_active && waiting.size() > 0) begin
-            accepted     = accepted + 1;
-            accept_cycle = cycle;
+            accepted = accepted + 1;
             void'(waiting.pop_front());
         end
 

@@ -96,51 +96,58 @@ module tmo_tb;
     // Bench state
     // ------------------------------------------------------------------------
 
-    string       test_name          = "workload";
-    string       case_name          = "";
-    string       next_case_name     = "";
-    real         period_ns          = 0.909;
-    int unsigned core_low_ps        = 454;
-    int unsigned core_high_ps       = 455;
-    int unsigned reg_half_ps        = 2500;
-    logic [63:0] random_state       = 64'h5851_f42d_4c95_7f2d;
-    longint      core_cycle         = 0;
-    realtime     next_core_edge     = 0;
-    realtime     next_reg_edge      = 0;
-    longint      reg_cycle          = 0;
-    longint      progress_cycle     = 0;
-    longint      watchdog_limit     = 3000000;
-    int unsigned bench_errors       = 0;
-    bit          finishing          = 1'b0;
+    // Run settings
+    string       test_name      = "workload";
+    string       case_name      = "";
+    string       next_case_name = "";
+    real         period_ns      = 0.909;
+    longint      watchdog_limit = 3000000;
+    logic [63:0] random_state   = 64'h5851_f42d_4c95_7f2d;
 
+    // Clocks and time
+    int unsigned core_low_ps    = 454;
+    int unsigned core_high_ps   = 455;
+    int unsigned reg_half_ps    = 2500;
+    realtime     next_core_edge = 0;
+    realtime     next_reg_edge  = 0;
+    longint      core_cycle     = 0;
+    longint      progress_cycle = 0;
+    int unsigned bench_errors   = 0;
+    bit          finishing      = 1'b0;
+
+    // What software has asked for
     bit          enable_requested    = 1'b0;
     bit          irq_enable_possible = 1'b0;
     bit          irq_enable_known    = 1'b0;
-    bit          aborting            = 1'b0;
-    bit          play_over           = 1'b0;
-    bit          pq_traffic_allowed  = 1'b0;
+    bit          control_writing     = 1'b0;
     logic [31:0] control_value       = '0;
-    longint      core_assert_cycle   = 0;
-    longint      core_release_cycle  = 0;
-    int unsigned core_resets         = 0;
+    bit          pq_traffic_allowed  = 1'b0;
+    bit          irq_service_enabled = 1'b1;
+
+    // Resets
+    bit          aborting               = 1'b0;
+    longint      core_release_cycle     = 0;
+    int unsigned core_resets            = 0;
     int unsigned core_edges_since_reset = 0;
 
-    int unsigned irq_frames_seen     = 0;
-    bit          irq_waiting         = 1'b0;
-    longint      irq_deadline        = 0;
-    bit          irq_service_enabled = 1'b1;
-    int unsigned pq_frames_expected  = 0;
-    longint      play_start_cycle    = 0;
-    realtime     play_start_time     = 0;
+    // Frames and interrupts
+    bit          play_over          = 1'b0;
+    longint      play_start_cycle   = 0;
+    realtime     play_start_time    = 0;
     longint      frame_done_at [0:DESCRIPTOR_LIMIT-1];
-    realtime     frame_done_time     = 0;
-    bit          control_writing     = 1'b0;
-    bit          status_checks       = 1'b0;
-    int unsigned accepted_base       = 0;
-    int unsigned frame_events        = 0;
-    int unsigned last_accepted       = 0;
-    int unsigned last_frames_done    = 0;
-    longint      last_event_cycle    = 0;
+    realtime     frame_done_time    = 0;
+    int unsigned pq_frames_expected = 0;
+    int unsigned irq_frames_seen    = 0;
+    bit          irq_waiting        = 1'b0;
+    longint      irq_deadline       = 0;
+
+    // Status read checks
+    bit          status_checks    = 1'b0;
+    int unsigned accepted_base    = 0;
+    int unsigned frame_events     = 0;
+    int unsigned last_accepted    = 0;
+    int unsigned last_frames_done = 0;
+    longint      last_event_cycle = 0;
 
     // Case contents
     logic [31:0]  info          [0:15];
@@ -309,9 +316,6 @@ module tmo_tb;
         return to_edge > (STROBE_PS + 40) * 1ps && to_edge < (period_ps - 40) * 1ps;
     endfunction
 
-    always @(posedge reg_sample) begin
-        reg_cycle = reg_cycle + 1;
-    end
 
     // ------------------------------------------------------------------------
     // Helpers
@@ -525,8 +529,7 @@ module tmo_tb;
         irq_enable_known    = irq_enable_possible;
     endtask
 
-    // Frame acceptances and completions, so a status read can tell whether the
-    // frame state stood still for the whole access
+    // Frame events
     always @(posedge core_sample) begin
         if (u_memory.frames_done > last_frames_done && u_memory.frames_done <= DESCRIPTOR_LIMIT) begin
             frame_done_at[u_memory.frames_done - 1] = core_cycle;
@@ -543,20 +546,21 @@ module tmo_tb;
     task automatic read_status(output logic [31:0] status);
         int unsigned events;
         longint      quiet_since;
+        longint      start;
         int unsigned accepted;
         bit          active;
 
         events      = frame_events;
         quiet_since = last_event_cycle;
+        start       = core_cycle;
         reg_read(ADDRESS_STATUS, status);
-        if (!status[3]) begin
-            if (core_cycle > core_release_cycle + READY_LIMIT + 64) begin
-                fail($sformatf("STATUS 0x%08x: READY clear %0d cycles after the core reset", status,
-                               core_cycle - core_release_cycle));
-            end
+        if (!(status & STATUS_READY) && start > core_release_cycle + READY_LIMIT + 16) begin
+            fail($sformatf("STATUS 0x%08x: READY clear %0d cycles after the core reset", status,
+                           start - core_release_cycle));
         end
 
-        if (status_checks && !aborting && events == frame_events && core_cycle > quiet_since + 8) begin
+        // Frame state, when it stood still for the whole access
+        if (status_checks && !aborting && events == frame_events && start > quiet_since + 8) begin
             accepted = u_desc.accepted - accepted_base;
             active   = accepted > u_memory.frames_done;
             if (((status & STATUS_FRAME_ACTIVE) != 0) != active) begin
@@ -598,7 +602,6 @@ module tmo_tb;
     task automatic assert_core_reset();
         aborting            = 1'b1;
         rst_core_n          = 1'b0;
-        core_assert_cycle   = core_cycle;
         core_resets         = core_resets + 1;
         enable_requested    = 1'b0;
         irq_enable_possible = 1'b0;
@@ -614,29 +617,8 @@ module tmo_tb;
         core_release_cycle = core_cycle;
     endtask
 
-    // Assert at a random phase now, hold for the given edges, release at a random phase
-    task automatic pulse_core_reset(input int cycles);
-        core_phase();
-        assert_core_reset();
-        core_cycles(cycles);
-        core_phase();
-        release_core_reset();
-    endtask
-
-    // Both resets asserted at one instant, each released after its own minimum length
-    task automatic pulse_both_resets();
-        core_phase();
-        while (!clear_of_edges(next_reg_edge, 2 * reg_half_ps)) begin
-            #(23ps);
-        end
-        if (!clear_of_edges(next_core_edge, core_low_ps + core_high_ps)) begin
-            core_phase();
-            while (!clear_of_edges(next_reg_edge, 2 * reg_half_ps) || !clear_of_edges(next_core_edge, core_low_ps + core_high_ps)) begin
-                #(23ps);
-            end
-        end
-        assert_core_reset();
-        rst_reg_n = 1'b0;
+    // Each reset released at a random phase after its own minimum length
+    task automatic release_resets(input bit with_reg_reset);
         fork
             begin
                 core_cycles(CORE_RESET_CYCLES);
@@ -644,25 +626,44 @@ module tmo_tb;
                 release_core_reset();
             end
             begin
-                repeat (REG_RESET_CYCLES) @(posedge clk_reg);
-                reg_phase();
-                rst_reg_n = 1'b1;
+                if (with_reg_reset) begin
+                    repeat (REG_RESET_CYCLES) @(posedge clk_reg);
+                    reg_phase();
+                    rst_reg_n = 1'b1;
+                end
             end
         join
+    endtask
+
+    task automatic pulse_core_reset();
+        core_phase();
+        assert_core_reset();
+        release_resets(1'b0);
+    endtask
+
+    // Both asserted at one instant, clear of both clocks' edges
+    task automatic pulse_both_resets();
+        core_phase();
+        while (!clear_of_edges(next_reg_edge, 2 * reg_half_ps) || !clear_of_edges(next_core_edge, core_low_ps + core_high_ps)) begin
+            #(23ps);
+        end
+        assert_core_reset();
+        rst_reg_n = 1'b0;
+        release_resets(1'b1);
     endtask
 
     task automatic pulse_resets(input bit with_reg_reset);
         if (with_reg_reset) begin
             pulse_both_resets();
         end else begin
-            pulse_core_reset(CORE_RESET_CYCLES);
+            pulse_core_reset();
         end
     endtask
 
-    task automatic pulse_reg_reset(input int cycles);
+    task automatic pulse_reg_reset();
         reg_phase();
         rst_reg_n = 1'b0;
-        repeat (cycles) @(posedge clk_reg);
+        repeat (REG_RESET_CYCLES) @(posedge clk_reg);
         reg_phase();
         rst_reg_n = 1'b1;
     endtask
@@ -675,18 +676,7 @@ module tmo_tb;
         end
         reset_expected_reads();
         aborting = 1'b1;
-        fork
-            begin
-                core_cycles(CORE_RESET_CYCLES);
-                core_phase();
-                release_core_reset();
-            end
-            begin
-                repeat (REG_RESET_CYCLES) @(posedge clk_reg);
-                reg_phase();
-                rst_reg_n = 1'b1;
-            end
-        join
+        release_resets(1'b1);
     endtask
 
     // Count the core edges since a reset, for checks that allow the synchronizer its edges
@@ -784,6 +774,8 @@ module tmo_tb;
 
     task automatic finish_run();
         finishing = 1'b1;
+        $display("%0d core resets, %0d register accesses, %0d of them abandoned by a register reset",
+                 core_resets, u_reg.accesses, u_reg.abandoned);
         if (total_errors() == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -1102,7 +1094,7 @@ module tmo_tb;
         period = (frame_done_at[frame_total - 1] - frame_done_at[0]) / (frame_total - 1);
         $display("full-load frame period %0d cycles", period);
 
-        pulse_core_reset(CORE_RESET_CYCLES);
+        pulse_core_reset();
         run_case(2 * period, 1'b0, 1'b0);
         while (core_cycle < play_start_cycle + frame_total * 2 * period) begin
             @(posedge core_sample);
@@ -1185,7 +1177,7 @@ module tmo_tb;
         check_session_end(1'b0);
 
         if (next_case_name != "") begin
-            pulse_core_reset(CORE_RESET_CYCLES);
+            pulse_core_reset();
             load_case(next_case_name);
             pq_traffic_allowed = 1'b0;
             run_case(0, 1'b1, 1'b0);
@@ -1357,7 +1349,7 @@ module tmo_tb;
         step("accesses in the first cycle after a core reset");
         reg_write(ADDRESS_MATRIX + 10'd4, 32'h0000_0777);
         fork
-            pulse_core_reset(CORE_RESET_CYCLES);
+            pulse_core_reset();
             begin
                 @(negedge rst_core_n);
                 @(posedge rst_core_n);
@@ -1402,20 +1394,7 @@ module tmo_tb;
                         if (with_reg_reset) begin
                             rst_reg_n = 1'b0;
                         end
-                        fork
-                            begin
-                                core_cycles(CORE_RESET_CYCLES);
-                                core_phase();
-                                release_core_reset();
-                            end
-                            begin
-                                if (with_reg_reset) begin
-                                    repeat (REG_RESET_CYCLES) @(posedge clk_reg);
-                                    reg_phase();
-                                    rst_reg_n = 1'b1;
-                                end
-                            end
-                        join
+                        release_resets(with_reg_reset);
                     end else begin
                         pulse_resets(with_reg_reset);
                     end
@@ -1501,7 +1480,7 @@ module tmo_tb;
                         @(posedge reg_sample);
                     end
                     repeat (offset) @(posedge clk_reg);
-                    pulse_reg_reset(REG_RESET_CYCLES);
+                    pulse_reg_reset();
                 end
             join
 
@@ -1559,7 +1538,7 @@ module tmo_tb;
                                 @(posedge reg_sample);
                             end
                             repeat (offset) @(posedge clk_reg);
-                            pulse_reg_reset(REG_RESET_CYCLES);
+                            pulse_reg_reset();
                         end
                     join
                     if (completed) begin
@@ -1587,7 +1566,7 @@ module tmo_tb;
             begin
                 for (int pulse = 0; pulse < 6 && !play_over; pulse++) begin
                     core_cycles(300 + int'(next_random() % 600));
-                    pulse_reg_reset(REG_RESET_CYCLES);
+                    pulse_reg_reset();
                 end
             end
         join
@@ -1603,16 +1582,16 @@ module tmo_tb;
 
         // An access raised in the first cycle after a register reset
         reg_write(ADDRESS_MATRIX + 10'd2, 32'h0000_0222);
-        pulse_reg_reset(REG_RESET_CYCLES);
+        pulse_reg_reset();
         reg_read(ADDRESS_MATRIX + 10'd2, data);
         if (data != 32'h0000_0222) begin
             fail($sformatf("first read after a register reset gave 0x%08x", data));
         end
         check_read(ADDRESS_CTRL);
 
-        pulse_core_reset(CORE_RESET_CYCLES);
+        pulse_core_reset();
         held_pq_access_resets();
-        pulse_core_reset(CORE_RESET_CYCLES);
+        pulse_core_reset();
         reg_resets_in_traffic();
     endtask
 
