@@ -1,0 +1,56 @@
+# ==============================================================================
+# checks.mk
+# Four-state reset check and scan shift simulation
+# ==============================================================================
+
+SIMULATE = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1
+
+CELL_MODELS  := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+ICG_MODEL    := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+MACRO_MODELS := $(sort $(wildcard macros/*.v))
+
+.PHONY: xcheck scan-shift
+
+# ------------------------------------------------------------------------------
+# Control outputs after reset
+# ------------------------------------------------------------------------------
+
+XCHECK := $(BUILD)/xcheck
+
+xcheck: $(RTL) $(MACRO_MODELS) tb/tmo_xcheck_tb.sv
+	mkdir -p $(XCHECK)
+	test -f $(ICG_MODEL)
+	printf '%s\n' $(RTL) $(MACRO_MODELS) '-v $(ICG_MODEL)' tb/tmo_xcheck_tb.sv > $(XCHECK)/files.f
+	$(SIMULATE) -f $(XCHECK)/files.f --top tmo_xcheck_tb 2>&1 | tee $(XCHECK)/xcheck.log
+	grep -q '^XCHECK PASS' $(XCHECK)/xcheck.log
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+SCAN    := $(BUILD)/scan
+SCAN_DB ?= $(FLOW_RESULTS)/3_place.odb
+SCAN_NETLIST := $(SCAN)/$(notdir $(basename $(SCAN_DB))).v
+
+$(SCAN_NETLIST): $(SCAN_DB) scripts/write_netlist.tcl
+	mkdir -p $(SCAN)
+	DB=$< NETLIST=$@ $(ROUTER) -no_init -no_splash -threads 4 -exit scripts/write_netlist.tcl
+
+# The kit models its RVT cells only. The LVT and SLVT cells share their
+# function, so renamed copies stand in for them, outside the checkout.
+$(SCAN)/cells.f: $(CELL_MODELS)
+	test -n "$(CELL_MODELS)"
+	rm -rf $(SCAN)/cells && mkdir -p $(SCAN)/cells
+	for model in $(CELL_MODELS); do \
+	  for vt in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(SCAN)/cells/$$(basename $$model .v)_$$vt.v; \
+	  done; \
+	done
+	printf -- '-v %s\n' $(CELL_MODELS) $(SCAN)/cells/*.v > $@
+
+scan-shift: $(SCAN_NETLIST) $(SCAN)/cells.f $(MACRO_MODELS) scripts/scan_chains.py tb/tmo_scan_tb.sv
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN)/chains.f
+	printf '%s\n' $(MACRO_MODELS) $(SCAN_NETLIST) tb/tmo_scan_tb.sv > $(SCAN)/files.f
+	$(SIMULATE) -f $(SCAN)/cells.f -f $(SCAN)/files.f -f $(SCAN)/chains.f --top tmo_scan_tb \
+	  2>&1 | tee $(SCAN)/scan.log
+	grep -q '^SCAN PASS' $(SCAN)/scan.log
