@@ -169,14 +169,23 @@ module tmo_axi_rd (
         .gclk    (slot1_clk)
     );
 
+    // The burst lengths reset, so that m_axi_arlen is known from reset on
     always @(posedge slot0_clk) begin
         slot0_addr <= fill_addr;
-        slot0_len  <= fill_len;
+        if (!rst_n) begin
+            slot0_len <= 2'd0;
+        end else begin
+            slot0_len <= fill_len;
+        end
     end
 
     always @(posedge slot1_clk) begin
         slot1_addr <= fill_addr;
-        slot1_len  <= fill_len;
+        if (!rst_n) begin
+            slot1_len <= 2'd0;
+        end else begin
+            slot1_len <= fill_len;
+        end
     end
 
     // The ready input reaches only the slot pointer and valid flip-flops
