@@ -245,13 +245,16 @@ module tmo_gain (
     // ------------------------------------------------------------------------
 
     reg         valid_3;
-    reg  [15:0] r_3;
-    reg  [15:0] g_3;
-    reg  [15:0] b_3;
+    reg  [26:0] r_digits_3;
+    reg  [26:0] g_digits_3;
+    reg  [26:0] b_digits_3;
     reg         sof_3;
     reg         eof_3;
     reg  [15:0] gain_3;
 
+    wire [26:0]        r_digits;
+    wire [26:0]        g_digits;
+    wire [26:0]        b_digits;
     wire signed [16:0] slope_term;
     wire [3:0]         slope_fraction_unused;
     wire signed [17:0] gain_raw;
@@ -263,6 +266,30 @@ module tmo_gain (
 
     assign gain = gain_raw[17] ? 16'd0 : (gain_raw[16] ? 16'hFFFF : gain_raw[15:0]);
 
+    // Component digits
+    // Each component is recoded here, a stage ahead of its multiplier, so the
+    // encoders and the fanout of their digits stay off the product path.
+    tmo_booth_encode #(
+        .WB (17)
+    ) u_encode_r (
+        .b      ({1'b0, r_2}),
+        .digits (r_digits)
+    );
+
+    tmo_booth_encode #(
+        .WB (17)
+    ) u_encode_g (
+        .b      ({1'b0, g_2}),
+        .digits (g_digits)
+    );
+
+    tmo_booth_encode #(
+        .WB (17)
+    ) u_encode_b (
+        .b      ({1'b0, b_2}),
+        .digits (b_digits)
+    );
+
     tmo_clkgate u_stage_3_gate (
         .clk     (clk),
         .en      ((advance & valid_2) | ~rst_n),
@@ -271,9 +298,9 @@ module tmo_gain (
     );
 
     always @(posedge stage_3_clk) begin
-        r_3 <= r_2;
-        g_3 <= g_2;
-        b_3 <= b_2;
+        r_digits_3 <= r_digits;
+        g_digits_3 <= g_digits;
+        b_digits_3 <= b_digits;
         sof_3 <= sof_2;
         eof_3 <= eof_2;
         gain_3 <= gain;
@@ -298,42 +325,68 @@ module tmo_gain (
     reg  [33:0] b_sum_4;
     reg  [33:0] b_carry_4;
 
-    wire [33:0] r_sum;
-    wire [33:0] r_carry;
-    wire [33:0] g_sum;
-    wire [33:0] g_carry;
-    wire [33:0] b_sum;
-    wire [33:0] b_carry;
-    wire        stage_4_clk;
+    wire [339:0] r_rows;
+    wire [339:0] g_rows;
+    wire [339:0] b_rows;
+    wire [33:0]  r_sum;
+    wire [33:0]  r_carry;
+    wire [33:0]  g_sum;
+    wire [33:0]  g_carry;
+    wire [33:0]  b_sum;
+    wire [33:0]  b_carry;
+    wire         stage_4_clk;
 
-    tmo_booth_mul #(
+    // Partial products
+    tmo_booth_rows #(
         .WA (17),
         .WB (17)
-    ) u_mul_r (
-        .a     ({1'b0, gain_3}),
-        .b     ({1'b0, r_3}),
-        .sum   (r_sum),
-        .carry (r_carry)
+    ) u_rows_r (
+        .a      ({1'b0, gain_3}),
+        .digits (r_digits_3),
+        .rows   (r_rows)
     );
 
-    tmo_booth_mul #(
+    tmo_booth_rows #(
         .WA (17),
         .WB (17)
-    ) u_mul_g (
-        .a     ({1'b0, gain_3}),
-        .b     ({1'b0, g_3}),
-        .sum   (g_sum),
-        .carry (g_carry)
+    ) u_rows_g (
+        .a      ({1'b0, gain_3}),
+        .digits (g_digits_3),
+        .rows   (g_rows)
     );
 
-    tmo_booth_mul #(
+    tmo_booth_rows #(
         .WA (17),
         .WB (17)
-    ) u_mul_b (
-        .a     ({1'b0, gain_3}),
-        .b     ({1'b0, b_3}),
-        .sum   (b_sum),
-        .carry (b_carry)
+    ) u_rows_b (
+        .a      ({1'b0, gain_3}),
+        .digits (b_digits_3),
+        .rows   (b_rows)
+    );
+
+    // Carry-save trees
+    tmo_csa_tree #(
+        .WIDTH (34),
+        .ROWS  (10)
+    ) u_tree_r (
+        .rows    (r_rows),
+        .reduced ({r_carry, r_sum})
+    );
+
+    tmo_csa_tree #(
+        .WIDTH (34),
+        .ROWS  (10)
+    ) u_tree_g (
+        .rows    (g_rows),
+        .reduced ({g_carry, g_sum})
+    );
+
+    tmo_csa_tree #(
+        .WIDTH (34),
+        .ROWS  (10)
+    ) u_tree_b (
+        .rows    (b_rows),
+        .reduced ({b_carry, b_sum})
     );
 
     tmo_clkgate u_stage_4_gate (
@@ -355,34 +408,68 @@ module tmo_gain (
     end
 
     // ------------------------------------------------------------------------
-    // Rounding and saturation
+    // Rounded products
     // ------------------------------------------------------------------------
 
-    wire [23:0] r_scaled;
-    wire [23:0] g_scaled;
-    wire [23:0] b_scaled;
-    wire [9:0]  r_fraction_unused;
-    wire [9:0]  g_fraction_unused;
-    wire [9:0]  b_fraction_unused;
-    wire        out_clk;
+    // Bits 33:32 are dropped, because a product of two 16-bit factors is below
+    // 2^32.
 
-    assign {r_scaled, r_fraction_unused} = r_sum_4 + r_carry_4 + 34'd512;
-    assign {g_scaled, g_fraction_unused} = g_sum_4 + g_carry_4 + 34'd512;
-    assign {b_scaled, b_fraction_unused} = b_sum_4 + b_carry_4 + 34'd512;
+    reg         valid_5;
+    reg         sof_5;
+    reg         eof_5;
+    reg  [21:0] r_scaled_5;
+    reg  [21:0] g_scaled_5;
+    reg  [21:0] b_scaled_5;
+
+    wire [1:0]  r_top_unused;
+    wire [21:0] r_scaled;
+    wire [9:0]  r_fraction_unused;
+    wire [1:0]  g_top_unused;
+    wire [21:0] g_scaled;
+    wire [9:0]  g_fraction_unused;
+    wire [1:0]  b_top_unused;
+    wire [21:0] b_scaled;
+    wire [9:0]  b_fraction_unused;
+    wire        stage_5_clk;
+
+    assign {r_top_unused, r_scaled, r_fraction_unused} = r_sum_4 + r_carry_4 + 34'd512;
+    assign {g_top_unused, g_scaled, g_fraction_unused} = g_sum_4 + g_carry_4 + 34'd512;
+    assign {b_top_unused, b_scaled, b_fraction_unused} = b_sum_4 + b_carry_4 + 34'd512;
+
+    tmo_clkgate u_stage_5_gate (
+        .clk     (clk),
+        .en      ((advance & valid_4) | ~rst_n),
+        .test_en (test_en),
+        .gclk    (stage_5_clk)
+    );
+
+    always @(posedge stage_5_clk) begin
+        sof_5 <= sof_4;
+        eof_5 <= eof_4;
+        r_scaled_5 <= r_scaled;
+        g_scaled_5 <= g_scaled;
+        b_scaled_5 <= b_scaled;
+    end
+
+    // ------------------------------------------------------------------------
+    // Saturation
+    // ------------------------------------------------------------------------
+
+    wire        out_clk;
 
     tmo_clkgate u_out_gate (
         .clk     (clk),
-        .en      ((advance & valid_4) | ~rst_n),
+        .en      ((advance & valid_5) | ~rst_n),
         .test_en (test_en),
         .gclk    (out_clk)
     );
 
     always @(posedge out_clk) begin
-        out_r <= (|r_scaled[23:16]) ? 16'hFFFF : r_scaled[15:0];
-        out_g <= (|g_scaled[23:16]) ? 16'hFFFF : g_scaled[15:0];
-        out_b <= (|b_scaled[23:16]) ? 16'hFFFF : b_scaled[15:0];
-        out_sof <= sof_4;
-        out_eof <= eof_4;
+        out_r <= (|r_scaled_5[21:16]) ? 16'hFFFF : r_scaled_5[15:0];
+        out_g <= (|g_scaled_5[21:16]) ? 16'hFFFF : g_scaled_5[15:0];
+        out_b <= (|b_scaled_5[21:16]) ? 16'hFFFF : b_scaled_5[15:0];
+        out_sof <= sof_5;
+        out_eof <= eof_5;
     end
 
     // ------------------------------------------------------------------------
@@ -395,6 +482,7 @@ module tmo_gain (
             valid_2 <= 1'b0;
             valid_3 <= 1'b0;
             valid_4 <= 1'b0;
+            valid_5 <= 1'b0;
             out_valid <= 1'b0;
             lookup_eof <= 1'b0;
         end else begin
@@ -404,7 +492,8 @@ module tmo_gain (
                 valid_2 <= valid_1;
                 valid_3 <= valid_2;
                 valid_4 <= valid_3;
-                out_valid <= valid_4;
+                valid_5 <= valid_4;
+                out_valid <= valid_5;
             end
         end
     end

@@ -129,7 +129,8 @@ module tmo_stats (
 
     reg  [3:0]  exponent;
     reg  [6:0]  bin_1;
-    reg  [15:0] lum_1;
+    reg  [30:0] lum_red_blue_1;
+    reg  [31:0] lum_green_1;
     reg         eof_1;
     reg         valid_1;
 
@@ -137,8 +138,8 @@ module tmo_stats (
     wire [15:0] peak;
     wire [18:0] peak_extended;
     wire [2:0]  mantissa;
-    wire [15:0] luma;
-    wire [15:0] luma_fraction_unused;
+    wire [30:0] lum_red_blue;
+    wire [31:0] lum_green;
     wire        stage_1_clk;
 
     integer     bit_index;
@@ -161,8 +162,11 @@ module tmo_stats (
     assign peak_extended = {peak, 3'b000};
     assign mantissa = peak_extended[{1'b0, exponent} + 5'd2 -: 3];
 
-    // Weighted luminance
-    assign {luma, luma_fraction_unused} = 32'd17216 * out_r + 32'd44433 * out_g + 32'd3886 * out_b + 32'd32768;
+    // Weighted luminance in two parts
+    // The parts are added in stage 2, because the luminance is first needed
+    // by the adder in stage 3.
+    assign lum_red_blue = 31'd17216 * out_r + 31'd3886 * out_b + 31'd32768;
+    assign lum_green = 32'd44433 * out_g;
 
     tmo_clkgate u_stage_1_gate (
         .clk     (clk),
@@ -173,7 +177,8 @@ module tmo_stats (
 
     always @(posedge stage_1_clk) begin
         bin_1 <= {exponent, mantissa};
-        lum_1 <= luma;
+        lum_red_blue_1 <= lum_red_blue;
+        lum_green_1 <= lum_green;
         eof_1 <= out_eof;
     end
 
@@ -209,6 +214,8 @@ module tmo_stats (
     reg         sum_2_valid;
     reg  [63:0] sum_3;
 
+    wire [15:0] luma;
+    wire [15:0] luma_fraction_unused;
     wire        match_1;
     wire        match_2;
     wire        match_3;
@@ -253,9 +260,12 @@ module tmo_stats (
         .gclk    (stage_2_clk)
     );
 
+    // Luminance final add
+    assign {luma, luma_fraction_unused} = {1'b0, lum_red_blue_1} + lum_green_1;
+
     always @(posedge stage_2_clk) begin
         bin_2 <= bin_1;
-        lum_2 <= lum_1;
+        lum_2 <= luma;
         eof_2 <= eof_1;
     end
 
