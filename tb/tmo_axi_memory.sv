@@ -475,6 +475,7 @@ module tmo_axi_memory (
             if (reset_seen) begin
                 check_stability();
 
+                // Handshakes at this edge
                 if (m_axi_arvalid && m_axi_arready) begin
                     take_read_request();
                     last_activity_cycle = cycle;
@@ -506,6 +507,7 @@ module tmo_axi_memory (
                     last_activity_cycle = cycle;
                 end
 
+                // Next beat and response
                 drive_read();
                 drive_response();
             end
@@ -515,6 +517,7 @@ module tmo_axi_memory (
             reset_seen = 1'b1;
         end
 
+        // Readies
         next_arready = !stall();
         next_awready = !stall();
         next_wready  = !stall() && !stall_at(write_stall_percent);
