@@ -10,7 +10,11 @@ foreach lef [concat $::env(STD_LEFS) $::env(SRAM_LEFS)] {
 read_def $::env(DEF)
 
 # Cells, SRAMs and pins, without the supply grid
-save_image -width 1600 \
+set width 1600
+if {[info exists ::env(WIDTH)]} {
+  set width $::env(WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE)
