@@ -645,7 +645,6 @@ module tmo #(
     wire [15:0]            mapped_g;
     wire [15:0]            mapped_b;
     wire                   mapped_sof;
-    wire                   mapped_eof;
 
     tmo_gain u_gain (
         .clk         (clk_core),
@@ -664,7 +663,6 @@ module tmo #(
         .out_g       (mapped_g),
         .out_b       (mapped_b),
         .out_sof     (mapped_sof),
-        .out_eof     (mapped_eof),
         .curve_busy  (curve_busy),
         .curve_ce    (curve_ce),
         .curve_we    (curve_we),
@@ -683,8 +681,6 @@ module tmo #(
     wire [15:0]            bt709_r;
     wire [15:0]            bt709_g;
     wire [15:0]            bt709_b;
-    wire                   bt709_sof;
-    wire                   bt709_eof;
 
     tmo_gamut u_gamut (
         .clk         (gamut_clk),
@@ -696,14 +692,11 @@ module tmo #(
         .in_g        (mapped_g),
         .in_b        (mapped_b),
         .in_sof      (mapped_sof),
-        .in_eof      (mapped_eof),
         .out_valid   (bt709_valid),
         .out_ready   (bt709_ready),
         .out_r       (bt709_r),
         .out_g       (bt709_g),
         .out_b       (bt709_b),
-        .out_sof     (bt709_sof),
-        .out_eof     (bt709_eof),
         .mtx_shadow  (mtx_shadow),
         .mtx_pending (mtx_pending),
         .mtx_loaded  (mtx_loaded)
@@ -724,15 +717,11 @@ module tmo #(
         .in_r      (bt709_r),
         .in_g      (bt709_g),
         .in_b      (bt709_b),
-        .in_sof    (bt709_sof),
-        .in_eof    (bt709_eof),
         .out_valid (code_valid),
         .out_ready (code_ready),
         .out_r     (code_r),
         .out_g     (code_g),
-        .out_b     (code_b),
-        .out_sof   (),
-        .out_eof   ()
+        .out_b     (code_b)
     );
 
     // ------------------------------------------------------------------------

@@ -22,7 +22,6 @@ module tmo_gain (
     output reg  [15:0]    out_g,
     output reg  [15:0]    out_b,
     output reg            out_sof,
-    output reg            out_eof,
 
     input  wire           curve_busy,
     input  wire           curve_ce,
@@ -189,7 +188,6 @@ module tmo_gain (
     reg  [15:0] g_2;
     reg  [15:0] b_2;
     reg         sof_2;
-    reg         eof_2;
     reg  [3:0]  fraction_2;
     reg  [15:0] level_2;
     reg  [15:0] slope_2;
@@ -232,7 +230,6 @@ module tmo_gain (
         g_2 <= g_1;
         b_2 <= b_1;
         sof_2 <= sof_1;
-        eof_2 <= eof_1;
         fraction_2 <= fraction_1;
         level_2 <= curve_rdata[31:16];
         slope_2 <= curve_rdata[15:0];
@@ -249,7 +246,6 @@ module tmo_gain (
     reg  [26:0] g_digits_3;
     reg  [26:0] b_digits_3;
     reg         sof_3;
-    reg         eof_3;
     reg  [15:0] gain_3;
 
     wire [26:0]        r_digits;
@@ -302,7 +298,6 @@ module tmo_gain (
         g_digits_3 <= g_digits;
         b_digits_3 <= b_digits;
         sof_3 <= sof_2;
-        eof_3 <= eof_2;
         gain_3 <= gain;
     end
 
@@ -317,7 +312,6 @@ module tmo_gain (
 
     reg         valid_4;
     reg         sof_4;
-    reg         eof_4;
     reg  [33:0] r_sum_4;
     reg  [33:0] r_carry_4;
     reg  [33:0] g_sum_4;
@@ -398,7 +392,6 @@ module tmo_gain (
 
     always @(posedge stage_4_clk) begin
         sof_4 <= sof_3;
-        eof_4 <= eof_3;
         r_sum_4 <= r_sum;
         r_carry_4 <= r_carry;
         g_sum_4 <= g_sum;
@@ -416,7 +409,6 @@ module tmo_gain (
 
     reg         valid_5;
     reg         sof_5;
-    reg         eof_5;
     reg  [21:0] r_scaled_5;
     reg  [21:0] g_scaled_5;
     reg  [21:0] b_scaled_5;
@@ -445,7 +437,6 @@ module tmo_gain (
 
     always @(posedge stage_5_clk) begin
         sof_5 <= sof_4;
-        eof_5 <= eof_4;
         r_scaled_5 <= r_scaled;
         g_scaled_5 <= g_scaled;
         b_scaled_5 <= b_scaled;
@@ -469,7 +460,6 @@ module tmo_gain (
         out_g <= (|g_scaled_5[21:16]) ? 16'hFFFF : g_scaled_5[15:0];
         out_b <= (|b_scaled_5[21:16]) ? 16'hFFFF : b_scaled_5[15:0];
         out_sof <= sof_5;
-        out_eof <= eof_5;
     end
 
     // ------------------------------------------------------------------------

@@ -14,15 +14,12 @@ module tmo_gamut (
     input  wire [15:0]  in_g,
     input  wire [15:0]  in_b,
     input  wire         in_sof,
-    input  wire         in_eof,
 
     output reg          out_valid,
     input  wire         out_ready,
     output wire [15:0]  out_r,
     output wire [15:0]  out_g,
     output wire [15:0]  out_b,
-    output reg          out_sof,
-    output reg          out_eof,
 
     input  wire [143:0] mtx_shadow,
     input  wire         mtx_pending,
@@ -52,14 +49,11 @@ module tmo_gamut (
     reg  [15:0] main_r;
     reg  [15:0] main_g;
     reg  [15:0] main_b;
-    reg         main_sof;
-    reg         main_eof;
     reg         spare_valid;
     reg  [15:0] spare_r;
     reg  [15:0] spare_g;
     reg  [15:0] spare_b;
     reg         spare_sof;
-    reg         spare_eof;
 
     wire        accept;
     wire        main_free;
@@ -110,14 +104,10 @@ module tmo_gamut (
             main_r <= spare_r;
             main_g <= spare_g;
             main_b <= spare_b;
-            main_sof <= spare_sof;
-            main_eof <= spare_eof;
         end else begin
             main_r <= in_r;
             main_g <= in_g;
             main_b <= in_b;
-            main_sof <= in_sof;
-            main_eof <= in_eof;
         end
     end
 
@@ -126,7 +116,6 @@ module tmo_gamut (
         spare_g <= in_g;
         spare_b <= in_b;
         spare_sof <= in_sof;
-        spare_eof <= in_eof;
     end
 
     // ------------------------------------------------------------------------
@@ -191,8 +180,6 @@ module tmo_gamut (
     // ------------------------------------------------------------------------
 
     reg  valid_1;
-    reg  sof_1;
-    reg  eof_1;
     wire stage_1_clk;
     wire stage_2_clk;
 
@@ -219,16 +206,6 @@ module tmo_gamut (
         .test_en (test_en),
         .gclk    (stage_2_clk)
     );
-
-    always @(posedge stage_1_clk) begin
-        sof_1 <= main_sof;
-        eof_1 <= main_eof;
-    end
-
-    always @(posedge stage_2_clk) begin
-        out_sof <= sof_1;
-        out_eof <= eof_1;
-    end
 
     // ------------------------------------------------------------------------
     // Output rows

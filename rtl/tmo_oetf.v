@@ -13,16 +13,12 @@ module tmo_oetf (
     input  wire [15:0] in_r,
     input  wire [15:0] in_g,
     input  wire [15:0] in_b,
-    input  wire        in_sof,
-    input  wire        in_eof,
 
     output reg         out_valid,
     input  wire        out_ready,
     output wire [9:0]  out_r,
     output wire [9:0]  out_g,
-    output wire [9:0]  out_b,
-    output reg         out_sof,
-    output reg         out_eof
+    output wire [9:0]  out_b
 );
 
     wire        advance;
@@ -32,17 +28,17 @@ module tmo_oetf (
     // ------------------------------------------------------------------------
 
     wire        main_valid;
-    wire [49:0] main_data;
+    wire [47:0] main_data;
 
     tmo_skid #(
-        .WIDTH (50)
+        .WIDTH (48)
     ) u_skid (
         .clk        (clk),
         .rst_n      (rst_n),
         .test_en    (test_en),
         .in_valid   (in_valid),
         .in_ready   (in_ready),
-        .in_data    ({in_eof, in_sof, in_b, in_g, in_r}),
+        .in_data    ({in_b, in_g, in_r}),
         .main_valid (main_valid),
         .main_data  (main_data),
         .main_take  (advance)
@@ -57,10 +53,6 @@ module tmo_oetf (
 
     reg         valid_1;
     reg         valid_2;
-    reg         sof_1;
-    reg         eof_1;
-    reg         sof_2;
-    reg         eof_2;
     wire        stage_1_clk;
     wire        stage_2_clk;
     wire        stage_3_clk;
@@ -97,22 +89,6 @@ module tmo_oetf (
         .test_en (test_en),
         .gclk    (stage_3_clk)
     );
-
-    // Frame flags
-    always @(posedge stage_1_clk) begin
-        sof_1 <= main_data[48];
-        eof_1 <= main_data[49];
-    end
-
-    always @(posedge stage_2_clk) begin
-        sof_2 <= sof_1;
-        eof_2 <= eof_1;
-    end
-
-    always @(posedge stage_3_clk) begin
-        out_sof <= sof_2;
-        out_eof <= eof_2;
-    end
 
     // ------------------------------------------------------------------------
     // Components
