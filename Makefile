@@ -20,6 +20,9 @@ LAYOUT  := $(BUILD)/layout
 EQ      := $(BUILD)/equivalence
 NETLIST := $(SYNTH)/tmo.v
 
+FLOW_WORK    := $(abspath $(BUILD))/tmo
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tmo/base
+
 OPENROAD ?= openroad
 
 # ------------------------------------------------------------------------------
@@ -34,12 +37,17 @@ STD_LEFS  := $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(p
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 export STD_LIBS SRAM_LIBS TECH_LEF STD_LEFS SRAM_LEFS
 
+# Cell libraries of one corner (SS, TT or FF) in the platform's releases
+corner_libs = $(foreach vt,$(ASAP7_USE_VT),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: all synth floorplan place picture timing test bench ci ci-place check-placed equivalence \
-        signoff-early check-floorplan clean
+.PHONY: all synth floorplan place cts route final picture timing test bench ci ci-place check-placed equivalence \
+        signoff-early check-floorplan clean clock-report signoff
 
 all: place picture timing
 
@@ -48,6 +56,12 @@ synth: $(NETLIST)
 floorplan: $(LAYOUT)/floorplan.def
 
 place: $(LAYOUT)/placed.def
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+final: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 
 picture: $(LAYOUT)/placed.png
 
@@ -78,9 +92,6 @@ $(NETLIST): $(RTL) constraints/tmo_func.sdc tools/synth.tcl flow/config.mk
 # Layout, by stage of the flow
 # ------------------------------------------------------------------------------
 
-FLOW_WORK    := $(abspath $(BUILD))/tmo
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tmo/base
-
 # The flow takes the netlist as given and never synthesizes again itself
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 $(ROUTER_SETTINGS) \
@@ -104,6 +115,36 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_FILES)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/write_placed.tcl
 	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.*
 	$(FLOW) place
+
+CTS_FILES   := flow/cts_pre.tcl flow/cts_post.tcl
+FINAL_FILES := flow/final_pre.tcl
+
+# Clock tree, then repair at both corners against the tree's own budgets
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_FILES)
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW) do-5_1_grt
+
+# Detailed routing with antenna repair, then filler cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF before extraction, and the GDS with the kit's cells
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FINAL_FILES)
+	rm -f $(FLOW_RESULTS)/6_*
+	$(FLOW) do-finish do-gds
+
+$(LAYOUT)/final.def: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(LAYOUT)
+	cp $(FLOW_RESULTS)/6_final.def $@
+
+$(LAYOUT)/final.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(LAYOUT)
+	cp $< $@
 
 $(LAYOUT)/floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb flow/write_db_def.tcl
 	mkdir -p $(LAYOUT)
@@ -165,3 +206,39 @@ FLOORPLAN_DEF ?= $(LAYOUT)/global.def
 check-floorplan: $(FLOORPLAN_DEF) scripts/check_floorplan.tcl
 	DEF=$(FLOORPLAN_DEF) SYNTH_REPORT=$(SYNTH)/reports/results.txt \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree and sign-off
+# ------------------------------------------------------------------------------
+
+# Skew, insertion delay and slew of the final layout, by mode and corner
+CLOCK_SETTINGS = DEF=$(LAYOUT)/final.def WORK=$(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SLOW_LIBS="$(call corner_libs,SS) $(SRAM_LIBS)" \
+  TYPICAL_LIBS="$(call corner_libs,TT) $(SRAM_LIBS)" \
+  FAST_LIBS="$(call corner_libs,FF) $(SRAM_LIBS)"
+
+$(LAYOUT)/clock_%.txt: $(LAYOUT)/final.def scripts/clock_skew.tcl constraints/tmo_%.sdc
+	MODE=$* SDC=constraints/tmo_$*.sdc REPORT=$@.new $(CLOCK_SETTINGS) \
+	  $(OPENROAD) -no_init -no_splash -threads 8 -exit scripts/clock_skew.tcl > $(LAYOUT)/clock_$*.log 2>&1 \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+clock-report: $(LAYOUT)/clock_func.txt $(LAYOUT)/clock_shift.txt
+
+$(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+
+# The project's own checks that run after sign-off
+-include $(wildcard tools/checks.mk scripts/checks.mk)
+OWN_CHECKS += clock-report
+
+# From a clean build to the GDS, every sign-off check in both modes and at every
+# corner, then the project's own checks. A failed sign-off still runs the checks.
+signoff:
+	$(MAKE) clean
+	$(MAKE) final $(LAYOUT)/final.png
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=$$?; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status

@@ -55,9 +55,38 @@ export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_DIR)/write_global.tcl
 export POST_DETAIL_PLACE_TCL         = $(LAYOUT_DIR)/write_placed.tcl
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Repair after the tree runs in the hook, once the port budgets follow the tree
+export PRE_CTS_TCL            = $(LAYOUT_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(LAYOUT_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC             = $(LAYOUT_DIR)/tmo_flow.sdc
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Hold is repaired at the fast corner and setup at the slow one
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/final_pre.tcl
+
+# The register file has no layout in the kit
+export GDS_ALLOW_EMPTY = fake.*

@@ -34,11 +34,43 @@ proc height {inst} {
   expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-# The pins land on M4 tracks, so a macro moves down to the next track, never out of the core
+# Centre of the pins across the edge, from the macro's own origin
+proc pin_centre {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    return [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  }
+}
+
+# The pins land on M4 tracks, so a macro moves down to the next track, never
+# out of the core. Across the edge each pin sits midway between two M5 tracks.
+# With an M5 track through a pin or just inside it, the router drops its via
+# there and breaks the spacing to the macro's obstruction (115 markers at the
+# register file, none with the pins midway).
 proc place_sram {inst x y orientation} {
-  set pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set block  [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($micron)}]
   set y [expr {floor($y / $pitch + 1e-6) * $pitch}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+  set step   [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set left   [expr {round($x * $micron)}]
+  set centre [expr {round([pin_centre $inst] * $micron)}]
+  set pin_x  [expr {$orientation eq "MY" ? $left + [[$inst getMaster] getWidth] - $centre : $left + $centre}]
+  set offset [expr {($pin_x - [lindex $tracks 0] - $step / 2) % $step}]
+  set left   [expr {$offset < $step / 2 ? $left - $offset : $left + $step - $offset}]
+  set core [$block getCoreArea]
+  if {$left < [$core xMin]} {
+    incr left $step
+  } elseif {$left + [[$inst getMaster] getWidth] > [$core xMax]} {
+    incr left -$step
+  }
+
+  place_macro -macro_name [$inst getName] -location [list [expr {$left / double($micron)}] $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 
@@ -65,10 +97,14 @@ set hist_x [expr {$centre - $gap / 2.0 - [width $hist]}]
 place_sram $hist  $hist_x $y0 MY
 place_sram $curve [expr {$centre + $gap / 2.0}] $y0 R0
 
-# PQ tables stacked against the back of the histogram, facing the conversion logic
+# PQ tables stacked against the back of the histogram, facing the conversion
+# logic. They stand 50 nm off the histogram, so the snap to the M5 tracks can't
+# make them overlap, and 10 M4 tracks apart, since the top pin of a table has
+# no room for its wire against the supply stripe of the table above.
+set hist_left [expr {[[$hist getBBox] xMin] / double([$block getDbUnitsPerMicron])}]
 set y $y0
 foreach wrapper {u_pq_lut0 u_pq_lut1 u_pq_lut2} {
   set lut [find_sram $wrapper]
-  place_sram $lut [expr {$hist_x - [width $lut]}] $y R0
-  set y [expr {$y + [height $lut]}]
+  place_sram $lut [expr {$hist_left - 0.05 - [width $lut]}] $y R0
+  set y [expr {$y + [height $lut] + 0.48}]
 }
