@@ -47,7 +47,7 @@ corner_libs = $(foreach vt,$(ASAP7_USE_VT),$(addprefix $(LIB_DIR)/asap7sc7p5t_, 
 # ------------------------------------------------------------------------------
 
 .PHONY: all synth floorplan place cts route final picture timing test bench ci ci-place check-placed equivalence \
-        signoff-early check-floorplan clean clock-report signoff
+        signoff-early check-floorplan clean clock-report signoff model-check
 
 all: place picture timing
 
@@ -67,8 +67,12 @@ picture: $(LAYOUT)/placed.png
 
 timing: $(LAYOUT)/timing.txt
 
-# Continuous integration: the bench, then the flow through global placement and its checks
-test: bench ci
+# Continuous integration: the model, the reset check and the bench, then the
+# flow through global placement and its checks
+test: model-check xcheck bench ci
+
+model-check:
+	python3 model/check_model.py
 
 ci: check-placed equivalence signoff-early check-floorplan
 
