@@ -3,3 +3,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 003a,2026-12-23,e47671a,detailed placement,-66,,,,,11778,port reset gate merged with the test bypass
 003b,2026-12-23,9ed8923,detailed placement,-3.9,-5.4,,,,11778,synchronizers kept as written
 003c,2026-12-23,85abfc2,detailed placement,-0.6,-0.6,,,,12499,three lanes; stats and gain sums at the limit
+004a,2026-12-24,0346b40,detailed placement,,,,,,,power at TT from bench activity: cells idle 0.604 mW (7.1% of full) half 3.859 mW (45.2%) full 8.544 mW; no clock tree
+004b,2026-12-24,8c824dd,routing,,,,,,,power at TT from bench activity: cells idle 1.481 mW (13.3% of full) half 5.298 mW (47.6%) full 11.141 mW; SRAMs 27.7 mW apart
