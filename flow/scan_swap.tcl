@@ -4,8 +4,9 @@
 # ==============================================================================
 
 # Every DFFHQN becomes the SDFH of the same drive and threshold, under the same
-# name, with its scan enable on scan_en. The reset synchronizers' flops have an
-# asynchronous clear and no scan twin, so they stay as they are.
+# name, with its scan enable on scan_en. Reset synchronizers are never scanned:
+# the port copies have an asynchronous clear and no scan twin, and the domain
+# copies are plain flops kept out by name.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -17,6 +18,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  if {[string match {u_*rst_sync.*} $name]} {
+    continue
+  }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
   if {$scan_master eq "NULL"} {
     utl::error FLW 903 "No scan twin for [[$inst getMaster] getName]."

@@ -67,16 +67,20 @@ module tmo #(
     wire rst_n;
     wire port_rst_n;
     wire reg_rst_n;
+    wire regport_rst_n;
 
-    tmo_rst_sync u_core_rst_sync (
+    tmo_rst_sync #(
+        .ASYNC_ASSERT (0)
+    ) u_core_rst_sync (
         .clk       (clk_core),
         .rst_in_n  (rst_core_n),
         .test_mode (test_mode),
         .rst_out_n (rst_n)
     );
 
-    // A second copy drives only the port handshake gating, so that the
-    // outputs do not wait on the reset tree of the whole core.
+    // The domain copies assert on clock edges, because they feed synchronous
+    // resets and clock-gate enables. The port copies assert at once and gate
+    // only the handshake outputs, so no transfer completes as a reset asserts.
     tmo_rst_sync u_port_rst_sync (
         .clk       (clk_core),
         .rst_in_n  (rst_core_n),
@@ -84,11 +88,20 @@ module tmo #(
         .rst_out_n (port_rst_n)
     );
 
-    tmo_rst_sync u_reg_rst_sync (
+    tmo_rst_sync #(
+        .ASYNC_ASSERT (0)
+    ) u_reg_rst_sync (
         .clk       (clk_reg),
         .rst_in_n  (rst_reg_n),
         .test_mode (test_mode),
         .rst_out_n (reg_rst_n)
+    );
+
+    tmo_rst_sync u_regport_rst_sync (
+        .clk       (clk_reg),
+        .rst_in_n  (rst_reg_n),
+        .test_mode (test_mode),
+        .rst_out_n (regport_rst_n)
     );
 
     // ------------------------------------------------------------------------
@@ -126,6 +139,7 @@ module tmo #(
     tmo_regport u_regport (
         .clk        (clk_reg),
         .rst_n      (reg_rst_n),
+        .port_rst_n (regport_rst_n),
         .test_en    (scan_en),
         .reg_req    (reg_req),
         .reg_we     (reg_we),
@@ -309,6 +323,7 @@ module tmo #(
     tmo_axi_rd u_axi_rd (
         .clk            (axi_rd_clk),
         .rst_n          (rst_n),
+        .port_rst_n     (port_rst_n),
         .test_en        (scan_en),
         .port_open      (port_open),
         .m_axi_arvalid  (m_axi_arvalid),

@@ -6,6 +6,7 @@
 module tmo_axi_rd (
     input  wire           clk,
     input  wire           rst_n,
+    input  wire           port_rst_n,
     input  wire           test_en,
     input  wire           port_open,
 
@@ -83,7 +84,7 @@ module tmo_axi_rd (
         rlast_q <= m_axi_rlast;
     end
 
-    assign m_axi_rready = rst_n;
+    assign m_axi_rready = port_rst_n;
 
     // ------------------------------------------------------------------------
     // Burst tags in issue order
@@ -223,7 +224,7 @@ module tmo_axi_rd (
         end
     end
 
-    assign m_axi_arvalid = out_valid & rst_n;
+    assign m_axi_arvalid = out_valid & port_rst_n;
     assign m_axi_araddr[19:0] = out_slot_low ? slot1_addr[19:0] : slot0_addr[19:0];
     assign m_axi_araddr[39:20] = out_slot_high ? slot1_addr[39:20] : slot0_addr[39:20];
     assign m_axi_arlen = {6'd0, out_slot_high ? slot1_len : slot0_len};

@@ -6,6 +6,7 @@
 module tmo_regport (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        port_rst_n,
     input  wire        test_en,
 
     // Register port
@@ -136,7 +137,7 @@ module tmo_regport (
     end
 
     // Port outputs
-    assign reg_ack   = ack_pulse & rst_n;
+    assign reg_ack   = ack_pulse & port_rst_n;
     assign reg_rdata = rdata_hold;
 
 endmodule
