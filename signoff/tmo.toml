@@ -6,10 +6,14 @@
 include = "signoff/tmo.limits.toml"
 design  = "design.json"
 
+# A layout built elsewhere: signoff run ... -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/tmo.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+synth = "$build/synth/tmo.v"
+def   = "$build/layout/final.def"
+gds   = "$build/layout/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -162,6 +166,94 @@ reason = "held stable from before the request rises until the acknowledge is see
 scheme = "qualified"
 from   = ["u_regs.xfer_rdata"]
 reason = "read-data hold, loaded before the acknowledge rises and held until the next access"
+
+# ------------------------------------------------------------------------------
+# Power run and supply feed
+# ------------------------------------------------------------------------------
+
+# Power over the frames of the workload, first descriptor to last frame done.
+# The chip's bumps, 50 um apart in a checkerboard of VDD and VSS centred on the
+# block, land on its M9 straps. A bump's 16 um pad feeds each strap of its net
+# under it at three points, 6 um apart.
+[power]
+workload = "test=workload,case=workload"
+from_ns  = "power_start_ns"
+to_ns    = "power_end_ns"
+sources.VDD = [
+  ["M9", 21.002, 8.525],
+  ["M9", 21.002, 14.525],
+  ["M9", 21.002, 20.525],
+  ["M9", 118.202, 8.525],
+  ["M9", 118.202, 14.525],
+  ["M9", 118.202, 20.525],
+  ["M9", 64.202, 58.525],
+  ["M9", 64.202, 64.525],
+  ["M9", 64.202, 70.525],
+  ["M9", 75.002, 58.525],
+  ["M9", 75.002, 64.525],
+  ["M9", 75.002, 70.525],
+  ["M9", 172.202, 58.525],
+  ["M9", 172.202, 64.525],
+  ["M9", 172.202, 70.525],
+  ["M9", 21.002, 108.525],
+  ["M9", 21.002, 114.525],
+  ["M9", 21.002, 120.525],
+  ["M9", 118.202, 108.525],
+  ["M9", 118.202, 114.525],
+  ["M9", 118.202, 120.525]
+]
+sources.VSS = [
+  ["M9", 69.602, 8.525],
+  ["M9", 69.602, 14.525],
+  ["M9", 69.602, 20.525],
+  ["M9", 166.802, 8.525],
+  ["M9", 166.802, 14.525],
+  ["M9", 166.802, 20.525],
+  ["M9", 177.602, 8.525],
+  ["M9", 177.602, 14.525],
+  ["M9", 177.602, 20.525],
+  ["M9", 15.602, 58.525],
+  ["M9", 15.602, 64.525],
+  ["M9", 15.602, 70.525],
+  ["M9", 26.402, 58.525],
+  ["M9", 26.402, 64.525],
+  ["M9", 26.402, 70.525],
+  ["M9", 112.802, 58.525],
+  ["M9", 112.802, 64.525],
+  ["M9", 112.802, 70.525],
+  ["M9", 123.602, 58.525],
+  ["M9", 123.602, 64.525],
+  ["M9", 123.602, 70.525],
+  ["M9", 69.602, 108.525],
+  ["M9", 69.602, 114.525],
+  ["M9", 69.602, 120.525],
+  ["M9", 166.802, 108.525],
+  ["M9", 166.802, 114.525],
+  ["M9", 166.802, 120.525],
+  ["M9", 177.602, 108.525],
+  ["M9", 177.602, 114.525],
+  ["M9", 177.602, 120.525]
+]
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]",
+          "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_awlen", "m_axi_wstrb",
+          "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]",
+          "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_awaddr[6]", "m_axi_awaddr[7]",
+          "m_axi_awaddr[8]", "m_axi_awaddr[9]"]
+reason = "read bursts are at most 4 beats, raster bursts are 64 full beats at 1 KB boundaries"
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]",
+          "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "reserved descriptor bits are ignored, and no register holds bits 31:28"
 
 # ------------------------------------------------------------------------------
 # Scan
