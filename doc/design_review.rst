@@ -95,8 +95,8 @@ those of the Specification, section 12.2.
        from its flop, and the picture manager sees a transfer that the reset
        clears.
      - medium
-     - Every handshake output is gated by its domain's asynchronously
-       asserted reset level.
+     - Every handshake output is gated by a port copy of its domain's
+       reset synchronizer, which asserts asynchronously.
      - ``test=resets_core``, ``test=resets_reg``, ``test=resets_both``
        (reset in every cycle of a descriptor and a register transfer)
    * - R9

@@ -581,15 +581,18 @@ while busy and acknowledge are both low.
 ----------
 
 Both resets are asynchronous active-low inputs. Each enters its domain
-through a two-stage synchronizer with asynchronous assertion and synchronous
-deassertion. All other flip-flops reset synchronously, because ASAP7 scan
-flip-flops have no asynchronous reset. While a synchronized reset is asserted,
+through a two-stage synchronizer that asserts and releases on clock edges.
+All other flip-flops reset synchronously, because ASAP7 scan flip-flops have
+no asynchronous reset, so a domain reset that asserted between edges would
+reach their data inputs unsynchronized. A second two-stage synchronizer per
+domain asserts asynchronously and releases synchronously, and it gates only
+the handshake outputs of the ports. While a synchronized reset is asserted,
 every clock gate of its domain is forced open, so that the synchronous reset
 reaches every flip-flop. The only exception is the gate of the read-data hold
 in ``tmo_regs``, which stays closed in reset.
 
 The minimum reset lengths are given below. Each covers the two synchronizer
-stages, one cycle for the forced gate enables to pass the gate latches, one
+stages of the domain copy, one cycle for the forced gate enables to pass the gate latches, one
 cycle to apply the synchronous reset, and a margin for the receiving side of
 the crossing.
 
@@ -620,7 +623,7 @@ after the reset.
 
 No port completes a transfer while the logic behind it is in reset.
 ``desc_ready``, ``m_axi_*valid``, ``m_axi_rready``, ``m_axi_bready`` and
-``reg_ack`` are gated by their domain's synchronized reset level, which asserts
+``reg_ack`` are gated by their domain's port reset level, which asserts
 asynchronously.
 
 8.3 Modes
