@@ -172,67 +172,98 @@ reason = "read-data hold, loaded before the acknowledge rises and held until the
 # ------------------------------------------------------------------------------
 
 # Power over the frames of the workload, first descriptor to last frame done.
-# The chip's bumps, 50 um apart in a checkerboard of VDD and VSS centred on the
-# block, land on its M9 straps. A bump's 16 um pad feeds each strap of its net
-# under it at three points, 6 um apart.
+# The chip's bumps land on the block's M9 straps. Each supply has a bump every
+# 50 um in both directions, VSS 25 um east of VDD, centred on the block. A
+# bump's 16 um pad feeds each strap of its net under it at three points, 6 um
+# apart. The points follow the floorplan's M9 straps.
 [power]
 workload = "test=workload,case=workload"
 from_ns  = "power_start_ns"
 to_ns    = "power_end_ns"
 sources.VDD = [
-  ["M9", 21.002, 8.525],
-  ["M9", 21.002, 14.525],
-  ["M9", 21.002, 20.525],
-  ["M9", 118.202, 8.525],
-  ["M9", 118.202, 14.525],
-  ["M9", 118.202, 20.525],
-  ["M9", 64.202, 58.525],
-  ["M9", 64.202, 64.525],
-  ["M9", 64.202, 70.525],
-  ["M9", 75.002, 58.525],
-  ["M9", 75.002, 64.525],
-  ["M9", 75.002, 70.525],
-  ["M9", 172.202, 58.525],
-  ["M9", 172.202, 64.525],
-  ["M9", 172.202, 70.525],
-  ["M9", 21.002, 108.525],
-  ["M9", 21.002, 114.525],
-  ["M9", 21.002, 120.525],
-  ["M9", 118.202, 108.525],
-  ["M9", 118.202, 114.525],
-  ["M9", 118.202, 120.525]
+  ["M9", 21.002, 8.566],
+  ["M9", 21.002, 14.566],
+  ["M9", 21.002, 20.566],
+  ["M9", 21.002, 58.566],
+  ["M9", 21.002, 64.566],
+  ["M9", 21.002, 70.566],
+  ["M9", 21.002, 108.566],
+  ["M9", 21.002, 114.566],
+  ["M9", 21.002, 120.566],
+  ["M9", 64.202, 8.566],
+  ["M9", 64.202, 14.566],
+  ["M9", 64.202, 20.566],
+  ["M9", 75.002, 8.566],
+  ["M9", 75.002, 14.566],
+  ["M9", 75.002, 20.566],
+  ["M9", 64.202, 58.566],
+  ["M9", 64.202, 64.566],
+  ["M9", 64.202, 70.566],
+  ["M9", 75.002, 58.566],
+  ["M9", 75.002, 64.566],
+  ["M9", 75.002, 70.566],
+  ["M9", 64.202, 108.566],
+  ["M9", 64.202, 114.566],
+  ["M9", 64.202, 120.566],
+  ["M9", 75.002, 108.566],
+  ["M9", 75.002, 114.566],
+  ["M9", 75.002, 120.566],
+  ["M9", 118.202, 8.566],
+  ["M9", 118.202, 14.566],
+  ["M9", 118.202, 20.566],
+  ["M9", 118.202, 58.566],
+  ["M9", 118.202, 64.566],
+  ["M9", 118.202, 70.566],
+  ["M9", 118.202, 108.566],
+  ["M9", 118.202, 114.566],
+  ["M9", 118.202, 120.566],
+  ["M9", 172.202, 8.566],
+  ["M9", 172.202, 14.566],
+  ["M9", 172.202, 20.566],
+  ["M9", 172.202, 58.566],
+  ["M9", 172.202, 64.566],
+  ["M9", 172.202, 70.566],
+  ["M9", 172.202, 108.566],
+  ["M9", 172.202, 114.566],
+  ["M9", 172.202, 120.566]
 ]
 sources.VSS = [
-  ["M9", 69.602, 8.525],
-  ["M9", 69.602, 14.525],
-  ["M9", 69.602, 20.525],
-  ["M9", 166.802, 8.525],
-  ["M9", 166.802, 14.525],
-  ["M9", 166.802, 20.525],
-  ["M9", 177.602, 8.525],
-  ["M9", 177.602, 14.525],
-  ["M9", 177.602, 20.525],
-  ["M9", 15.602, 58.525],
-  ["M9", 15.602, 64.525],
-  ["M9", 15.602, 70.525],
-  ["M9", 26.402, 58.525],
-  ["M9", 26.402, 64.525],
-  ["M9", 26.402, 70.525],
-  ["M9", 112.802, 58.525],
-  ["M9", 112.802, 64.525],
-  ["M9", 112.802, 70.525],
-  ["M9", 123.602, 58.525],
-  ["M9", 123.602, 64.525],
-  ["M9", 123.602, 70.525],
-  ["M9", 69.602, 108.525],
-  ["M9", 69.602, 114.525],
-  ["M9", 69.602, 120.525],
-  ["M9", 166.802, 108.525],
-  ["M9", 166.802, 114.525],
-  ["M9", 166.802, 120.525],
-  ["M9", 177.602, 108.525],
-  ["M9", 177.602, 114.525],
-  ["M9", 177.602, 120.525]
+  ["M9", 48.002, 8.566],
+  ["M9", 48.002, 14.566],
+  ["M9", 48.002, 20.566],
+  ["M9", 48.002, 58.566],
+  ["M9", 48.002, 64.566],
+  ["M9", 48.002, 70.566],
+  ["M9", 48.002, 108.566],
+  ["M9", 48.002, 114.566],
+  ["M9", 48.002, 120.566],
+  ["M9", 91.202, 8.566],
+  ["M9", 91.202, 14.566],
+  ["M9", 91.202, 20.566],
+  ["M9", 102.002, 8.566],
+  ["M9", 102.002, 14.566],
+  ["M9", 102.002, 20.566],
+  ["M9", 91.202, 58.566],
+  ["M9", 91.202, 64.566],
+  ["M9", 91.202, 70.566],
+  ["M9", 102.002, 58.566],
+  ["M9", 102.002, 64.566],
+  ["M9", 102.002, 70.566],
+  ["M9", 91.202, 108.566],
+  ["M9", 91.202, 114.566],
+  ["M9", 91.202, 120.566],
+  ["M9", 102.002, 108.566],
+  ["M9", 102.002, 114.566],
+  ["M9", 102.002, 120.566],
+  ["M9", 145.202, 8.566],
+  ["M9", 145.202, 14.566],
+  ["M9", 145.202, 20.566],
+  ["M9", 145.202, 58.566],
+  ["M9", 145.202, 64.566],
+  ["M9", 145.202, 70.566],
+  ["M9", 145.202, 108.566],
+  ["M9", 145.202, 114.566],
+  ["M9", 145.202, 120.566]
 ]
 
 # ------------------------------------------------------------------------------
