@@ -194,9 +194,9 @@ equivalence: $(FLOW_RESULTS)/3_3_place_gp.odb $(NETLIST) flow/eq_netlist.tcl
 
 SIGNOFF_CONFIG ?= signoff/tmo.toml
 
-# The testbench on the RTL
+# The testbench on the RTL, its coverage and its mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 # Constraints and taps of the placed design at every mode and corner
 EARLY_DEF ?= $(LAYOUT)/global.def
