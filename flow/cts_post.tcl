@@ -61,11 +61,31 @@ proc driver_xy {net} {
   }
 }
 
-# Each SRAM clock pin joins the nearest register leaf of its own clock
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Each SRAM gets a buffer of its own beside its clock pins, on the input net of
+# the driver of the nearest register leaf, so the SRAM clock has the same depth
+# as the registers. Hung on the leaf itself, the 25 fF of an SRAM clock pin
+# slowed the registers there to 340 ps of slew. The buffer is the largest of the
+# leaf driver's kind, since a leaf-sized one left 150 ps at the SRAM pins.
+set srams {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name source_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  dict lappend srams $inst_name [list $pin_name $source_name]
+}
+
+dict for {inst_name pins} $srams {
+  set inst [$block findInst $inst_name]
+  lassign [lindex $pins 0] pin_name source_name
+  lassign [lrange [[$inst findITerm $pin_name] getAvgXY] 1 2] x y
+
   set best NULL
   set best_distance 0
   foreach net [register_leaves [$block findNet $source_name]] {
@@ -77,12 +97,50 @@ foreach entry $::sram_clock_pins {
     }
   }
   if {$best eq "NULL"} {
-    utl::error FLW 911 "No register leaf of $source_name for $inst_name/$pin_name."
+    utl::error FLW 911 "No register leaf of $source_name for $inst_name."
   }
-  $iterm connect $best
-  utl::info FLW 912 [format "%s/%s hangs on %s, %.1f um from its driver." $inst_name $pin_name \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  set leaf_driver [[driver $best] getInst]
+  set parent NULL
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set parent [$iterm getNet]
+    }
+  }
+
+  set name [string map {. _} $inst_name]
+  set master [[$leaf_driver getMaster] getName]
+  if {[string match INV* $master]} {
+    regsub {^INVx[0-9a-z]+_} $master INVx13_ master
+  } else {
+    regsub {^BUFx[0-9a-z]+_} $master BUFx16f_ master
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $parent
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect $net
+  }
+
+  # Beside the pin, 3 um out, past the rows' keep-out; legalized below
+  set halo [expr {3 * [$block getDbUnitsPerMicron]}]
+  set box [$inst getBBox]
+  set bx [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $halo : [$box xMax] + $halo}]
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+
+  utl::info FLW 912 [format "%s takes its clock from %s (%s) beside it, fed like %s." $inst_name \
+    [$buffer getName] $master [$leaf_driver getName]]
 }
+
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Port budgets
