@@ -45,6 +45,12 @@ check_setup -verbose -unconstrained_endpoints > $report
 set stream [open $report]
 foreach line [split [read $stream] \n] {
   if {[regexp {^\s+(\S+)$} $line -> endpoint]} {
+    # The first stage of a domain reset synchronizer samples its reset port,
+    # whose only bound is the set_max_delay from that port. check_setup takes
+    # a path from a port without input delay as unconstrained.
+    if {[regexp {^u_(core|reg)_rst_sync\.meta\S*/D$} $endpoint]} {
+      continue
+    }
     fault "unconstrained endpoint: $endpoint"
   }
 }
