@@ -5,3 +5,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 003c,2026-12-23,85abfc2,detailed placement,-0.6,-0.6,,,,12499,three lanes; stats and gain sums at the limit
 004a,2026-12-24,0346b40,detailed placement,,,,,,,power at TT from bench activity: cells idle 0.604 mW (7.1% of full) half 3.859 mW (45.2%) full 8.544 mW; no clock tree
 004b,2026-12-24,8c824dd,routing,,,,,,,power at TT from bench activity: cells idle 1.481 mW (13.3% of full) half 5.298 mW (47.6%) full 11.141 mW; SRAMs 27.7 mW apart
+005,2026-12-24,8c824dd,sign-off,19.5,0,5.4,0,194,10717,first whole sign-off: clock slew at SRAM leaf; M6 width and V7 enclosure; drop 13.8%; structure and crossings configuration
+006,2026-12-24,2ac1aa1,sign-off,40.7,0,7.7,0,0,10589,second whole sign-off: 27 checks pass; drop 6.9% VDD and 6.1% VSS at the PQ tables and the figures record open

@@ -8,36 +8,52 @@ writes SDR raster (BT.709, RGB 10:10:10:2) back over the same master at one
 pixel per cycle of a 1.1 GHz core clock. It is one flat ASAP7 block with eight
 SRAM macros.
 
-![Placed tmo block](doc/images/tmo_placed.png)
+![Routed tmo block, run 006](doc/images/tmo_routed.png)
 
 ## Targets and results
 
 The table gives each target of the statement of work against its latest
 measured figure, with the run that produced it (records in `runs/`). The
-figures come from commit 85abfc2 (placement) and b5d913e (bench and CI).
+layout figures come from the whole sign-off run 006 on the RTL of commit
+2ac1aa1 and the layout scripts of commit a6c0f4f.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS 0.63 V 100 C, 5% OCV | 909 ps | WNS -0.6 ps, TNS -0.6 ps, placed, ideal clocks | 003c |
-| Hold at FF | 0 ps slack | not measured yet (no clock tree) | |
+| Setup at SS 0.63 V 100 C, 5% OCV, 909 ps | slack at least 0 | +40.7 ps (TT +117.3, FF +157.9) | 006 |
+| Hold at FF | slack at least 0 | +7.7 ps (SS +18.3) | 006 |
 | Throughput | at least 990 pixels per 1000 cycles | 1000 | bench workload |
-| Standard cells | about 50,000 | 48,356 at synthesis (3 lanes) | 001 |
-| Outline | 3:2 at 54% starting utilization | 187.2 x 124.5 um core, 54.2% | 003c |
-| SLVT share | at most 28% of cells | 4.3% | 002, 003c |
-| Flip-flops behind clock gates | at least 90% | 98.7% (15,825 of 16,028) | 002 |
+| Standard cells | about 50,000 | 48,564 at synthesis (3 lanes) | 001, 006 |
+| Outline | 3:2 at 54% starting utilization | core 187.5 x 124.8 um, die 191.7 x 129.1 um; 64.5% after the tree and repair | 006 |
+| SLVT share | at most 28% of cells | 4.3% | 002 |
+| Flip-flops behind clock gates | at least 90% | 98.7% | 002 |
 | Control outputs after reset | never unknown | known in every cycle | 002 |
-| Static IR drop | at most 3% per rail | not measured yet | |
-| Idle power | at most 15% of full load | not measured yet | |
-| Half-load power | at most 60% of full load | not measured yet | |
-| Block sign-off | SIGNOFF PASS | not run yet: CI runs lock, design, bench, mutants and the early check | |
+| Static IR drop | at most 3% per rail | 6.9% VDD, 6.1% VSS (open) | 006 |
+| Idle power, TT | at most 15% of full load | 13.3% (1.48 of 11.14 mW) | 004b |
+| Half-load power, TT | at most 60% of full load | 47.6% (5.30 of 11.14 mW) | 004b |
+| Router and DRC markers, LVS | none | 0, 0, LVS pass | 006 |
+| Block sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `ir` and `record` open | 006 |
+
+Power figures are standard-cell power from gate-level activity of the bench
+runs on the routed netlist of commit 8c824dd; SRAM power rests on
+typical-only views and is an estimate.
 
 ## Status
 
-The RTL, the reference model, the testbench (twelve runs, all passing) and
-the flow through detailed placement are complete at full size. The design is
-not signed off: clock tree synthesis, routing, the GDS, the power runs and
-the whole sign-off run are still open, and so is coverage. Every open item
-will be listed in `signoff/pending` once the whole sign-off run has been made.
+The block is not signed off. The whole sign-off run 006 passes every check
+but two, which stand in `signoff/pending` with their figures: the static
+drop at the PQ tables on the south edge (6.9% and 6.1% against 3%), and the
+figures record in `runs/signoff.csv`, which needs a whole run with
+`--record`. The project's own checks pass where they were run: the
+four-state check on the RTL, the scan shift through all eight chains and the
+gated flip-flop and SLVT shares on the placed design (run 002), and the power
+ratios on the routed design of run 004b. They have not yet been run on the
+layout of run 006, and neither has the project's own clock report.
+
+The RTL is frozen at commit 2ac1aa1. Later RTL changes need a reason from a
+report, a review or a failing test. With the RTL frozen, CI also runs
+coverage (99.2% of lines, 97.9% of branches). The core area that 54%
+starting utilization gives is 23,401 um2 (187.5 x 124.8 um) in a die of
+24,753 um2.
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register behaviour is in [doc/interface.rst](doc/interface.rst), the
@@ -51,14 +67,16 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's self-check, the sign-off command on the lock, the design
-description, the bench (twelve runs against the reference model's cases) and
-the mutants, then the flow through global placement with its checks:
+It runs the model's self-check, the four-state check after reset, the
+sign-off command on the lock, the design description, the bench (twelve runs
+against the reference model's cases), coverage and the mutants, then the flow through global placement with its checks:
 unconstrained endpoints, constraints that match nothing, macro legality,
 supply connections, equivalence of the placed netlist with the RTL, the early
 sign-off of constraints and taps, and the floorplan and scan targets.
 
-`make` builds the block through detailed placement and its picture.
+`make` builds the block through detailed placement and its picture, and
+`make signoff` rebuilds it from a clean build to the GDS, runs the whole
+sign-off and then the project's own checks.
 
 Required tools: the machine's `signoff` command (the project's sign-off),
 Verilator, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform
