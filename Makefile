@@ -234,8 +234,12 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
 # The project's own checks that run after sign-off
--include $(wildcard tools/checks.mk scripts/checks.mk)
-OWN_CHECKS += clock-report
+-include $(wildcard tools/checks.mk scripts/checks.mk tools/power.mk)
+OWN_CHECKS += clock-report xcheck scan-shift check-netlist power
+
+# The own checks read the final layout
+FINAL_CHECKS = SCAN_DB=$(FLOW_RESULTS)/6_final.odb NETLIST_DEF=$(LAYOUT)/final.def \
+  POWER_DB=$(FLOW_RESULTS)/6_final.odb POWER_PARASITICS=extraction
 
 # From a clean build to the GDS, every sign-off check in both modes and at every
 # corner, then the project's own checks. A failed sign-off still runs the checks.
@@ -244,5 +248,5 @@ signoff:
 	$(MAKE) final $(LAYOUT)/final.png
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=$$?; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(FINAL_CHECKS) || status=1; \
 	exit $$status

@@ -369,6 +369,9 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[scan_flop $inst]} {
     dict set all_flops [$inst getName] 0
+  } elseif {[string match {u_*rst_sync.*} [$inst getName]]} {
+    # Reset synchronizers are not scanned
+    continue
   } elseif {[regexp {^DFFH} $master]} {
     lappend faults "[$inst getName] ($master) is no scan flop"
   }
