@@ -57,7 +57,7 @@ Power, TT (mW)               75.6         78.5
 Failed checks                7            2
 ===========================  ===========  ===========
 
-The die is 191.7 x 129.1 um (24,753 um2) with a core of 23,401 um2 (187.6 x 124.8 um). Power
+The die is 191.7 x 129.1 um (24,753 um2) with a core of 23,401 um2 (187.6 x 124.7 um). Power
 includes 67.7 mW of SRAM power, which rests on typical-only views and the
 5 mW a macro that the specification assumes, so it is an estimate. Not run
 beside the sign-off: the project's own clock report on this layout.

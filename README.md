@@ -23,7 +23,7 @@ layout figures come from the whole sign-off run 006 on the RTL of commit
 | Hold at FF | slack at least 0 | +7.7 ps (SS +18.3) | 006 |
 | Throughput | at least 990 pixels per 1000 cycles | 1000 | bench workload |
 | Standard cells | about 50,000 | 48,564 at synthesis (3 lanes) | 001, 006 |
-| Outline | 3:2 at 54% starting utilization | core 187.5 x 124.8 um, die 191.7 x 129.1 um; 64.5% after the tree and repair | 006 |
+| Outline | 3:2 at 54% starting utilization | core 187.6 x 124.7 um, die 191.7 x 129.1 um; 64.5% after the tree and repair | 006 |
 | SLVT share | at most 28% of cells | 4.3% | 002 |
 | Flip-flops behind clock gates | at least 90% | 98.7% | 002 |
 | Control outputs after reset | never unknown | known in every cycle | 002 |
@@ -52,7 +52,7 @@ layout of run 006, and neither has the project's own clock report.
 The RTL is frozen at commit 2ac1aa1. Later RTL changes need a reason from a
 report, a review or a failing test. With the RTL frozen, CI also runs
 coverage (99.2% of lines, 97.9% of branches). The core area that 54%
-starting utilization gives is 23,401 um2 (187.5 x 124.8 um) in a die of
+starting utilization gives is 23,401 um2 (187.6 x 124.7 um) in a die of
 24,753 um2.
 
 The specification is [doc/specification.rst](doc/specification.rst), the
