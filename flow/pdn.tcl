@@ -20,16 +20,20 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Local straps, also over the SRAMs
+# Local straps, also over the SRAMs. M6 comes every 2.7 um, twice as often as
+# M5, because a small SRAM such as a PQ table draws its 5 mW through the few M6
+# straps that cross it (run 007: 38 mV at a PQ table with M6 every 5.4 um).
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.062 -pitch 2.7 -offset 0.513
 
-# Upper straps. M7 runs under the M9 straps, so the supply climbs from M5 to
-# M9 by crossings alone. A stack from M5 straight to M8 leaves M6 pads as tall
-# as an M8 strap, over the 640 nm width limit of M6.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 3.278
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.8 -offset 2.750
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.800 -pitch 10.8 -offset 2.750
+# Upper straps, each supply every 5.4 um, so a bump 50 um away reaches the
+# logic under the thin M9 with at most 3% of drop. M7 runs under the M9
+# straps, so the supply climbs from M5 to M9 by crossings alone. A stack from
+# M5 straight to M8 leaves M6 pads as tall as an M8 strap, over the 640 nm
+# width limit of M6.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 3.278
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.100 -pitch 5.4 -offset 2.750
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.100 -pitch 5.4 -offset 2.750
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
