@@ -7,3 +7,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 004b,2026-12-24,8c824dd,routing,,,,,,,power at TT from bench activity: cells idle 1.481 mW (13.3% of full) half 5.298 mW (47.6%) full 11.141 mW; SRAMs 27.7 mW apart
 005,2026-12-24,8c824dd,sign-off,19.5,0,5.4,0,194,10717,first whole sign-off: clock slew at SRAM leaf; M6 width and V7 enclosure; drop 13.8%; structure and crossings configuration
 006,2026-12-24,2ac1aa1,sign-off,40.7,0,7.7,0,0,10589,second whole sign-off: 27 checks pass; drop 6.9% VDD and 6.1% VSS at the PQ tables and the figures record open
+007,2026-12-24,6c99f2d,routing,11.1,0,10.0,0,0,10692,supply grid: M6 every 2.7 um and M7 to M9 every 5.4 um; drop with the SRAMs alone 18.2 mV VDD and 16.2 mV VSS (was 47.8 and 42.0)
