@@ -197,7 +197,10 @@ foreach clock [all_clocks] {
         set sram_worst [expr {$time - $mean}]
       }
     }
-    set sram_text [expr {$sram_worst eq "" ? "-" : [format %+.1f $sram_worst]}]
+    set sram_text -
+    if {$sram_worst ne ""} {
+      set sram_text [format %+.1f $sram_worst]
+    }
 
     if {$corner eq "typical" && $slew > $typical_slew_limit} {
       lappend failures [format "%s %s typical: clock pin slew %.1f ps at %s, over %.0f ps" \
