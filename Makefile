@@ -216,13 +216,12 @@ check-floorplan: $(FLOORPLAN_DEF) scripts/check_floorplan.tcl
 # ------------------------------------------------------------------------------
 
 # Skew, insertion delay and slew of the final layout, by mode and corner
-CLOCK_SETTINGS = DEF=$(LAYOUT)/final.def WORK=$(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) \
-  SLOW_LIBS="$(call corner_libs,SS) $(SRAM_LIBS)" \
-  TYPICAL_LIBS="$(call corner_libs,TT) $(SRAM_LIBS)" \
-  FAST_LIBS="$(call corner_libs,FF) $(SRAM_LIBS)"
+$(LAYOUT)/clock_%.txt: export SLOW_LIBS    = $(call corner_libs,SS) $(SRAM_LIBS)
+$(LAYOUT)/clock_%.txt: export TYPICAL_LIBS = $(call corner_libs,TT) $(SRAM_LIBS)
+$(LAYOUT)/clock_%.txt: export FAST_LIBS    = $(call corner_libs,FF) $(SRAM_LIBS)
 
 $(LAYOUT)/clock_%.txt: $(LAYOUT)/final.def scripts/clock_skew.tcl constraints/tmo_%.sdc
-	MODE=$* SDC=constraints/tmo_$*.sdc REPORT=$@.new $(CLOCK_SETTINGS) \
+	MODE=$* SDC=constraints/tmo_$*.sdc REPORT=$@.new DEF=$< WORK=$(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -no_init -no_splash -threads 8 -exit scripts/clock_skew.tcl > $(LAYOUT)/clock_$*.log 2>&1 \
 	  || { cat $@.new; exit 1; }
 	mv $@.new $@

@@ -136,6 +136,7 @@ say ""
 say [format "%-8s %-8s %6s %8s %8s %8s %7s %10s %10s %9s" \
   clock corner regs min_ps mean_ps max_ps skew_ps port_ps sram_ps slew_ps]
 
+set reached 0
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set pins {}
@@ -166,6 +167,9 @@ foreach clock [all_clocks] {
         set slew $value
         set slew_pin [get_full_name $pin]
       }
+    }
+    if {$corner eq "slow"} {
+      incr reached [dict size $times]
     }
     if {![dict size $times]} {
       continue
@@ -210,6 +214,19 @@ foreach clock [all_clocks] {
     say [format "%-8s %-8s %6d %8.1f %8.1f %8.1f %7.1f %+10.1f %10s %9.1f" \
       $name $corner [dict size $times] $least $mean $most [expr {$most - $least}] $port_worst $sram_text $slew]
   }
+}
+
+# A clock gate whose test enable is held at 1 passes no clock edge in the
+# timer, so in scan shift the registers behind the gates are not measured
+set registers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    incr registers
+  }
+}
+if {$reached < $registers} {
+  say ""
+  say "The timer reaches $reached of $registers registers in this mode; the rest sit behind clock gates held open by their test enable."
 }
 
 # ------------------------------------------------------------------------------
