@@ -8,46 +8,44 @@ writes SDR raster (BT.709, RGB 10:10:10:2) back over the same master at one
 pixel per cycle of a 1.1 GHz core clock. It is one flat ASAP7 block with eight
 SRAM macros.
 
-![Routed tmo block, run 006](doc/images/tmo_routed.png)
+![Routed tmo block, run 008](runs/008-final-layout.png)
 
 ## Targets and results
 
 The table gives each target of the statement of work against its latest
 measured figure, with the run that produced it (records in `runs/`). The
-layout figures come from the whole sign-off run 006 on the RTL of commit
-2ac1aa1 and the layout scripts of commit a6c0f4f.
+layout figures come from run 008, `make signoff` from a clean build on the
+RTL of commit 2ac1aa1 and the supply grid of commit 6c99f2d.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C, 5% OCV, 909 ps | slack at least 0 | +40.7 ps (TT +117.3, FF +157.9) | 006 |
-| Hold at FF | slack at least 0 | +7.7 ps (SS +18.3) | 006 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 909 ps | slack at least 0 | +13.7 ps | 008 |
+| Hold at FF | slack at least 0 | +6.4 ps | 008 |
 | Throughput | at least 990 pixels per 1000 cycles | 1000 | bench workload |
 | Standard cells | about 50,000 | 48,564 at synthesis (3 lanes) | 001, 006 |
-| Outline | 3:2 at 54% starting utilization | core 187.6 x 124.7 um, die 191.7 x 129.1 um; 64.5% after the tree and repair | 006 |
-| SLVT share | at most 28% of cells | 4.3% | 002 |
-| Flip-flops behind clock gates | at least 90% | 98.7% | 002 |
+| Outline | 3:2 at 54% starting utilization | core 187.6 x 124.7 um, die 191.7 x 129.1 um; 64.5% after the tree and repair | 008 |
+| SLVT share | at most 28% of cells | 6.4% | 008 |
+| Flip-flops behind clock gates | at least 90% | 98.7% | 008 |
 | Control outputs after reset | never unknown | known in every cycle | 002 |
-| Static IR drop | at most 3% per rail | 6.9% VDD, 6.1% VSS (open) | 006 |
-| Idle power, TT | at most 15% of full load | 13.3% (1.48 of 11.14 mW) | 004b |
-| Half-load power, TT | at most 60% of full load | 47.6% (5.30 of 11.14 mW) | 004b |
-| Router and DRC markers, LVS | none | 0, 0, LVS pass | 006 |
-| Block sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `ir` and `record` open | 006 |
+| Static IR drop | at most 3% per rail | 2.63% VDD, 2.33% VSS | 008 |
+| Idle power, TT | at most 15% of full load | 14.5% | 008 |
+| Half-load power, TT | at most 60% of full load | 48.3% | 008 |
+| Router and DRC markers, LVS | none | 0, 0, LVS pass | 008 |
+| Block sign-off | SIGNOFF PASS | 27 checks pass; the figures record is open, and two stale drop rows of `signoff/pending` (now removed) failed the verdict | 008 |
 
-Power figures are standard-cell power from gate-level activity of the bench
-runs on the routed netlist of commit 8c824dd; SRAM power rests on
-typical-only views and is an estimate.
+Power ratios are standard-cell power from gate-level activity of the bench
+runs on the routed netlist; SRAM power rests on typical-only views and is an
+estimate.
 
 ## Status
 
-The block is not signed off. The whole sign-off run 006 passes every check
-but two, which stand in `signoff/pending` with their figures: the static
-drop at the PQ tables on the south edge (6.9% and 6.1% against 3%), and the
-figures record in `runs/signoff.csv`, which needs a whole run with
-`--record`. The project's own checks pass where they were run: the
-four-state check on the RTL, the scan shift through all eight chains and the
-gated flip-flop and SLVT shares on the placed design (run 002), and the power
-ratios on the routed design of run 004b. They have not yet been run on the
-layout of run 006, and neither has the project's own clock report.
+The block is not signed off. In run 008 every check of the layout passed,
+the drop among them; the verdict failed on two rows of `signoff/pending`
+under which nothing failed any more, which are now removed. The figures
+record in `runs/signoff.csv` is open and needs a whole run with `--record`.
+The project's own checks passed on the run-008 layout: four-state outputs
+after reset, the scan flush of all eight chains, gated flip-flop and SLVT
+shares, the power ratios and the clock report.
 
 The RTL is frozen at commit 2ac1aa1. Later RTL changes need a reason from a
 report, a review or a failing test. With the RTL frozen, CI also runs
