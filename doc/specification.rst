@@ -33,7 +33,7 @@ Frame height                  4 to 4096 lines, in steps of 4
 Decode lanes ``NUM_LANES``    3 (parameter, 2 or 3)
 Standard cells                48,356 at the first synthesis
 SRAM macros                   8, 4,406 um2 together
-Core outline                  about 187 x 125 um (3:2), 54% utilisation
+Core outline                  187.6 x 124.7 um (3:2), 54% at synthesis
 Implementation                one flat level in ASAP7
 ============================  ==============================================
 
@@ -728,13 +728,37 @@ the build shows as a gap between frames, which the throughput figure excludes
 9.7 Outline
 -----------
 
-The first synthesis with two lanes gave 7,493 um2 of standard cells (44,170
-cells, 14,315 of them flip-flops). The third lane adds 4,186 cells, which at
-the same mean cell area is about 710 um2, so the standard cells take about
-8,200 um2. With 4,406 um2 of macros, a starting utilisation of 54% gives a
-core of about 23,300 um2, which is about 187 x 125 um at 3:2. The flow sizes
-the outline from the synthesized area by the same calculation, and these
-figures are estimates until that run.
+The outline is sized from the synthesized netlist, before the flip-flops are
+swapped for scan flip-flops. In run 008 synthesis gave 48,564 cells with
+8,275.7 um2 of standard cells, and the eight macros take 4,406.6 um2. The 3:2
+core of 187.6 x 124.7 um (23,400.7 um2) therefore starts at 54.2%
+utilisation. With about 2 um of margin the die is 191.7 x 129.1 um.
+
+After the floorplan every plain flip-flop except the four of the domain reset
+synchronizers becomes the scan flip-flop of the same drive (section 12.1). The
+16,158 scan flip-flops take 5,890.0 um2 against 4,712.1 um2 as plain ones, so
+the swap adds 1,177.9 um2, or 5.0% of the core, that the 54% does not count.
+
+Utilisation is the area of the standard cells (tap cells included, fill cells
+excluded) and the macros over the core area. The table gives it at each stage
+of run 008, measured on that stage's database, and also with every scan
+flip-flop counted at the size of its plain flip-flop.
+
+=====================================  ==============  ===========  ==============
+Stage of run 008                       Standard cells  Utilisation  Without scan
+                                       (um2)                        growth
+=====================================  ==============  ===========  ==============
+Synthesized netlist                    8,275.7         54.2%        54.2%
+Floorplan after the scan swap          9,462.1         59.3%        54.2%
+Start of placement, with tap cells     9,555.2         59.7%        54.6%
+Detailed placement                     9,816.2         60.8%        55.7%
+Clock tree and repair after it         10,556.6        63.9%        58.9%
+Routed, after repair at global route   10,692.5        64.5%        59.5%
+=====================================  ==============  ===========  ==============
+
+Placement therefore starts at 59.7%. Most of the later growth is hold
+buffers, 6,711 of them after the tree and 1,651 at global route, which sit on
+scan paths between neighbouring flip-flops.
 
 10. Floorplan
 =============
@@ -752,14 +776,18 @@ given below.
 Macro              Place                                           Orientation  Pins face
 =================  ==============================================  ===========  ==========
 ``u_hdr_cache``    north-west corner                               MY           east
-``u_pq_lut0..2``   south edge west of centre, side by side         R0 or MY     ``tmo_pq``
+``u_pq_lut0..2``   stacked against the west side of ``u_hist``,    R0           west
+                   from the south edge up
 ``u_hist``         south edge centre-west, upright                 MY           east
-``u_curve``        south edge centre-east, about 40 um east of     R0           west
+``u_curve``        south edge centre-east, 40 um east of           R0           west
                    ``u_hist``
 ``u_stage0``       east edge, against the north edge               R0           west
 ``u_stage1``       west of ``u_stage0`` with a 20 um channel,      MY           east
                    against the north edge
 =================  ==============================================  ===========  ==========
+
+Standard-cell rows stop 2 um short of every macro. The supply grid keeps
+0.2 um around each macro for its own straps (section 11.2).
 
 The statistics, curve build and gain lookup sit between ``u_hist`` and
 ``u_curve``. The pack and raster-write logic lives in the channel between the
@@ -804,11 +832,139 @@ logic in the data path, so the critical paths do not grow.
 11.2 Power grid
 ---------------
 
-The grid uses M1 and M2 rails, M5 and M6 straps at about 5.4 um (also over the
-macros, whose supply pins are horizontal M4 stripes crossed by the M5
-straps), and M8 and M9 straps, with via stacks through M7. The supply pins of
-the block are its M9 straps. For IR analysis each SRAM is taken at 5 mW. The
-static drop must stay within 3% per rail at TT (21 mV).
+The supply pins of the block are its M9 straps. The grid climbs from the row
+rails to M9 through straps that turn by 90 degrees from layer to layer above
+M5, and on every layer a VSS strap runs beside each VDD strap. The layers are
+given below in um. The pitch is that of one net, the spacing lies between the
+two nets' straps, and the offset is set from the core edge, or from the SRAM's
+edge for the SRAM grid.
+
+=====  ==========  =====  ======  =======  ======  ==================================
+Layer  Direction   Width  Pitch   Spacing  Offset  Role
+=====  ==========  =====  ======  =======  ======  ==================================
+M1     horizontal  0.018  0.54    rows     rows    Row rails
+M2     horizontal  0.018  0.54    rows     rows    Row rails
+M5     vertical    0.120  5.4     0.072    0.300   Straps to the rails
+M5     vertical    0.120  1.08    0.072    0.300   Over each SRAM, to its M4 stripes
+M6     horizontal  0.288  2.7     1.062    0.513   Straps, also across the SRAMs
+M7     vertical    0.544  5.4     2.156    3.278   Under the M9 straps
+M8     horizontal  1.600  5.4     1.100    2.750   Spread between the M9 straps
+M9     vertical    1.600  5.4     1.100    2.750   Supply pins
+=====  ==========  =====  ======  =======  ======  ==================================
+
+The rails are joined to each other along the rows and to M5 by stacked vias
+at every M5 strap. M5 joins M6. M6 joins M7 and M7 joins M8 with cuts at a
+78 nm pitch, which keeps the V6 and V7 spacing. M8 joins M9 with cuts at a
+114 nm pitch, which keeps the V8 arrays legal. M3 and M4 carry no core grid.
+In run 008 the block has 34 VDD straps on M9, centred at x = 7.502 + 5.4k um,
+and 35 VSS straps at x = 4.802 + 5.4k um, from the die origin.
+
+The supply pins of each SRAM are horizontal M4 stripes. The SRAM grid crosses
+them with its own M5 straps at five times the core density, inside a halo of
+0.2 um, and joins M4 to M5 and M5 to the M6 straps of the core grid. The
+halo is kept small because with a larger one the halos of the stacked PQ
+tables overlapped and cut the middle table's straps short of M6.
+
+The static drop is limited to 3% per rail at TT, 21 mV of 0.7 V, from the
+supply to any cell. The block and the levels above it share
+this budget, since their drops add. The block takes 2.7% (18.9 mV) from the
+bump points on its M9 straps to the pins of its cells and SRAMs. It leaves
+0.3% (2.1 mV) per rail to the SoC, for the path from the supply to the bumps.
+
+The drop is analysed with the SoC's bumps landing on the M9 straps. Each net
+has a bump every 50 um in both directions, the VSS bumps 25 um east of the
+VDD bumps, and the pattern is centred on the block. The 16 um pad of a bump
+feeds each of the three M9 straps of its net under it at three points 6 um
+apart. On this outline that is 12 VDD bumps (108 points) and 9 VSS bumps (81
+points), whose places are listed in the Zugspitze-TMO Integration, section 9.
+
+The load of the sign-off drop analysis of run 008 is given below. The SRAM
+figures rest on the kit's typical-only views and on the 5 mW that the
+analysis adds to each SRAM's own power, so they are estimates.
+
+=============================================  ========  =================
+Load                                           Power     Current per rail
+=============================================  ========  =================
+Standard cells, activity of the workload       10.7 mW   15.2 mA
+Eight SRAMs, views plus 5 mW each (estimate)   67.9 mW   97.0 mA
+Whole block                                    78.6 mW   112 mA
+One PQ table, 3.1 plus 5 mW (estimate)         8.1 mW    11.6 mA
+Register file, 6.1 plus 5 mW (estimate)        11.1 mW   15.8 mA
+=============================================  ========  =================
+
+The pitches follow from the drop of a strap segment of one pitch, with the
+sheet resistances of the sign-off analysis (M5 0.463, M6 0.380, M7 to M9
+0.401 ohm per square). A segment of length ``L``, width ``w`` and resistance
+``R = rho * L / w`` that is fed at both ends drops ``I * R / 8`` for a load
+``I`` spread along it and ``I * R / 4`` for a load at its middle. A strap fed
+at one end drops ``I * R / 2`` for a load spread along it. The figures below
+are estimates.
+
+Across the logic the load is 4.8 uA/um2 on average (112 mA over the core).
+A point is at most 25 um from a bump of its net in either direction. An M9
+strap (0.25 ohm/um) carries the load of its 5.4 um band over 25 um, 0.65 mA
+at the bump, and drops 2.0 mV. M8 carries the same load in the other
+direction, so the upper straps cost the logic about 4 mV. At 10.8 um they
+would cost twice as much. In run 008 the worst standard cell away from the PQ
+tables and the register file sees 4.2 mV on VDD and 5.8 mV on VSS. The VSS
+figure lies in the north-west corner, 28 um from the nearest VSS bump, since
+VSS has 9 bumps to the 12 of VDD on this outline. The lower grid costs the logic
+little. An M5 segment of 2.7 um between M6 straps (10.4 ohm) carries 12 uA
+of logic and drops 0.02 mV. A rail segment of 5.4 um between M5 straps
+(M1 and M2 together, 151 ohm) carries 2.3 uA and drops 0.04 mV, still under
+0.5 mV at ten times the average density. The pitches of the rails and of M5
+are therefore set by routing.
+
+The small SRAMs set the pitches of M6 and M7. A PQ table (14.63 x 6.0 um)
+draws 11.6 mA per rail, and the three tables and the register file beside
+them draw 50.5 mA within about 25 um of a bump of each net. The table gives
+the drop of each layer at one PQ table for the grid as built and for the
+grid of run 006 (M6 at 5.4 um, M7 to M9 at 10.8 um).
+
+=================  ====================  ========  ============  ==========  ==========
+Layer              Segment               R (ohm)   Current       As built    Run 006
+                                                                 (mV)        grid (mV)
+=================  ====================  ========  ============  ==========  ==========
+M5, SRAM grid      2.7 um, 13 straps     10.4      0.40 mA       0.5         0.5
+                   cross the table                 spread
+M6                 5.4 um, 2 straps      7.1       2.1 mA        1.9         15.2
+                   cross the table                 spread
+M7                 5.4 um, 2.7 straps    4.0       4.3 mA at     4.3         17.0
+                   cross the table                 a point
+M8 and M9          to the bump           n/a       50.5 mA of    8.6         about 17
+                                                   the cluster   (measured)
+Sum                                                              15.3        about 50
+Measured at the                                                  18.4        48.2
+PQ table
+=================  ====================  ========  ============  ==========  ==========
+
+For the run 006 grid one M6 strap crosses the table and the M7 straps come
+every 10.8 um, so the M6 segment is 10.8 um long (14.3 ohm) and carries
+8.5 mA, and an M7 strap carries 8.5 mA over a 10.8 um segment (8.0 ohm).
+The M8 and M9 drop of the cluster, 8.6 mV at the standard cells beside the
+tables in run 008, is taken as doubling with the pitch. The via arrays,
+which the estimate leaves out, account for part of the rest.
+
+The measured drops are given below. The figures with the SRAMs alone come
+from the same analysis as sign-off's, run on the floorplan with the SRAMs'
+power only.
+
+=============================  ===========  ===========  ===========
+Figure                         Run 006      Run 007      Run 008
+=============================  ===========  ===========  ===========
+Drop, SRAMs alone, VDD         47.8 mV      18.2 mV      not run
+Drop, SRAMs alone, VSS         42.0 mV      16.2 mV      not run
+Drop, whole load, VDD          48.2 mV      not run      18.4 mV
+                               (6.9%)                    (2.63%)
+Drop, whole load, VSS          42.5 mV      not run      16.3 mV
+                               (6.1%)                    (2.33%)
+Worst standard cell, VDD       not read     not run      8.6 mV
+Worst standard cell, VSS       not read     not run      6.2 mV
+=============================  ===========  ===========  ===========
+
+Run 008 stays within the block's share of 18.9 mV, by 0.5 mV on VDD and
+2.6 mV on VSS. The worst point on both rails is the pins of ``u_pq_lut0``,
+so the PQ tables remain the place to watch.
 
 11.3 Power targets
 ------------------
