@@ -14,26 +14,158 @@ Zugspitze-TMO Integration
 clock domains. The SoC places two instances, one per display output. Each
 instance needs its own AXI4 port on the NoC, its own descriptor source and
 interrupt line, and a slot on the register bus. The ports and protocols are
-given in the Zugspitze-TMO Interface, and the function, formats and registers
-in the Zugspitze-TMO Specification.
+given in the Zugspitze-TMO Interface, and the function, formats, registers,
+floorplan and supply grid in the Zugspitze-TMO Specification. Every figure
+below names the run that measured it.
 
 2. Hand-off Views
 =================
 
-The views delivered with the macro are listed below.
+``make handoff`` builds the views below from the final layout. The LEF, the
+Liberty models and the SDC are also committed in ``handoff/``, so that the
+SoC can read them without building the block.
 
-=================  ============================================================
-View               Content
-=================  ============================================================
-GDS                Merged layout of the block
-LEF                Abstract with the signal pins and the M9 supply straps
-Liberty            Timing model of the block at its sign-off corners
-Netlist            Verilog netlist after routing
-SPEF               Extracted parasitics of the routed block
-SDC                Constraints for modes ``func`` and ``shift``
-=================  ============================================================
+=============  ==============================================  ==========
+View           Content and origin                              Committed
+=============  ==============================================  ==========
+GDS            Layout of the block as the flow merged it with  no
+               the standard cells. The eight SRAMs are empty
+               cells, since the kit has abstract views only.
+LEF            Abstract of the routed block: outline, signal   yes
+               pins, the M9 straps as VDD and VSS pins,
+               obstructions
+Liberty        Timing model of the routed block in mode        yes
+               ``func`` with its extracted parasitics, one
+               per corner: SS 0.63 V 100 C, TT 0.7 V 25 C,
+               FF 0.77 V 0 C
+Netlist        Verilog of the routed block, once without the   no
+               physical cells for simulation and timing
+               (``tmo.v``) and once with the tap and fill
+               cells for LVS (``tmo_physical.v``)
+SPEF           Parasitics extracted from the routed block,     no
+               one file per corner. The kit's extraction
+               rules hold one model, so the three are equal.
+SDC            Constraints of the modes ``func`` and           yes
+               ``shift``, with the port delays written as
+               plain figures
+=============  ==============================================  ==========
 
-3. AXI Port
+``make check-handoff`` times the LEF and Liberty views as a macro in an empty
+top against the flat routed block at each corner in mode ``func``. Its result
+for the committed views is given in the table at the end of this section.
+
+The SoC must merge the layouts of the SRAMs (``fakeram_256x64``,
+``fakeram7_64x28``, ``fakeregfile_128x64``, ``fakeram7_256x32`` and
+``fakeram_256x128``) into the empty cells of the GDS. Timing that rests on the
+SRAMs' typical-only views is an estimate, and the block's constraints derate
+those views by 10% instead of 5%.
+
+The run whose layout the committed views come from is given below.
+
+=====================  ======================================
+Item                   Value
+=====================  ======================================
+Run of the views       run 011 (to be filled)
+Commit of the views    run 011 (to be filled)
+View check             run 011 (to be filled)
+=====================  ======================================
+
+3. Placement
+============
+
+The outline and pins of the block are given below (run 008).
+
+=========================  ==================================================
+Item                       Value
+=========================  ==================================================
+Die                        191.688 x 129.132 um
+Core                       187.6 x 124.7 um, about 2 um inside the die edge
+Signal pins                614, on M4 on the west edge and on M5 on the north
+                           and south edges. The east edge has no pins.
+Supply pins                34 VDD and 35 VSS straps on M9, 1.6 um wide
+Routing layers             signals on M2 to M7, supply on M1, M2 and M5 to M9
+=========================  ==================================================
+
+The block may be placed in R0, MX, MY or R180. It must not be turned by 90
+degrees, because its pins and supply straps would then cross the preferred
+direction of their layers. It was built and signed off in R0. The pin edges
+and the bump points of section 9 mirror with the block. Every layer from M1
+to M9 inside the outline belongs to the block, so the SoC places no cell and
+routes no wire over it and stops its own supply grid at the outline.
+
+4. Clocks
+=========
+
+The port budgets of section 5 count from the clock edge at the block's
+registers, at the mean arrival of the tree. The SoC tree must therefore treat
+the ``clk_core`` and ``clk_reg`` pins of the block as sinks whose insertion
+delay is the mean below, and balance its own port registers against it. The
+port registers inside the block lie within 30 ps of the mean (the
+specification's limit). The clock report of run 008, on extracted wires,
+gives the figures below in ps.
+
+=====  ============  =======  =========  =====  =====  =====  ===============
+Mode   Clock         Corner   Registers  Min    Mean   Max    Port registers
+=====  ============  =======  =========  =====  =====  =====  ===============
+func   ``clk_core``  SS       16,082     297.5  313.6  336.6  +18.4
+func   ``clk_core``  TT       16,082     210.4  222.0  235.5  +9.1
+func   ``clk_core``  FF       16,082     159.0  170.3  181.2  +7.6
+func   ``clk_reg``   SS       84         116.4  117.8  119.4  +1.7
+func   ``clk_reg``   TT       84         80.0   81.6   83.0   -1.6
+func   ``clk_reg``   FF       84         58.4   61.4   63.0   -3.0
+shift  ``clk_core``  SS       193        314.1  320.6  336.6  +11.4
+shift  ``clk_core``  TT       193        221.9  226.3  235.5  +4.9
+shift  ``clk_core``  FF       193        169.1  172.7  181.2  -3.6
+shift  ``clk_reg``   SS       13         118.1  118.6  119.4  +0.8
+shift  ``clk_reg``   TT       13         80.0   80.5   81.2   +0.7
+shift  ``clk_reg``   FF       13         58.4   59.0   59.6   +0.6
+=====  ============  =======  =========  =====  =====  =====  ===============
+
+The last column gives the offset of the port register farthest from the
+mean. In mode ``shift`` the timer reaches only the registers that no clock
+gate drives, because a gate held open by its test enable passes no edge in
+the timing analysis. The gated registers see the same tree in both modes, so
+their ``func`` figures apply in ``shift`` too. The final run's figures will
+replace these (run 011, to be filled).
+
+The constraints drive each clock pin from a ``BUFx8_ASAP7_75t_R``, which
+stands for the last buffer of the SoC tree. ``clk_core`` runs at 1.1 GHz in
+``func`` and at 200 MHz in ``shift``. ``clk_reg`` runs at 200 MHz in both
+modes and is asynchronous to ``clk_core``. ``clk_core`` enters on the west
+edge and ``clk_reg`` on the south edge.
+
+5. Port Timing
+==============
+
+The block was built against the external delays, drivers and loads below. The
+delays count from the clock edge of section 4 and hold in both modes, apart
+from the scan ports. Every minimum delay is 0.
+
+=========================================  ==========  ==========  ===================  =======
+Ports                                      Clock       Delay       Driver               Load
+=========================================  ==========  ==========  ===================  =======
+``m_axi_*`` inputs                         clk_core    590 ps      BUFx4_ASAP7_75t_R
+``m_axi_*`` outputs                        clk_core    590 ps                           10 fF
+``desc_valid``, ``desc_data``              clk_core    410 ps      BUFx2_ASAP7_75t_R
+``desc_ready``, ``irq_frame_done``         clk_core    410 ps                           5 fF
+``reg_req``, ``reg_we``, ``reg_addr``,     clk_reg     2.5 ns      BUFx2_ASAP7_75t_R
+``reg_wdata``
+``reg_ack``, ``reg_rdata``                 clk_reg     2.5 ns                           5 fF
+``scan_in[6:0]``, ``scan_out[6:0]``        clk_core    410 ps in   BUFx2_ASAP7_75t_R    5 fF
+                                                       ``func``,
+                                                       2.0 ns in
+                                                       ``shift``
+``scan_in[7]``, ``scan_out[7]``            clk_reg     2.0 ns      BUFx2_ASAP7_75t_R    5 fF
+``rst_core_n``, ``rst_reg_n``,             none                    BUFx2_ASAP7_75t_R
+``scan_en``, ``test_mode``
+=========================================  ==========  ==========  ===================  =======
+
+The AXI driver stands for the NoC bridge's repeater with about 50 um of wire
+on the far side, and the others for neighbouring blocks. ``rst_core_n`` must
+reach its gating within one ``clk_core`` period in ``func`` (909 ps), and
+``rst_reg_n`` within one ``clk_reg`` period.
+
+6. AXI Port
 ===========
 
 The AXI4 master uses only the channels' valid, ready, address, length, data,
@@ -64,38 +196,57 @@ incompressible content and writes one beat every 4 cycles. Full rate holds
 with a read latency of up to 200 ``clk_core`` cycles (about 180 ns) on
 incompressible content. A longer latency lowers the rate in proportion.
 
-4. Clocks and Resets
-====================
+7. Resets
+=========
 
-The block needs the clocks and resets below.
+Both resets are asynchronous and active low, and each is synchronized inside
+the block. The SoC may assert and release them at any time, alone or
+together, and in either order. Each must be held for the minimum length
+below with its clock running.
 
-===============  ==========================================================
-Port             Requirement
-===============  ==========================================================
-``clk_core``     1.1 GHz in mission mode, 200 MHz in scan shift. Enters on
-                 the west edge.
-``clk_reg``      200 MHz, asynchronous to ``clk_core``. Enters on the south
-                 edge.
-``rst_core_n``   Asynchronous, active low. Asserted at least for the minimum
-                 length of the Specification, section 8.2, with
-                 ``clk_core`` running.
-``rst_reg_n``    Asynchronous, active low. Asserted at least for the minimum
-                 length of the Specification, section 8.2, with ``clk_reg``
-                 running.
-===============  ==========================================================
+================  ======================  =======================================
+Reset             Minimum length          After release
+================  ======================  =======================================
+``rst_core_n``    16 ``clk_core`` cycles  Register requests are taken from 32
+                                          cycles on and ``READY`` rises after
+                                          258 cycles
+``rst_reg_n``     8 ``clk_reg`` cycles    The next request waits until the
+                                          core's busy level is seen low
+================  ======================  =======================================
 
-Both resets are synchronized inside the block, so the SoC may assert and
-release them at any time. The two resets may be used together or alone. A
-core reset alone also resets the register file, so software must write the
-PQ tables and any non-default matrix again afterwards. A register reset
-alone leaves the core state unchanged.
+What each reset alone does at the ports is given below.
 
-After a core reset the block raises ``READY`` (register ``STATUS``) once its
-curve and histogram are initialised. Software then loads the PQ tables,
-writes the matrix if needed, and sets ``ENABLE``.
+=========================  ==================================  ==================================
+Ports                      ``rst_core_n`` alone                ``rst_reg_n`` alone
+=========================  ==================================  ==================================
+``desc_ready``             0 at once, without a clock edge,    no effect
+                           and 0 until ``READY`` and
+                           ``ENABLE`` are both 1. The queued
+                           descriptors are lost.
+AXI valid and ready        0 at once, without a clock edge.    no effect
+outputs                    Bursts and responses in flight
+                           are abandoned.
+``irq_frame_done``         0 once the synchronized reset has   no effect
+                           cleared ``FRAME_DONE`` and
+                           ``IRQ_ENABLE``, not at once
+``reg_ack``,               A request that the reset            ``reg_ack`` 0 at once, without a
+``reg_rdata``              interrupts before its acknowledge   clock edge, ``reg_rdata`` 0 from
+                           is performed again after it. An     the synchronized reset. A request
+                           acknowledge already on its way      that the core has not copied is
+                           returns the data read before the    abandoned. One that it has copied
+                           reset.                              is performed without an
+                                                               acknowledge.
+=========================  ==================================  ==================================
 
-5. Register Port
-================
+A core reset also returns every register except the PQ tables to its reset
+value and the curve to unity. After it, software waits for ``READY``, loads
+the PQ tables and any matrix other than the default, and sets ``ENABLE``. A
+register reset leaves the core state unchanged. In mode ``shift``
+``test_mode`` bypasses both reset synchronizers, so each reset input then
+drives the reset of its flip-flops directly.
+
+8. Register Port, Descriptor and Interrupt
+==========================================
 
 The register port is a 32-bit request/acknowledge port in ``clk_reg`` with a
 10-bit word address. The bus adapter holds the request and its fields stable
@@ -103,36 +254,101 @@ until the one-cycle acknowledge, as given in the Interface, section 5. An
 access takes about 8 ``clk_reg`` cycles, and a PQ access made without the
 table-update hold can wait up to one frame time for a frame boundary. The
 adapter must therefore not time out on the port before a frame time has
-passed. The input and output delay of the port is 2.5 ns.
-
-6. Descriptor and Interrupt
-===========================
+passed.
 
 The picture manager drives the descriptor port in ``clk_core`` with
-valid/ready. The block queues up to two descriptors.
-``irq_frame_done`` is a level in ``clk_core``. It must be synchronized into
-the interrupt controller's clock if that differs. Both ports are built
-against an external delay of 410 ps.
+valid/ready. The block queues up to two descriptors. ``irq_frame_done`` is a
+level in ``clk_core``. It must be synchronized into the interrupt
+controller's clock if that differs.
 
-7. Test
-=======
+9. Power and Supply
+===================
 
-Scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with
-``scan_en`` and ``test_mode`` held at 1 during shift and both clocks at
-200 MHz. Chain 7 is in the ``clk_reg`` domain and chains 0 to 6 in the
-``clk_core`` domain. ``test_mode`` bypasses both reset synchronizers, so the
-reset inputs control the reset of every flip-flop directly during test. In
-mission mode ``scan_en`` and ``test_mode`` must be tied to 0.
+The power at the three loads of the Zugspitze-TMO Specification, section
+11.3, is given below for run 008. It was analysed at TT on the routed netlist
+with extracted parasitics and the activity of the testbench runs on short
+frames. The SRAM figures rest on the kit's typical-only views and are
+estimates. The targets apply to the standard cells.
 
-8. Power and Placement
-======================
+======  ==============  =================  ========  ==========================
+Load    Standard cells  SRAMs (estimate)   Total     Standard cells against
+                                                     full load
+======  ==============  =================  ========  ==========================
+Full    11.16 mW        27.68 mW           38.83 mW  reference
+Half    5.39 mW         27.67 mW           33.06 mW  48.3% (at most 60%)
+Idle    1.62 mW         27.67 mW           29.29 mW  14.5% (at most 15%)
+======  ==============  =================  ========  ==========================
 
-The supply pins of the block are its M9 straps, and M8 and M9 inside the
-outline belong to the block's grid. The block routes signals on M2 to M7. The
-static IR drop inside the block is held within 3% of the supply per rail at
-TT, with each SRAM taken at 5 mW. The SoC grid above must leave the remainder
-of its own drop budget for the levels above the block.
+For the static drop each SRAM is taken at its own power plus 5 mW, which
+gives the supply a load of 78.6 mW, or 112 mA per rail at 0.7 V, in the
+sign-off analysis of run 008. The SRAMs' 67.9 mW of it is an estimate.
 
-Power at full load, half load (4K60) and idle will be given here from the
-analysis of the routed block at TT with testbench activity. The targets are
-idle at most 15% and half load at most 60% of full load.
+The drop budget of 3% per rail (21 mV) at TT is shared between the block and
+the SoC. The block takes 2.7% (18.9 mV) from its bump points to its cells and
+measured 2.63% on VDD and 2.33% on VSS in run 008 (run 011, to be filled).
+The SoC must deliver the supply to the bump points with at most 0.3%
+(2.1 mV) of static drop per rail at that load.
+
+The block's figure holds only for the feed it was analysed with, which is
+therefore a requirement on the SoC. Each net must have a bump every 50 um in
+both directions, landing on the block's M9 straps at the centres below, in
+um from the die origin in R0. The pad of each bump must join each of the
+three straps of its net under it (the centre strap and those 5.4 um to either
+side) at three points, at the centre and 6 um above and below it.
+
+=====  ==========================================  ===========================
+Net    Bump centres, x                             Bump centres, y
+=====  ==========================================  ===========================
+VDD    18.302, 72.302, 120.902, 169.502            14.566, 64.566, 114.566
+VSS    48.002, 96.602, 145.202                     14.566, 64.566, 114.566
+=====  ==========================================  ===========================
+
+That gives 12 VDD bumps with 108 points and 9 VSS bumps with 81 points, as
+listed in the block's sign-off configuration.
+
+10. Test
+========
+
+Scan uses eight chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``. In mode
+``shift`` ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at
+200 MHz. Every clock gate is then open through its test enable, and both
+reset synchronizers are bypassed. In mission mode ``scan_en`` and
+``test_mode`` must be tied to 0. The chains are stitched by placement, so
+their lengths change with each layout. The lengths below are those of run 008,
+from the scan shift simulation that flushed every chain of the routed netlist.
+
+=======  ============  ==========  ===========
+Chain    Clock         Length      Output
+=======  ============  ==========  ===========
+0 to 5   ``clk_core``  2,297 each  inverted
+6        ``clk_core``  2,296       same
+7        ``clk_reg``   80          same
+=======  ============  ==========  ===========
+
+Every scan flip-flop passes its inverted output along the chain, so a chain
+of odd length inverts. A full load of the longest chain takes 2,297 shifts,
+11.5 us at 200 MHz. The final run's lengths will replace these (run 011, to
+be filled).
+
+11. Two Instances
+=================
+
+Both instances are the same macro. Nothing in the block tells them apart:
+they use the same GDS, LEF, Liberty, netlist and SDC, with no strap, tie-off
+or parameter of their own. What is the same in both and what each instance
+has of its own is given below.
+
+========================================  ==================================
+Same in both                              Own to each instance
+========================================  ==================================
+Layout, views and timing                  Register base on the register bus
+Register map and reset values             Descriptor source and interrupt
+                                          line
+Port budgets and clock insertion delays   AXI4 port on the NoC
+Power and the bump points relative to     ``clk_core`` branch, balanced
+the die origin                            against the instance's own pin
+Scan chains and their lengths             Resets, if the SoC gives each
+                                          instance its own
+========================================  ==================================
+
+A reset of one instance has no effect on the other.
