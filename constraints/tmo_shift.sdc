@@ -17,6 +17,10 @@ set_clock_uncertainty -setup 27  [get_clocks clk_core]
 set_clock_uncertainty -setup 150 [get_clocks clk_reg]
 set_clock_uncertainty -hold  8   [get_clocks {clk_core clk_reg}]
 
+# A 3% supply drop moves an 80 ps clock edge by 3 ps, the share of the hold
+# uncertainty that is left for supply noise
+set_max_transition 80 -clock_path [all_clocks]
+
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------

@@ -68,11 +68,12 @@ export LAYOUT_SDC             = $(LAYOUT_DIR)/tmo_flow.sdc
 # Repair
 # ------------------------------------------------------------------------------
 
-# Hold is repaired at the fast corner and setup at the slow one
+# Hold is repaired at the fast corner and setup at the slow one. The hold
+# margin covers what a path loses from the repair's estimate to extraction.
 export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -70,17 +70,58 @@ proc driver {net} {
   return NULL
 }
 
-# Each SRAM gets a buffer of its own beside its clock pins, on the input net of
-# the driver of the nearest register leaf, so the SRAM clock has the same depth
-# as the registers. Hung on the leaf itself, the 25 fF of an SRAM clock pin
-# slowed the registers there to 340 ps of slew. The buffer is the largest of the
-# leaf driver's kind, since a leaf-sized one left 150 ps at the SRAM pins.
+# Each SRAM gets a buffer of its own beside its clock pins, at the depth of the
+# driver of the nearest register leaf, so the SRAM clock has the same depth as
+# the registers. Hung on the leaf itself, the 25 fF of an SRAM clock pin slowed
+# the registers there to 340 ps of slew. The buffer is the largest of the leaf
+# driver's kind, since a leaf-sized one left 150 ps at the SRAM pins. A repeater
+# one level up, beside the driver of that level, drives the long wire to it:
+# fed straight from the leaf driver's input net, the buffer's input came at the
+# end of up to 47 um of wire from a small tree buffer, with 95 ps of transition
+# at the slow corner, and moved to that driver the buffer drove the wire and
+# the pins together and came 30 ps later.
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc largest {master buffer inverter} {
+  if {[string match INV* $master]} {
+    regsub {^INVx[0-9a-z]+_} $master ${inverter}_ master
+  } else {
+    regsub {^BUFx[0-9a-z]+_} $master ${buffer}_ master
+  }
+  return [[ord::get_db] findMaster $master]
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc hang {inst in_net out_net} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $in_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $out_net
+    }
+  }
+}
+
 set srams {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name source_name
   dict lappend srams $inst_name [list $pin_name $source_name]
 }
 
+set units [$block getDbUnitsPerMicron]
 dict for {inst_name pins} $srams {
   set inst [$block findInst $inst_name]
   lassign [lindex $pins 0] pin_name source_name
@@ -101,43 +142,37 @@ dict for {inst_name pins} $srams {
   }
 
   set leaf_driver [[driver $best] getInst]
-  set parent NULL
-  foreach iterm [$leaf_driver getITerms] {
-    if {[$iterm isInputSignal]} {
-      set parent [$iterm getNet]
-    }
-  }
-
+  set parent [input_net $leaf_driver]
+  set parent_driver [driver $parent]
   set name [string map {. _} $inst_name]
-  set master [[$leaf_driver getMaster] getName]
-  if {[string match INV* $master]} {
-    regsub {^INVx[0-9a-z]+_} $master INVx13_ master
-  } else {
-    regsub {^BUFx[0-9a-z]+_} $master BUFx16f_ master
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_sram_$name]
-  set net [odb::dbNet_create $block clknet_sram_$name]
-  $net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $parent
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $net
-    }
-  }
+
+  # Beside the pin, 3 um out, past the rows' keep-out; legalized below
+  set buffer [odb::dbInst_create $block [largest [[$leaf_driver getMaster] getName] BUFx16f INVx13] \
+    clkbuf_sram_$name]
+  set box [$inst getBBox]
+  set bx [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 3 * $units : [$box xMax] + 3 * $units}]
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  set net [clock_net clknet_sram_$name]
   foreach pin $pins {
     [$inst findITerm [lindex $pin 0]] connect $net
   }
 
-  # Beside the pin, 3 um out, past the rows' keep-out; legalized below
-  set halo [expr {3 * [$block getDbUnitsPerMicron]}]
-  set box [$inst getBBox]
-  set bx [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $halo : [$box xMax] + $halo}]
-  $buffer setLocation $bx $y
-  $buffer setPlacementStatus PLACED
+  # The repeater stands in for the leaf's parent driver, 2 um from it
+  set feed $parent
+  if {$parent_driver ne "NULL" && [regexp {^(BUF|INV)} [[[$parent_driver getInst] getMaster] getName]]} {
+    set upper [[$parent_driver getInst] getMaster]
+    set repeater [odb::dbInst_create $block [largest [$upper getName] BUFx12f INVx11] clkrep_sram_$name]
+    lassign [driver_xy $parent] fx fy
+    $repeater setLocation [expr {$fx + ($x > $fx ? 2 : -2) * $units}] $fy
+    $repeater setPlacementStatus PLACED
+    set feed [clock_net clknet_sram_feed_$name]
+    hang $repeater [input_net [$parent_driver getInst]] $feed
+  }
+  hang $buffer $feed $net
 
-  utl::info FLW 912 [format "%s takes its clock from %s (%s) beside it, fed like %s." $inst_name \
-    [$buffer getName] $master [$leaf_driver getName]]
+  utl::info FLW 912 [format "%s takes its clock from %s, fed like %s%s." $inst_name [$buffer getName] \
+    [$leaf_driver getName] [expr {$feed eq $parent ? "" : " through [$repeater getName]"}]]
 }
 
 detailed_placement

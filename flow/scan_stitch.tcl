@@ -3,9 +3,10 @@
 # Scan chains stitched by placement
 # ==============================================================================
 
-# Chains 0 to 6 hold the clk_core flops in equal shares, by columns from west
-# to east, and chain 7 the clk_reg flops. Each chain climbs the west half of its
-# column and comes down the east half, so it starts and ends near the south edge.
+# Chains 0 to 6 hold the clk_core flops in equal shares and chain 7 the clk_reg
+# flops. A scan hop between flops of two clock gates crosses two branches of the
+# tree, and their skew at the fast corner needs hold buffers, so the flops of one
+# gate follow each other and the chain changes gate as seldom as it can.
 
 set block [ord::get_db_block]
 
@@ -40,7 +41,7 @@ if {$all_scan != [llength $core_flops] + [llength $reg_flops]} {
 }
 
 # ------------------------------------------------------------------------------
-# Order by place
+# Order by clock gate, then by place
 # ------------------------------------------------------------------------------
 
 proc x_of {inst} { lindex [$inst getLocation] 0 }
@@ -50,25 +51,79 @@ proc by_key {flops key} {
   lmap pair [lsort -integer -index 0 [lmap inst $flops { list [$key $inst] $inst }]] { lindex $pair 1 }
 }
 
-# Up the west half of the column, down the east half
-proc u_order {flops} {
-  set sorted [by_key $flops x_of]
-  set half [expr {[llength $sorted] / 2}]
-  set west [by_key [lrange $sorted 0 [expr {$half - 1}]] y_of]
-  set east [lreverse [by_key [lrange $sorted $half end] y_of]]
-  concat $west $east
+# Columns of the given width from west to east, up the first and down the next
+proc serpentine {flops width} {
+  set columns [dict create]
+  foreach inst $flops {
+    dict lappend columns [expr {[x_of $inst] / $width}] $inst
+  }
+  set order {}
+  set up 1
+  foreach column [lsort -integer [dict keys $columns]] {
+    set climb [by_key [dict get $columns $column] y_of]
+    lappend order {*}[expr {$up ? $climb : [lreverse $climb]}]
+    set up [expr {!$up}]
+  }
+  return $order
+}
+
+# The clock gate that drives a flop's clock pin, or the clock root
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return root
+}
+
+# Gates follow each other along a serpentine of their centres, 20 um columns;
+# the flops of one gate along a serpentine of 5 um columns
+proc gate_order {flops} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [clock_gate $inst] $inst
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set centres {}
+  dict for {gate members} $groups {
+    set x 0
+    set y 0
+    foreach inst $members {
+      incr x [x_of $inst]
+      incr y [y_of $inst]
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$x / $count / (20 * $units)}] [expr {$y / $count}] $gate]
+  }
+  set order {}
+  set up 1
+  set previous ""
+  foreach column [lsort -integer -unique [lmap centre $centres { lindex $centre 0 }]] {
+    set in_column [lsort -integer -index 1 [lsearch -all -inline -index 0 -integer $centres $column]]
+    if {!$up} {
+      set in_column [lreverse $in_column]
+    }
+    foreach centre $in_column {
+      lappend order {*}[serpentine [dict get $groups [lindex $centre 2]] [expr {5 * $units}]]
+    }
+    set up [expr {!$up}]
+  }
+  utl::info FLW 907 "[dict size $groups] clock gate groups of flops in the order."
+  return $order
 }
 
 set chains {}
-set sorted [by_key $core_flops x_of]
+set sorted [gate_order $core_flops]
 set count [llength $sorted]
 set start 0
 for {set chain 0} {$chain < 7} {incr chain} {
   set length [expr {$count / 7 + ($chain < $count % 7 ? 1 : 0)}]
-  lappend chains [u_order [lrange $sorted $start [expr {$start + $length - 1}]]]
+  lappend chains [lrange $sorted $start [expr {$start + $length - 1}]]
   incr start $length
 }
-lappend chains [u_order $reg_flops]
+lappend chains [gate_order $reg_flops]
 
 # ------------------------------------------------------------------------------
 # Chain ends

@@ -94,3 +94,9 @@ against   = "mean"
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min    = 990
+
+# Outline at RTL freeze: a 3:2 core at 54% starting utilization
+# (core 187.6 x 124.7 um, die 191.7 x 129.1 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 24760
