@@ -54,3 +54,14 @@ scan-shift: $(SCAN_NETLIST) $(SCAN)/cells.f $(MACRO_MODELS) scripts/scan_chains.
 	$(SIMULATE) -f $(SCAN)/cells.f -f $(SCAN)/files.f -f $(SCAN)/chains.f --top tmo_scan_tb \
 	  2>&1 | tee $(SCAN)/scan.log
 	grep -q '^SCAN PASS' $(SCAN)/scan.log
+
+# ------------------------------------------------------------------------------
+# Hold buffers by the path they delay
+# ------------------------------------------------------------------------------
+
+.PHONY: hold-buffers
+
+HOLD_DB ?= $(FLOW_RESULTS)/6_final.odb
+
+hold-buffers: $(HOLD_DB) scripts/hold_buffers.tcl
+	DB=$(HOLD_DB) $(ROUTER_RUN) scripts/hold_buffers.tcl 2>&1 | grep -v '^\[INFO'
