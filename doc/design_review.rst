@@ -170,3 +170,18 @@ specified.
      - That gate is excluded from the forced opening and its load enable is
        low in reset.
      - ``test=resets_core`` (reset during a read, value checked)
+   * - L5
+     - In the idle run, enabled with no descriptor, the descriptor entry gate
+       and the AXI write port gate stayed open, so 132 port registers and 12
+       clock buffers below them toggled every cycle. That was 0.31 mW of the
+       1.62 mW of idle standard-cell power in run 008 (14.5% of full load).
+       Removing the layout's hold buffers lowers full load by about 0.18 mW
+       and takes the ratio to about 15.0%, the specification's limit.
+     - medium
+     - An entry gate opens only on the edge that accepts a descriptor into
+       it. The write port gate opens from a taken frame until its last
+       response, and once after reset to raise ``m_axi_bready``. The gate
+       depth of R10 and the open gates of L1 are kept.
+     - ``test=idle`` with the idle power ratio on the next routed layout
+       (about 12.0% estimated from run 008), ``test=flat`` (L1),
+       ``test=resets_core`` (``m_axi_bready`` after reset)

@@ -812,8 +812,8 @@ The clock enters on the west edge and its root buffer sits at the core
 centre. SRAM clock pins hang on the register tree after the tree is built.
 Registers on port paths are kept within 30 ps of the mean clock arrival,
 measured at every corner after the tree is built. Port registers sit behind
-gates held open while the block is enabled, so their gate depth equals the
-rest of the tree. Signals route on M2 to M7, and M8 and M9 carry power.
+clock gates of their own (section 11.1), so their gate depth equals the rest
+of the tree. Signals route on M2 to M7, and M8 and M9 carry power.
 
 11. Power
 =========
@@ -823,11 +823,37 @@ rest of the tree. Signals route on M2 to M7, and M8 and M9 carry power.
 
 Every register stage has a clock gate whose enable is its registered valid,
 so that at least 90% of the flip-flops are gated. Above these fine gates each
-unit has a coarse gate near the root of its branch, enabled one cycle ahead of
-work from a registered look-ahead. An idle block clocks only the root, the
-coarse gates and the always-on flip-flops. The multipliers stay quiet because
+unit without an SRAM has a coarse gate near the root of its branch, enabled
+one cycle ahead of work from a registered look-ahead. Units with an SRAM take
+the ungated clock, which their macros need. The multipliers stay quiet because
 their input and pipeline registers hold while gated. No operand is isolated by
 logic in the data path, so the critical paths do not grow.
+
+The port registers have gates of their own, which open only while their port
+has a transfer to take. The enables of these gates are listed below.
+
+==========================  ===========================  ==========================================
+Gate                        Registers                    Enabled while
+==========================  ===========================  ==========================================
+``u_desc.u_entry0_gate``    descriptor entry 0 (120)     a descriptor transfers into entry 0
+``u_desc.u_entry1_gate``    descriptor entry 1 (120)     a descriptor transfers into entry 1
+``u_axi_wr.u_port_gate``    AW, W and B control (12),    the writer takes a frame or has write
+                            AW and W slot gates          responses due, or ``m_axi_bready`` is
+                                                         still low after reset
+``u_axi_rd.u_port_gate``    R capture and burst tags     ``ENABLE`` is set, a descriptor is queued,
+                                                         a frame is in flight or a burst is open
+==========================  ===========================  ==========================================
+
+The entry enable is formed from ``desc_valid`` and ``desc_ready`` of the same
+cycle, so the data is captured on the accepting edge. It passes two gates
+after the port and leaves 294 ps of setup slack at the gate at SS after global
+placement with ideal clocks. The port budget counts from the mean register
+clock arrival, and in the tree of run 008 the gate's clock came about 105 ps
+earlier than that, which leaves an estimated 190 ps. The write port gate
+stays open until the cycle after the last response of every taken frame, so
+clearing ``ENABLE`` loses no response. An idle block, enabled with no
+descriptor, clocks only the root, the coarse gates, the SRAM clock pins and
+the always-on flip-flops.
 
 11.2 Power grid
 ---------------

@@ -772,7 +772,6 @@ module tmo #(
         .rst_n         (rst_n),
         .port_rst_n    (port_rst_n),
         .test_en       (scan_en),
-        .port_open     (port_open),
         .bd_valid      (bd_valid),
         .bd_ready      (bd_ready),
         .bd_ras_base   (bd_ras_base),

@@ -8,7 +8,6 @@ module tmo_axi_wr (
     input  wire           rst_n,
     input  wire           port_rst_n,
     input  wire           test_en,
-    input  wire           port_open,
 
     // Frame geometry
     input  wire           bd_valid,
@@ -54,14 +53,16 @@ module tmo_axi_wr (
     // Clock gates
     // ------------------------------------------------------------------------
 
-    // Port control flops run whenever the ports are open, so that every
-    // response is taken after ENABLE is cleared.
+    // Port control flops run from the accepted frame until its last
+    // response, so that every response is taken after ENABLE is cleared.
+    // The gate also opens once after reset to raise the B ready.
+    reg  b_ready;
     wire port_clk;
     wire frame_clk;
 
     tmo_clkgate u_port_gate (
         .clk     (clk),
-        .en      (port_open | ~rst_n),
+        .en      (busy | ~b_ready | ~rst_n),
         .test_en (test_en),
         .gclk    (port_clk)
     );
@@ -506,7 +507,6 @@ module tmo_axi_wr (
 
     reg        b_valid;
     reg  [1:0] b_resp;
-    reg        b_ready;
 
     always @(posedge port_clk) begin
         if (!rst_n) begin

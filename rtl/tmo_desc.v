@@ -100,16 +100,19 @@ module tmo_desc (
     wire entry0_clk;
     wire entry1_clk;
 
+    // An entry clocks only on the edge that accepts into it, so an enabled
+    // but empty port holds the entries still. desc_valid reaches the gate
+    // through two gates, well inside the gate's setup after the port budget.
     tmo_clkgate u_entry0_gate (
         .clk     (clk),
-        .en      ((ready & ~write_pointer) | ~rst_n),
+        .en      (accept_now[0] | ~rst_n),
         .test_en (test_en),
         .gclk    (entry0_clk)
     );
 
     tmo_clkgate u_entry1_gate (
         .clk     (clk),
-        .en      ((ready & write_pointer) | ~rst_n),
+        .en      (accept_now[1] | ~rst_n),
         .test_en (test_en),
         .gclk    (entry1_clk)
     );
