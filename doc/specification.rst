@@ -756,9 +756,36 @@ Clock tree and repair after it         10,556.6        63.9%        58.9%
 Routed, after repair at global route   10,692.5        64.5%        59.5%
 =====================================  ==============  ===========  ==============
 
-Placement therefore starts at 59.7%. Most of the later growth is hold
-buffers, 6,711 of them after the tree and 1,651 at global route, which sit on
-scan paths between neighbouring flip-flops.
+Placement therefore starts at 59.7%. In run 008 most of the later growth was
+hold buffers, 6,711 of them after the tree and 1,651 at global route, on scan
+hops between flip-flops of two clock gates. Section 9.8 gives the margins and
+section 12.1 the chain order that removed most of them.
+
+9.8 Clock tree and hold margins
+-------------------------------
+
+The clock tree must keep every edge within 80 ps of transition at SS, at
+every pin of the tree from the root buffer to the register and SRAM clock
+pins. The limit follows from the hold uncertainty. A receiver whose rail sits
+a drop of dV from its driver's sees its switching threshold moved by dV, so an
+edge of transition t (10% to 90%) crosses it later by dV x t / (0.8 VDD). At
+the 3% drop limit this is 0.0375 t. Of the 8 ps of hold uncertainty, 3 ps is
+left for supply noise, which gives t at most 80 ps. Both modes set the limit
+with ``set_max_transition -clock_path``, and the clock report reads it at
+every pin of the tree at SS, TT and FF.
+
+The SRAM clock pins hang on the register tree after it is built, at the depth
+of the register leaves. Each SRAM has a large buffer beside its clock pins,
+driven by a large repeater that stands beside the tree node one level higher.
+The long wire between them is then driven by a strong cell and loaded by one
+input. Fed straight from the tree over that wire, the SRAM buffers of run 008
+saw up to 95 ps of transition at SS.
+
+Hold is repaired at FF after the tree and again at global routing, with a
+margin of 5 ps over the 8 ps of hold uncertainty. The margin covers what a
+path loses between the repair's estimate and extraction. Run 008 was repaired
+to 10 ps and its worst hold slack at sign-off was +6.4 ps, so no path lost more
+than 3.6 ps. The 5 ps keeps 1.4 ps over that loss.
 
 10. Floorplan
 =============
@@ -1013,11 +1040,20 @@ Idle           configured and enabled, no descriptor       at most 15% of full
 12.1 Scan
 ---------
 
-Scan uses SDFH flip-flops swapped in after the floorplan and stitched by
-location after global placement, in eight chains. Chain 7 holds the
-``clk_reg`` domain and chains 0 to 6 the ``clk_core`` domain, balanced in
-length. Reset-synchronizer flip-flops are not scanned, and no chain ends on a
-synchronizer's first stage. A scan shift simulation flushes every chain.
+Scan uses SDFH flip-flops swapped in after the floorplan and stitched after
+global placement, in eight chains. Chain 7 holds the ``clk_reg`` domain and
+chains 0 to 6 the ``clk_core`` domain, balanced in length. Reset-synchronizer
+flip-flops are not scanned, and no chain ends on a synchronizer's first stage.
+A scan shift simulation flushes every chain.
+
+A scan hop needs no logic, so its hold slack is the clock-to-output delay less
+the skew between the two flip-flops. Flip-flops under one clock gate share a
+branch of the tree, and their skew is small. The flip-flops of one gate
+therefore follow each other in a chain, in columns of 5 um, and the gates
+follow each other along columns of 20 um by the centre of their flip-flops.
+Chains are cut from this order in equal lengths, so the eight chains change
+gate about 220 times in all. Stitched by location alone, the chains of run
+008 needed hold buffers on 5,650 hops between two gates.
 
 12.2 Verification
 -----------------
