@@ -13,11 +13,12 @@ POWER_DIR ?= $(BUILD)/power
 # Netlist and parasitics
 # ------------------------------------------------------------------------------
 
-# A placed database gets parasitics estimated from its placement; the routed
-# one (POWER_DB=.../6_final.odb POWER_PARASITICS=extraction) is extracted.
-# POWER_SPEF may also name the sign-off extraction at TT.
-POWER_DB         ?= $(FLOW_RESULTS)/3_place.odb
-POWER_PARASITICS ?= placement
+# The signed-off database, extracted at TT. A placed one
+# (POWER_DB=.../3_place.odb POWER_PARASITICS=placement) gets parasitics
+# estimated from its placement. POWER_SPEF may also name the sign-off
+# extraction at TT.
+POWER_DB         ?= $(FLOW_RESULTS)/6_final.odb
+POWER_PARASITICS ?= extraction
 POWER_VIEWS      := $(POWER_DIR)/$(notdir $(basename $(POWER_DB)))
 POWER_NETLIST    ?= $(POWER_VIEWS)/tmo.v
 POWER_SPEF       ?= $(POWER_VIEWS)/tmo.spef
