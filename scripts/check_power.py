@@ -30,20 +30,32 @@ def cell_power(path):
         if group in totals:
             raise ValueError(f"{path}: group {group} twice")
         totals[group] = float(total)
-    missing = [group for group in CELL_GROUPS + ("Total",) if group not in totals]
+    missing = [group for group in CELL_GROUPS + ("Macro", "Total") if group not in totals]
     if missing:
         raise ValueError(f"{path}: no row for {', '.join(missing)}")
-    return sum(totals[group] for group in CELL_GROUPS)
+    return totals
 
 
 if len(sys.argv) != 4:
     sys.exit("usage: check_power.py IDLE_REPORT HALF_REPORT FULL_REPORT")
 
 try:
-    idle, half, full = (cell_power(path) for path in sys.argv[1:4])
+    groups = [cell_power(path) for path in sys.argv[1:4]]
 except ValueError as error:
     print(f"FAIL  power ratios: {error}")
     sys.exit(1)
+
+# ------------------------------------------------------------------------------
+# Power by group
+# ------------------------------------------------------------------------------
+
+print(f"{'Load':<6}{'Clock':>9}{'Registers':>11}{'Logic':>9}{'Cells':>9}{'SRAMs':>9}  (mW)")
+for name, totals in zip(("idle", "half", "full"), groups):
+    cells = sum(totals[group] for group in CELL_GROUPS)
+    print(f"{name:<6}{totals['Clock'] * 1e3:9.3f}{totals['Sequential'] * 1e3:11.3f}"
+          f"{totals['Combinational'] * 1e3:9.3f}{cells * 1e3:9.3f}{totals['Macro'] * 1e3:9.3f}")
+
+idle, half, full = (sum(totals[group] for group in CELL_GROUPS) for totals in groups)
 if full <= 0.0:
     print(f"FAIL  power ratios: full-load cell power is {full:g} W")
     sys.exit(1)
