@@ -222,7 +222,7 @@ $(LAYOUT)/clock_%.txt: export FAST_LIBS    = $(call corner_libs,FF) $(SRAM_LIBS)
 
 $(LAYOUT)/clock_%.txt: $(LAYOUT)/final.def scripts/clock_skew.tcl constraints/tmo_%.sdc
 	MODE=$* SDC=constraints/tmo_$*.sdc REPORT=$@.new DEF=$< WORK=$(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD) -no_init -no_splash -threads 8 -exit scripts/clock_skew.tcl > $(LAYOUT)/clock_$*.log 2>&1 \
+	  $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/clock_skew.tcl > $(LAYOUT)/clock_$*.log 2>&1 \
 	  || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
@@ -233,7 +233,7 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
 # The project's own checks that run after sign-off
--include $(wildcard tools/checks.mk scripts/checks.mk tools/power.mk)
+-include $(wildcard tools/checks.mk scripts/checks.mk tools/power.mk tools/handoff.mk)
 OWN_CHECKS += clock-report xcheck scan-shift check-netlist power
 
 # The own checks read the final layout
@@ -242,10 +242,14 @@ FINAL_CHECKS = SCAN_DB=$(FLOW_RESULTS)/6_final.odb NETLIST_DEF=$(LAYOUT)/final.d
 
 # From a clean build to the GDS, every sign-off check in both modes and at every
 # corner, then the project's own checks. A failed sign-off still runs the checks.
+# RECORD=1 writes the run's figures to runs/signoff.csv, and RELEASE=1 holds
+# the run to the release bars.
+SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) final $(LAYOUT)/final.png
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k $(OWN_CHECKS) $(FINAL_CHECKS) || status=1; \
 	exit $$status
