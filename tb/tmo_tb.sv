@@ -1132,21 +1132,33 @@ module tmo_tb;
         end
     endtask
 
-    // Random stalls on every channel that the slave drives; wready is low
-    // often enough that the staging buffers fill and the pixel path stalls
+    // Random stalls on every channel that the slave drives. Writes are first
+    // held off until the ports have been quiet for longer than a curve build,
+    // because random wready stalls alone never fill both staging buffers on
+    // short frames. The pixel path then stalls back from tmo_pack.
     task automatic run_stalls();
         int unsigned seed = 1;
         int unsigned percent = 30;
         int unsigned write_percent = 60;
+        int unsigned quiet_cycles = 12000;
 
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("stall=%d", percent));
         void'($value$plusargs("write_stall=%d", write_percent));
         u_memory.seed(64'(seed));
         u_memory.stall_percent       = percent;
-        u_memory.write_stall_percent = write_percent;
+        u_memory.write_stall_percent = 100;
         u_memory.response_delay      = 3;
-        run_case(0, 1'b0, 1'b0);
+        fork
+            run_case(0, 1'b0, 1'b0);
+            begin
+                while (u_memory.read_beats == 0 || core_cycle < u_memory.last_activity_cycle + quiet_cycles) begin
+                    @(posedge core_sample);
+                end
+                step("writes released");
+                u_memory.write_stall_percent = write_percent;
+            end
+        join
     endtask
 
     // Error responses on some read beats and write bursts; data is still used
