@@ -65,3 +65,29 @@ HOLD_DB ?= $(FLOW_RESULTS)/6_final.odb
 
 hold-buffers: $(HOLD_DB) scripts/hold_buffers.tcl
 	DB=$(HOLD_DB) $(ROUTER_RUN) scripts/hold_buffers.tcl 2>&1 | grep -v '^\[INFO'
+
+# ------------------------------------------------------------------------------
+# Clock gate enables over every bench run
+# ------------------------------------------------------------------------------
+
+.PHONY: gate-checks
+
+GATES      := $(BUILD)/gates
+GATE_BENCH := tb/tmo_axi_memory.sv tb/tmo_desc_source.sv tb/tmo_reg_master.sv tb/tmo_tb.sv tb/tmo_gate_checks.sv
+
+# The checks reach into the design, so they stay out of the bench that
+# design.json gives, which also runs on netlists
+gate-checks: $(RTL) $(MACRO_MODELS) $(GATE_BENCH) design.json
+	rm -rf $(GATES) && mkdir -p $(GATES)
+	test -f $(ICG_MODEL)
+	printf '%s\n' $(RTL) $(MACRO_MODELS) '-v $(ICG_MODEL)' $(GATE_BENCH) > $(GATES)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(GATES)/runs.txt
+	test -s $(GATES)/runs.txt
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -s ' +=' '_'); \
+	  $(SIMULATE) -f $(GATES)/files.f --top tmo_tb $$args > $(GATES)/$$name.log 2>&1; \
+	  if grep -q 'BENCH FAIL' $(GATES)/$$name.log || ! grep -q '^BENCH PASS' $(GATES)/$$name.log; then \
+	    echo "GATES FAIL $$args"; exit 1; \
+	  fi; \
+	  echo "GATES PASS $$args"; \
+	done < $(GATES)/runs.txt
