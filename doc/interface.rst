@@ -119,9 +119,9 @@ Specification, section 5.2. The slave must return exactly
 ``m_axi_arlen + 1`` beats for each AR, in AR order, with ``m_axi_rlast`` on the
 last. The block ends a burst on ``m_axi_rlast``.
 
-``m_axi_rready`` is 1 from the sixth ``clk_core`` edge after ``rst_core_n``
-rises until the next core reset, because space for every burst is reserved
-before its AR is issued. At most 16 payload
+After a core reset ``m_axi_rready`` rises as section 2.6 gives and stays 1
+until the next core reset, because space for every burst is reserved before
+its AR is issued. At most 16 payload
 bursts (32 beats) and one header burst are outstanding. ``m_axi_arvalid``,
 ``m_axi_araddr`` and ``m_axi_arlen`` stay stable from the rise of
 ``m_axi_arvalid`` until ``m_axi_arready`` is 1.
@@ -142,8 +142,8 @@ the segment is complete, and its W beats follow a few cycles later. AW and W
 hold their values stable from the rise of their valid until the handshake.
 The block does not wait for write responses before issuing further bursts.
 
-``m_axi_bready`` is 1 from the sixth ``clk_core`` edge after ``rst_core_n``
-rises until the next core reset. A response
+After a core reset ``m_axi_bready`` rises as section 2.6 gives and stays 1
+until the next core reset. A response
 with ``m_axi_bresp`` other than OKAY sets ``WR_ERROR``, and the frame still
 completes. A frame is done when the response to its last burst has arrived.
 
@@ -164,6 +164,22 @@ back-pressure on R or B.
 The block does not order reads against writes. The raster of a frame must not
 overlap the headers or payloads of any frame in flight. If it does, the
 pixels read from the overlap are undefined.
+
+2.6 Handshake outputs after reset
+---------------------------------
+
+The handshake outputs leave reset through the port reset synchronizer of
+``clk_core``. Their values at the rising edges of ``clk_core`` after
+``rst_core_n`` rises are given below, with edge 1 the first rising edge after
+the rise.
+
+======================================================  =========  =========  ======================
+Outputs                                                 Edges 1-2  Edges 3-5  Edge 6 and later
+======================================================  =========  =========  ======================
+``m_axi_rready``, ``m_axi_bready``                      0          0 or 1     1 until the next core
+                                                                              reset
+``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``  0          0 or 1     0 or 1
+======================================================  =========  =========  ======================
 
 3. Descriptor Port
 ==================
@@ -186,14 +202,27 @@ descriptors.
 4. Interrupt
 ============
 
-``irq_frame_done`` is the level ``FRAME_DONE and IRQ_ENABLE``. ``FRAME_DONE``
-and ``FRAME_COUNT`` change at the second ``clk_core`` edge after the edge that
-takes the write response of a frame's last burst. ``RD_ERROR`` and
-``WR_ERROR`` are set a few cycles after their beat or response. The
-interrupt falls when software clears ``FRAME_DONE`` or ``IRQ_ENABLE``. A frame
-that completes in the cycle of the clear leaves ``FRAME_DONE`` set, so no
-completion is lost.
-``FRAME_COUNT`` gives the number of completions since the last core reset.
+``irq_frame_done`` is the level ``FRAME_DONE and IRQ_ENABLE``. It rises when
+a frame is done while ``IRQ_ENABLE`` is 1, and falls when software clears
+``FRAME_DONE`` or ``IRQ_ENABLE``. A frame that completes in the cycle of the
+clear leaves ``FRAME_DONE`` set, so no completion is lost. ``FRAME_COUNT``
+gives the number of completions since the last core reset. ``RD_ERROR`` and
+``WR_ERROR`` are set a few cycles after their beat or response.
+
+The timing of these events is given below. Edges are rising edges of
+``clk_core``. The frame's response edge is the edge at which ``m_axi_bvalid``
+and ``m_axi_bready`` are both 1 for the last burst of the frame.
+
+===========================================  ===========================  ============================
+Event                                        Counted from                 Bound
+===========================================  ===========================  ============================
+``FRAME_DONE`` and ``FRAME_COUNT`` change    the frame's response edge    at the second edge
+``irq_frame_done`` 1, with ``IRQ_ENABLE`` 1  the frame's response edge    at the 64th edge at the
+                                                                          latest
+Write to ``IRQ_ENABLE`` or ``IRQ_STATUS``    the ``clk_core`` cycle in    ``irq_frame_done`` follows
+                                             which ``reg_ack`` of the     within 64 cycles
+                                             write is seen 1
+===========================================  ===========================  ============================
 
 5. Register Port
 ================
