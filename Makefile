@@ -67,9 +67,9 @@ picture: $(LAYOUT)/placed.png
 
 timing: $(LAYOUT)/timing.txt
 
-# Continuous integration: the model, the reset check and the bench, then the
-# flow through global placement and its checks
-test: model-check xcheck bench ci
+# Continuous integration: the model, the reset check, the bench and its clock
+# gate checks, then the flow through global placement and its checks
+test: model-check xcheck bench gate-checks ci
 
 model-check:
 	python3 model/check_model.py
@@ -234,7 +234,7 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 
 # The project's own checks that run after sign-off
 -include $(wildcard tools/checks.mk scripts/checks.mk tools/power.mk tools/handoff.mk)
-OWN_CHECKS += clock-report xcheck scan-shift check-netlist power
+OWN_CHECKS += clock-report xcheck gate-checks scan-shift check-netlist power
 
 # The own checks read the final layout
 FINAL_CHECKS = SCAN_DB=$(FLOW_RESULTS)/6_final.odb NETLIST_DEF=$(LAYOUT)/final.def \
