@@ -403,3 +403,20 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# make handoff writes them from the final layout into $build/handoff
+[[rebuilt]]
+committed = "handoff/tmo.lef"
+built     = "$build/handoff/tmo.lef"
+
+[[rebuilt]]
+committed = "handoff/tmo_*.lib"
+built     = "$build/handoff/tmo_*.lib"
+
+[[rebuilt]]
+committed = "handoff/tmo_*.sdc"
+built     = "$build/handoff/tmo_*.sdc"
