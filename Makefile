@@ -79,7 +79,7 @@ ci: check-placed equivalence signoff-early check-floorplan
 ci-place: $(LAYOUT)/global.def
 
 clean:
-	rm -rf $(SYNTH) $(FLOW_WORK) $(LAYOUT) $(EQ) $(BUILD)/signoff-early
+	rm -rf $(SYNTH) $(FLOW_WORK) $(LAYOUT) $(EQ) $(BUILD)/signoff-early $(BUILD)/handoff $(BUILD)/power $(BUILD)/scan
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -234,7 +234,7 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 
 # The project's own checks that run after sign-off
 -include $(wildcard tools/checks.mk scripts/checks.mk tools/power.mk tools/handoff.mk)
-OWN_CHECKS += clock-report xcheck gate-checks scan-shift check-netlist power
+OWN_CHECKS += clock-report xcheck gate-checks scan-shift check-netlist power check-handoff
 
 # The own checks read the final layout
 FINAL_CHECKS = SCAN_DB=$(FLOW_RESULTS)/6_final.odb NETLIST_DEF=$(LAYOUT)/final.def \
@@ -248,7 +248,7 @@ SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) final $(LAYOUT)/final.png
+	$(MAKE) final $(LAYOUT)/final.png handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k $(OWN_CHECKS) $(FINAL_CHECKS) || status=1; \
