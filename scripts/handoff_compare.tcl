@@ -93,7 +93,7 @@ if {[llength $faults]} {
   foreach fault [lrange $faults 0 19] {
     puts "FAIL $fault"
   }
-  puts "HANDOFF CHECK FAIL $corner: [llength $faults] faults, tolerance $tolerance ps"
+  puts "HANDOFF CHECK FAIL $corner: faults [llength $faults], tolerance $tolerance ps"
   exit 1
 }
 puts [format "HANDOFF CHECK PASS %s: every port within %s ps (largest %.2f ps)" $corner $tolerance $largest]
