@@ -248,7 +248,8 @@ SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) final $(LAYOUT)/final.png handoff
+	$(MAKE) final $(LAYOUT)/final.png
+	$(MAKE) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k $(OWN_CHECKS) $(FINAL_CHECKS) || status=1; \
