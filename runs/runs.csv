@@ -9,4 +9,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 006,2026-12-24,2ac1aa1,sign-off,40.7,0,7.7,0,0,10589,second whole sign-off: 27 checks pass; drop 6.9% VDD and 6.1% VSS at the PQ tables and the figures record open
 007,2026-12-24,6c99f2d,routing,11.1,0,10.0,0,0,10692,supply grid: M6 every 2.7 um and M7 to M9 every 5.4 um; drop with the SRAMs alone 18.2 mV VDD and 16.2 mV VSS (was 47.8 and 42.0)
 008,2026-12-24,6a24eab,sign-off,13.7,0,6.4,0,0,10599,make signoff from clean: every layout check passes; drop 2.63% VDD and 2.33% VSS; verdict FAIL only on the two pending drop rows, record open
+009,2026-12-24,83406cf,sign-off (L1 L2),13.9,0,7.8,0,0,10111,scan chains by clock gate and 5 ps hold margin: 2690 hold buffers (was 8362); SRAM clock buffers fed by a repeater; whole sign-off on L2 passes every layout check; idle 12.5% half 46.8%
 010,2026-12-24,a89898b,hand-off,,,,,,,hand-off views of the run 008 layout: LEF and Liberty as a macro within 8.2 ps of the flat block at every port at SS TT and FF; the check fails on a model with 25 ps added to one setup arc
+011,2026-12-24,83406cf,power (L2),,,,,,,port gate enables: idle 1.327 mW (12.5% of 10.620 mW full) against 1.621 mW (14.5%) in run 008
