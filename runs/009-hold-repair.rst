@@ -111,3 +111,23 @@ both modes. The functional hold buffers rose from 2,131 to 2,605 despite the
 smaller margin. The new entry gates of the descriptor port take their enable
 from ``desc_valid``, whose minimum input delay is 0, which accounts for part of
 this. The rest was not traced in this run.
+
+4. Whole sign-off of run L2
+===========================
+
+``signoff run signoff/tmo.toml -D build=build/L2`` then ran every check on
+the L2 layout, with the bench of the working tree at the time. Every check of
+the layout passed::
+
+  PASS  slack        42 of 42 items passed, 1024 s
+  PASS  clocks       16 of 16 items passed, 2361 s
+  PASS  drc          3 of 3 items passed, 2197 s
+  PASS  ir           2 of 2 items passed, 2602 s
+  PASS  goals        2 of 2 items passed, 0 s
+  OPEN  record       0 of 1 items passed, 0 s
+  SIGNOFF FAIL tmo (not signed off): 28 passed; failed: rebuilt; open: record
+
+The rebuilt check failed because the committed hand-off views were still
+those of run 008 (run 010). The drop was 2.63% on VDD and 2.33% on VSS, the
+clock skew 43.3 ps and the port register skew 18.7 ps at SS, and the die
+191.7 x 129.1 um (24,745 um2, goal at most 24,760).
