@@ -12,3 +12,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 009,2026-12-24,83406cf,sign-off (L1 L2),13.9,0,7.8,0,0,10111,scan chains by clock gate and 5 ps hold margin: 2690 hold buffers (was 8362); SRAM clock buffers fed by a repeater; whole sign-off on L2 passes every layout check; idle 12.5% half 46.8%
 010,2026-12-24,a89898b,hand-off,,,,,,,hand-off views of the run 008 layout: LEF and Liberty as a macro within 8.2 ps of the flat block at every port at SS TT and FF; the check fails on a model with 25 ps added to one setup arc
 011,2026-12-24,83406cf,power (L2),,,,,,,port gate enables: idle 1.327 mW (12.5% of 10.620 mW full) against 1.621 mW (14.5%) in run 008
+012,2026-12-24,363423d,bench,,,,,,,clock gate checks of all 218 gates in every bench run; mutant 26 caught by the bench, 21 92 95 failed by the gate checks in copies only
