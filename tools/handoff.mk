@@ -148,10 +148,10 @@ $(HANDOFF_CHECK)/block_%.tsv: $(HANDOFF)/tmo.v $(HANDOFF)/tmo_%.spef $(HANDOFF)/
 	mv $@.new $@
 
 $(HANDOFF_CHECK)/views_%.tsv: $(HANDOFF_VIEWS)/tmo.lef $(HANDOFF_VIEWS)/tmo_%.lib $(HANDOFF)/tmo_func.sdc \
-                              $(HANDOFF_SEQ_LIBS) tests/cases/handoff/tmo_top.v scripts/handoff_check.tcl
+                              $(HANDOFF_SEQ_LIBS) scripts/handoff_top.v scripts/handoff_check.tcl
 	mkdir -p $(HANDOFF_CHECK)
 	VIEW=macro LIBS="$(call handoff_libs,$*)" MACRO_LEF=$(HANDOFF_VIEWS)/tmo.lef \
-	  MACRO_LIBERTY=$(HANDOFF_VIEWS)/tmo_$*.lib TOP=tests/cases/handoff/tmo_top.v \
+	  MACRO_LIBERTY=$(HANDOFF_VIEWS)/tmo_$*.lib TOP=scripts/handoff_top.v \
 	  SDC=$(HANDOFF)/tmo_func.sdc OUT=$@.new \
 	  $(HANDOFF_TIMER) scripts/handoff_check.tcl > $(HANDOFF_CHECK)/views_$*.log 2>&1
 	mv $@.new $@
