@@ -81,7 +81,7 @@ optimistic at outputs, by up to 182.4 ps, and the SDC says so.
 =====================
 
 ``make check-handoff`` reads the LEF and Liberty as a macro in an empty top
-(``tests/cases/handoff/tmo_top.v``) with the kit's cells, and the flat routed
+(``scripts/handoff_top.v``) with the kit's cells, and the flat routed
 netlist with its SPEF, both in OpenROAD with the plain ``func`` constraints,
 and compares the setup and hold slack of every port. It fails where any port
 differs by more than 10 ps, about 1% of the core period. The table gives the
