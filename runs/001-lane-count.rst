@@ -3,9 +3,9 @@
 .. Run record: decode lane count from the first synthesis
 .. ============================================================================
 
-=======================================
+========================================
 Run 001: Lane Count from First Synthesis
-=======================================
+========================================
 
 The number of decode lanes (``NUM_LANES``, 2 or 3) is the sizing parameter of
 the block, and it is set to the count that comes nearest the planned 50,000

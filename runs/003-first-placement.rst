@@ -3,9 +3,9 @@
 .. Run record: first placements at 909 ps
 .. ============================================================================
 
-==================================
+===================================
 Run 003: First Placements at 909 ps
-==================================
+===================================
 
 The complete RTL was taken through synthesis, floorplan, scan flop swap,
 timing-driven global placement, scan stitching and detailed placement with

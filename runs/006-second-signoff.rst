@@ -3,9 +3,9 @@
 .. Run record: second whole sign-off of the routed layout
 .. ============================================================================
 
-==========================================
+===========================================
 Run 006: Second Whole Sign-off of the Block
-==========================================
+===========================================
 
 The RTL of commit 2ac1aa1 (domain resets asserted on clock edges) was built
 again from synthesis with the fixes of run 005: a clock buffer of its own for

@@ -3,9 +3,9 @@
 .. Run record: hold buffers by cause, chain order and the SRAM clock feed
 .. ============================================================================
 
-=================================================================
+===============================================================
 Run 009: Hold Buffers by Cause, Chain Order and SRAM Clock Feed
-=================================================================
+===============================================================
 
 Run 008 added 8,362 hold buffers (6,711 after the tree and 1,651 at global
 route), and utilization grew from 59.7% at the start of placement to 64.5%.

@@ -3,9 +3,9 @@
 .. Run record: what the idle block still clocks, and the port gate enables
 .. ============================================================================
 
-=====================================================
+=============================================
 Run 011: Idle Power and the Port Gate Enables
-=====================================================
+=============================================
 
 Run 008 gave idle standard-cell power of 14.5% of full load at TT, against the
 specification's 15%. Removing most hold buffers (run 009) lowers full load by
@@ -30,7 +30,7 @@ of it, to 193 always-on flip-flops                                       0.424
 of it, to the SRAM clock buffers and the 2 open gates                    0.024
 Open gate ``u_desc.u_entry0_gate``                          120 flops    0.245
 Open gate ``u_axi_wr.u_port_gate``                          12 flops     0.064
-Always-on flip-flops (``u_hdr`` 90, ``u_axi_wr`` 38, other) 193          0.269
+Always-on flip-flops, 90 of them in ``u_hdr``                193          0.269
 SRAM clock buffers                                          8            0.188
 Closed clock gates                                          91           0.038
 Other cells, mostly leakage                                              0.061

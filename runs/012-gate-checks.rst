@@ -3,9 +3,9 @@
 .. Run record: clock gate checks against the mutants that survive
 .. ============================================================================
 
-==================================================
+====================================================
 Run 012: Clock Gate Checks and the Surviving Mutants
-==================================================
+====================================================
 
 In run 008 the sign-off mutant check left three mutants of the control logic
 alive, all on clock gate or port gate enables. Such a mutant wastes power but
