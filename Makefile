@@ -249,8 +249,8 @@ SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
 signoff:
 	$(MAKE) clean
 	$(MAKE) final $(LAYOUT)/final.png
-	$(MAKE) handoff
+	$(MAKE) -j2 handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) -k $(OWN_CHECKS) $(FINAL_CHECKS) || status=1; \
+	$(MAKE) -k -j4 $(OWN_CHECKS) $(FINAL_CHECKS) || status=1; \
 	exit $$status
