@@ -54,6 +54,28 @@ SDC            Constraints of the modes ``func`` and           yes
 top against the flat routed block at each corner in mode ``func``. Its result
 for the committed views is given in the table at the end of this section.
 
+The Liberty arcs are nominal, so the SoC must apply its 5% OCV derates to the
+macro instance as to its own cells. Without them, outputs came 14 to 30 ps
+apart from the flat block. The setup arcs at the inputs are 2 to 4 ps
+optimistic, and the hold arcs as pessimistic, because the model leaves out
+the wire from each pin to its first cell. The timing model keeps no exception
+that ends inside the block, so the two clock-domain crossings and the reset
+paths are not in it. They are internal to the block and signed off there.
+
+At three outputs the views are pessimistic by more than 10 ps. The hold
+slack that OpenROAD gives them with the views is lower than with the flat
+block by the figures below (run 014). Their early paths start at the port
+reset synchronizers and pass an OA222 gate, whose early delay the timer that
+wrote the model takes about 12 ps shorter than OpenROAD does.
+
+===================  ===========  ===========
+Output               SS (ps)      TT (ps)
+===================  ===========  ===========
+``m_axi_arvalid``    11.9         under 10
+``m_axi_rready``     14.2         under 10
+``reg_ack``          15.7         10.4
+===================  ===========  ===========
+
 The SoC must merge the layouts of the SRAMs (``fakeram_256x64``,
 ``fakeram7_64x28``, ``fakeregfile_128x64``, ``fakeram7_256x32`` and
 ``fakeram_256x128``) into the empty cells of the GDS. Timing that rests on the
@@ -65,20 +87,22 @@ The run whose layout the committed views come from is given below.
 =====================  ======================================
 Item                   Value
 =====================  ======================================
-Run of the views       run 011 (to be filled)
-Commit of the views    run 011 (to be filled)
-View check             run 011 (to be filled)
+Run of the views       run 013, commit 52d7541, rebuilt equal
+                       by run 014 from commit 667ca94
+Final database         ``6_final.odb``, sha256 466934ab1021c078
+View check             609 of 612 ports within 10 ps at SS and
+                       TT, all within 7.8 ps at FF (run 014)
 =====================  ======================================
 
 3. Placement
 ============
 
-The outline and pins of the block are given below (run 008).
+The outline and pins of the block are given below (run 013).
 
 =========================  ==================================================
 Item                       Value
 =========================  ==================================================
-Die                        191.688 x 129.132 um
+Die                        191.658 x 129.112 um
 Core                       187.6 x 124.7 um, about 2 um inside the die edge
 Signal pins                614, on M4 on the west edge and on M5 on the north
                            and south edges. The east edge has no pins.
@@ -101,32 +125,23 @@ registers, at the mean arrival of the tree. The SoC tree must therefore treat
 the ``clk_core`` and ``clk_reg`` pins of the block as sinks whose insertion
 delay is the mean below, and balance its own port registers against it. The
 port registers inside the block lie within 30 ps of the mean (the
-specification's limit). The clock report of run 008, on extracted wires,
-gives the figures below in ps.
+specification's limit). The clock report of run 013, on extracted wires,
+gives the figures below in ps. Both modes give the same figures.
 
 =====  ============  =======  =========  =====  =====  =====  ===============
 Mode   Clock         Corner   Registers  Min    Mean   Max    Port registers
 =====  ============  =======  =========  =====  =====  =====  ===============
-func   ``clk_core``  SS       16,082     297.5  313.6  336.6  +18.4
-func   ``clk_core``  TT       16,082     210.4  222.0  235.5  +9.1
-func   ``clk_core``  FF       16,082     159.0  170.3  181.2  +7.6
-func   ``clk_reg``   SS       84         116.4  117.8  119.4  +1.7
-func   ``clk_reg``   TT       84         80.0   81.6   83.0   -1.6
-func   ``clk_reg``   FF       84         58.4   61.4   63.0   -3.0
-shift  ``clk_core``  SS       193        314.1  320.6  336.6  +11.4
-shift  ``clk_core``  TT       193        221.9  226.3  235.5  +4.9
-shift  ``clk_core``  FF       193        169.1  172.7  181.2  -3.6
-shift  ``clk_reg``   SS       13         118.1  118.6  119.4  +0.8
-shift  ``clk_reg``   TT       13         80.0   80.5   81.2   +0.7
-shift  ``clk_reg``   FF       13         58.4   59.0   59.6   +0.6
+both   ``clk_core``  SS       16,082     296.2  316.7  339.5  +18.7
+both   ``clk_core``  TT       16,082     210.3  222.8  239.3  +13.5
+both   ``clk_core``  FF       16,082     155.5  170.0  186.0  +10.2
+both   ``clk_reg``   SS       84         103.2  104.8  106.3  -1.6
+both   ``clk_reg``   TT       84         71.6   73.1   74.2   -1.5
+both   ``clk_reg``   FF       84         53.5   55.0   55.9   -1.5
 =====  ============  =======  =========  =====  =====  =====  ===============
 
 The last column gives the offset of the port register farthest from the
-mean. In mode ``shift`` the timer reaches only the registers that no clock
-gate drives, because a gate held open by its test enable passes no edge in
-the timing analysis. The gated registers see the same tree in both modes, so
-their ``func`` figures apply in ``shift`` too. The final run's figures will
-replace these (run 011, to be filled).
+mean. The SRAM clock pins arrive 24 to 26 ps after the mean, and every pin of
+the tree has at most 67.6 ps of transition at SS, against the limit of 80 ps.
 
 The constraints drive each clock pin from a ``BUFx8_ASAP7_75t_R``, which
 stands for the last buffer of the SoC tree. ``clk_core`` runs at 1.1 GHz in
@@ -265,7 +280,7 @@ controller's clock if that differs.
 ===================
 
 The power at the three loads of the Zugspitze-TMO Specification, section
-11.3, is given below for run 008. It was analysed at TT on the routed netlist
+11.3, is given below for run 013. It was analysed at TT on the routed netlist
 with extracted parasitics and the activity of the testbench runs on short
 frames. The SRAM figures rest on the kit's typical-only views and are
 estimates. The targets apply to the standard cells.
@@ -274,18 +289,18 @@ estimates. The targets apply to the standard cells.
 Load    Standard cells  SRAMs (estimate)   Total     Standard cells against
                                                      full load
 ======  ==============  =================  ========  ==========================
-Full    11.16 mW        27.68 mW           38.83 mW  reference
-Half    5.39 mW         27.67 mW           33.06 mW  48.3% (at most 60%)
-Idle    1.62 mW         27.67 mW           29.29 mW  14.5% (at most 15%)
+Full    10.62 mW        27.68 mW           38.29 mW  reference
+Half    4.97 mW         27.67 mW           32.64 mW  46.8% (at most 60%)
+Idle    1.33 mW         27.67 mW           28.99 mW  12.5% (at most 15%)
 ======  ==============  =================  ========  ==========================
 
 For the static drop each SRAM is taken at its own power plus 5 mW, which
-gives the supply a load of 78.6 mW, or 112 mA per rail at 0.7 V, in the
-sign-off analysis of run 008. The SRAMs' 67.9 mW of it is an estimate.
+gives the supply a load of 78.0 mW, or 111 mA per rail at 0.7 V, in the
+sign-off analysis of run 013. The SRAMs' 67.7 mW of it is an estimate.
 
 The drop budget of 3% per rail (21 mV) at TT is shared between the block and
 the SoC. The block takes 2.7% (18.9 mV) from its bump points to its cells and
-measured 2.63% on VDD and 2.33% on VSS in run 008 (run 011, to be filled).
+measured 2.63% on VDD and 2.33% on VSS in run 013.
 The SoC must deliver the supply to the bump points with at most 0.3%
 (2.1 mV) of static drop per rail at that load.
 
@@ -313,8 +328,8 @@ Scan uses eight chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``. In mode
 ``shift`` ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at
 200 MHz. Every clock gate is then open through its test enable, and both
 reset synchronizers are bypassed. In mission mode ``scan_en`` and
-``test_mode`` must be tied to 0. The chains are stitched by placement, so
-their lengths change with each layout. The lengths below are those of run 008,
+``test_mode`` must be tied to 0. The chains are stitched after placement, so
+their lengths change with each layout. The lengths below are those of run 013,
 from the scan shift simulation that flushed every chain of the routed netlist.
 
 =======  ============  ==========  ===========
@@ -327,8 +342,7 @@ Chain    Clock         Length      Output
 
 Every scan flip-flop passes its inverted output along the chain, so a chain
 of odd length inverts. A full load of the longest chain takes 2,297 shifts,
-11.5 us at 200 MHz. The final run's lengths will replace these (run 011, to
-be filled).
+11.5 us at 200 MHz.
 
 11. Two Instances
 =================

@@ -13,3 +13,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 010,2026-12-24,a89898b,hand-off,,,,,,,hand-off views of the run 008 layout: LEF and Liberty as a macro within 8.2 ps of the flat block at every port at SS TT and FF; the check fails on a model with 25 ps added to one setup arc
 011,2026-12-24,83406cf,power (L2),,,,,,,port gate enables: idle 1.327 mW (12.5% of 10.620 mW full) against 1.621 mW (14.5%) in run 008
 012,2026-12-24,363423d,bench,,,,,,,clock gate checks of all 218 gates in every bench run; mutant 26 caught by the bench, 21 92 95 failed by the gate checks in copies only
+013,2026-12-24,52d7541,sign-off,13.9,0,7.8,0,0,10111,make signoff RECORD=1 from a clean checkout: 28 checks pass; rebuilt failed on the run 008 views and record on its stale pending row; runs/signoff.csv written; own checks pass but the hand-off view check
+014,2026-12-24,667ca94,sign-off (release),13.9,0,7.8,0,0,10111,make signoff RELEASE=1 from a clean checkout: SIGNOFF PASS with 30 checks and the record reproduced; own checks pass but the hand-off view check (3 outputs 10.4 to 15.7 ps pessimistic in hold)

@@ -6,52 +6,76 @@ frames (10-bit PQ, BT.2020, 4:2:0, 8x4 tiles) over one 128-bit AXI4 master,
 tone-maps them with a curve built from the previous frame's histogram, and
 writes SDR raster (BT.709, RGB 10:10:10:2) back over the same master at one
 pixel per cycle of a 1.1 GHz core clock. It is one flat ASAP7 block with eight
-SRAM macros.
+SRAM macros, and the SoC places two instances of it, one per display output.
 
-![Routed tmo block, run 008](runs/008-final-layout.png)
+![Routed tmo block, run 013](runs/013-final-layout.png)
 
 ## Targets and results
 
-The table gives each target of the statement of work against its latest
-measured figure, with the run that produced it (records in `runs/`). The
-layout figures come from run 008, `make signoff` from a clean build on the
-RTL of commit 2ac1aa1 and the supply grid of commit 6c99f2d.
+The table gives each target of the statement of work against its measured
+figure. The figures come from run 013, `make signoff RECORD=1` from a clean
+checkout of commit 52d7541, which rebuilt the block from the RTL to the GDS
+and the hand-off views, ran the whole sign-off and then the project's own
+checks. Run 014, `make signoff RELEASE=1` from a clean checkout of commit
+667ca94, rebuilt the same layout and gives the verdict. The records are in
+`runs/`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C, 5% OCV, 909 ps | slack at least 0 | +13.7 ps | 008 |
-| Hold at FF | slack at least 0 | +6.4 ps | 008 |
-| Throughput | at least 990 pixels per 1000 cycles | 1000 | bench workload |
-| Standard cells | about 50,000 | 48,564 at synthesis (3 lanes) | 001, 006 |
-| Outline | 3:2 at 54% starting utilization | core 187.6 x 124.7 um, die 191.7 x 129.1 um; 64.5% after the tree and repair | 008 |
-| SLVT share | at most 28% of cells | 6.4% | 008 |
-| Flip-flops behind clock gates | at least 90% | 98.7% | 008 |
-| Control outputs after reset | never unknown | known in every cycle | 002 |
-| Static IR drop | at most 3% per rail | 2.63% VDD, 2.33% VSS | 008 |
-| Idle power, TT | at most 15% of full load | 14.5% | 008 |
-| Half-load power, TT | at most 60% of full load | 48.3% | 008 |
-| Router and DRC markers, LVS | none | 0, 0, LVS pass | 008 |
-| Block sign-off | SIGNOFF PASS | 27 checks pass; the figures record is open, and two stale drop rows of `signoff/pending` (now removed) failed the verdict | 008 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 909 ps | slack at least 0 | +13.9 ps | 013, 52d7541 |
+| Hold at FF, both modes | slack at least 0 | +7.8 ps | 013, 52d7541 |
+| Throughput, workload run of the bench | at least 990 pixels per 1000 cycles | 1000 | 013, 52d7541 |
+| Standard cells | about 50,000 | 48,496 at synthesis (3 lanes) | 013, 52d7541 |
+| Outline | 3:2 at 54% starting utilization, die at most 24,760 um2 | die 191.7 x 129.1 um (24,745 um2), core 187.6 x 124.7 um, 62.4% after repair | 013, 52d7541 |
+| SLVT share | at most 28% of cells | 5.8% | 013, 52d7541 |
+| Flip-flops behind clock gates | at least 90% | 98.7% | 013, 52d7541 |
+| Clock-path transition at SS | at most 80 ps (specification, section 9.8) | 67.6 ps, at every pin of the tree in both modes | 013, 52d7541 |
+| Port registers against the mean clock arrival | within 30 ps | 18.7 ps at SS | 013, 52d7541 |
+| Static IR drop | at most 3% per rail | 2.63% VDD, 2.33% VSS | 013, 52d7541 |
+| Idle power, TT | at most 15% of full load | 12.5% (1.33 of 10.62 mW) | 013, 52d7541 |
+| Half-load power, TT | at most 60% of full load | 46.8% (4.97 of 10.62 mW) | 013, 52d7541 |
+| Router and DRC markers, LVS | none | 0, 0, LVS pass | 013, 52d7541 |
+| Hand-off views against the flat block | within 10 ps at every port | 609 of 612 ports within 10 ps, 3 outputs 10.4 to 15.7 ps pessimistic in hold at SS and TT (open) | 014, 667ca94 |
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, but `make signoff` ended with an error on the view check | 014, 667ca94 |
 
 Power ratios are standard-cell power from gate-level activity of the bench
-runs on the routed netlist; SRAM power rests on typical-only views and is an
-estimate.
+runs on the routed netlist with extracted parasitics. SRAM power rests on
+typical-only views and 5 mW per macro, so it is an estimate.
 
 ## Status
 
-The block is not signed off. In run 008 every check of the layout passed,
-the drop among them; the verdict failed on two rows of `signoff/pending`
-under which nothing failed any more, which are now removed. The figures
-record in `runs/signoff.csv` is open and needs a whole run with `--record`.
-The project's own checks passed on the run-008 layout: four-state outputs
-after reset, the scan flush of all eight chains, gated flip-flop and SLVT
-shares, the power ratios and the clock report.
+Release 1.0 is commit 667ca94. Run 014, `make signoff RELEASE=1` from a
+clean checkout of it, gave SIGNOFF PASS for `tmo` under the release bars with
+nothing open, rebuilt the layout of run 013 exactly and found every figure of
+`runs/signoff.csv` again. On the same layout the scan flush, the four-state
+check, the clock gate checks, the clock report, the gated flip-flop and SLVT
+shares and the power ratios passed.
 
-The RTL is frozen at commit 2ac1aa1. Later RTL changes need a reason from a
-report, a review or a failing test. With the RTL frozen, CI also runs
-coverage (99.2% of lines, 97.9% of branches). The core area that 54%
-starting utilization gives is 23,401 um2 (187.6 x 124.7 um) in a die of
-24,753 um2.
+The block is nevertheless not signed off in full, because `make signoff`
+also runs the check of the hand-off views, and that check failed. At SS and
+TT the views show 10.4 to 15.7 ps less hold slack than the flat block at
+three outputs (`m_axi_arvalid`, `m_axi_rready`, `reg_ack`), against a
+tolerance of 10 ps. The other 609 ports agree within it. The model is
+pessimistic there, so it is safe to integrate, and the router's own timer
+gives the block the same slack as the views. The two timers differ by about
+12 ps on one gate of those paths (run 014). The item stands in
+`signoff/pending`.
+
+The RTL is frozen at commit 83406cf, whose port gate enables were the last
+change (run 011). What the checks leave out, and the weaknesses that are
+known, are listed below.
+
+- The DRC deck of the sign-off ran on 52 of the die's 260 windows.
+- Timing and power through the SRAMs rest on typical-only views, and the
+  drop on an assumed bump map (a bump every 50 um on each net). The block
+  takes 2.7% of the 3% drop limit and measured 2.63%.
+- Mutants 18, 21, 92 and 95 survive in the sign-off count. The clock gate
+  checks fail 21, 92 and 95, but only in copies of the RTL made by hand
+  (run 012).
+- The stage 1 gate of `tmo_pq` stays open while a frame waits for a table
+  update. This meets the specification's rule but clocks a stage that takes
+  no data.
+- The functional hold buffers (2,605) were not traced to their cause.
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register behaviour is in [doc/interface.rst](doc/interface.rst), the
@@ -67,20 +91,41 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-check, the four-state check after reset, the
 sign-off command on the lock, the design description, the bench (twelve runs
-against the reference model's cases), coverage and the mutants, then the flow through global placement with its checks:
-unconstrained endpoints, constraints that match nothing, macro legality,
-supply connections, equivalence of the placed netlist with the RTL, the early
-sign-off of constraints and taps, and the floorplan and scan targets.
+against the reference model's cases), coverage and the mutants, the clock
+gate checks over every bench run, then the flow through global placement with
+its checks: unconstrained endpoints, constraints that match nothing, macro
+legality, supply connections, equivalence of the placed netlist with the RTL,
+the early sign-off of constraints and taps, and the floorplan and scan
+targets.
 
-`make` builds the block through detailed placement and its picture, and
-`make signoff` rebuilds it from a clean build to the GDS, runs the whole
-sign-off and then the project's own checks.
+`make` builds the block through detailed placement and its picture.
+`make signoff` rebuilds it from a clean build to the GDS and the hand-off
+views, runs the whole sign-off and then the project's own checks: the clock
+report, the four-state check, the clock gate checks, the scan flush, the
+gated flip-flop and SLVT shares, the power ratios and the check of the
+hand-off views. `RECORD=1` writes the run's figures to `runs/signoff.csv`,
+and `RELEASE=1` holds the run to the release bars. `make handoff` alone
+builds the views into `build/handoff/`, and `make power` the three power
+results.
 
-Required tools: the machine's `signoff` command (the project's sign-off),
-Verilator, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform
-(`FLOW_HOME`), Python 3 with NumPy, and the team's synthesis, layout,
-simulation and equivalence tools, whose versions and roles are listed in
-[tools/README.rst](tools/README.rst).
+Required tools:
+
+- the machine's `signoff` command, which is the project's sign-off,
+- Verilator, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform
+  (`FLOW_HOME`),
+- Python 3 with NumPy,
+- the team's synthesis, layout, simulation and equivalence tools, whose
+  versions and roles are listed in [tools/README.rst](tools/README.rst).
+
+## Hand-off
+
+`make handoff` writes the GDS, the LEF abstract, the Liberty timing model at
+SS, TT and FF, the routed netlist with and without physical cells, the SPEF of
+each corner and the SDC of both modes with plain port delays. The LEF,
+Liberty and SDC are committed in `handoff/`, and the sign-off's rebuilt check
+holds them equal to the views of each run. The GDS, netlists and SPEF are
+built, never committed. [doc/integration.rst](doc/integration.rst) says how
+each view is made and what the SoC must provide.
 
 ## Layout of the repository
 
@@ -88,13 +133,14 @@ simulation and equivalence tools, whose versions and roles are listed in
 | --- | --- |
 | `rtl/` | The RTL, one module per file; `tmo.v` is the top |
 | `macros/` | Simulation models of the five SRAM macro types |
-| `tb/` | The self-checking top-level testbench |
+| `tb/` | The self-checking top-level testbench and the clock gate checks |
 | `model/` | The bit-exact reference model and the case generator |
 | `tests/cases/` | Generated test frames and expected raster |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | Floorplan, pins, macros, power grid, scan and layout scripts |
+| `flow/` | Floorplan, pins, macros, power grid, scan, clock tree and layout scripts |
 | `tools/` | Everything specific to the team's tools |
-| `scripts/` | The project's own checks |
+| `scripts/` | The project's own checks and the hand-off scripts |
+| `handoff/` | LEF, Liberty and SDC views generated by `make handoff` |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes and design review |
-| `runs/` | Run table and run records |
+| `runs/` | Run table, figures record and run records |
