@@ -18,6 +18,9 @@ HANDOFF_MODES   := func shift
 HANDOFF_RUN   = $(ROUTER) -no_init -no_splash -threads 4 -exit
 HANDOFF_TIMER = $(OPENROAD) -no_init -no_splash -threads 4 -exit
 
+# The router's timer settings for the models, so that they time as sign-off
+HANDOFF_MODEL_SETTINGS := tools/handoff_model.tcl
+
 # Banner rule and the database named in every header
 HANDOFF_RULE   := ==============================================================================
 HANDOFF_ORIGIN = $(notdir $(HANDOFF_DB)), sha256 $(shell sha256sum $(HANDOFF_DB) | cut -c1-16)
@@ -115,9 +118,9 @@ $(HANDOFF_WORK)/model.sdc: $(HANDOFF)/tmo_func.sdc
 	! grep -q 'driving_cell' $@
 
 $(HANDOFF)/tmo_%.lib: $(HANDOFF_WORK)/model.sdc $(HANDOFF)/tmo.v $(HANDOFF)/tmo_%.spef $(HANDOFF_SEQ_LIBS) \
-                      scripts/handoff_model.tcl
+                      scripts/handoff_model.tcl $(HANDOFF_MODEL_SETTINGS)
 	LIBS="$(call handoff_libs,$*)" CORNER=$* NETLIST=$(HANDOFF)/tmo.v SPEF=$(HANDOFF)/tmo_$*.spef \
-	  SDC=$< LIBERTY=$(HANDOFF_WORK)/model_$*.lib \
+	  SDC=$< MODEL_SETTINGS=$(HANDOFF_MODEL_SETTINGS) LIBERTY=$(HANDOFF_WORK)/model_$*.lib \
 	  $(HANDOFF_RUN) scripts/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1
 	{ printf '/*\n'; printf ' * %s\n' "tmo_$*.lib" "Timing model of the routed tmo block at $*" \
 	    "Written by make handoff from $(HANDOFF_ORIGIN)," \
@@ -134,9 +137,9 @@ HANDOFF_VIEWS ?= $(HANDOFF)
 HANDOFF_CHECK ?= $(HANDOFF)/check
 
 # Largest slack difference at any port, in ps: about 1% of the core period.
-# The views give inputs 2 to 4 ps more setup slack and less hold slack, half
+# The views give inputs up to 3 ps more setup slack and less hold slack, half
 # of it because the model's pin capacitance leaves out the wire to the first
-# cell, and outputs up to 8 ps.
+# cell, and outputs up to 4 ps (run 016).
 HANDOFF_TOLERANCE ?= 10
 
 $(HANDOFF_CHECK)/block_%.tsv: $(HANDOFF)/tmo.v $(HANDOFF)/tmo_%.spef $(HANDOFF)/tmo_func.sdc $(HANDOFF_SEQ_LIBS) \
