@@ -20,4 +20,7 @@ read_spef $::env(SPEF)
 # delay to every arc, and the top's driver counts again
 read_sdc $::env(SDC)
 
+# Timer settings of the model's writer, from the make include
+source $::env(MODEL_SETTINGS)
+
 write_timing_model -library_name tmo_$::env(CORNER) -cell_name tmo $::env(LIBERTY)
