@@ -17,6 +17,10 @@ ROUTER          = /usr/local/bin/laypnr
 ROUTER_SETTINGS = OPENROAD_EXE=$(ROUTER)
 ROUTER_RUN      = $(ROUTER) -no_init -no_splash -threads 8 -exit
 
+# Hold repair pads only the ends that miss the hold margin, where by default
+# it also pads ends that meet it while the rows have room
+export HOLD_REPAIR_ARGS = -hold_missed_only
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
