@@ -128,7 +128,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_FILES)
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(FLOW) do-cts
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_pre.tcl
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(FLOW) do-5_1_grt
 
@@ -233,7 +233,7 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
 # The project's own checks that run after sign-off
--include $(wildcard tools/checks.mk scripts/checks.mk tools/power.mk tools/handoff.mk)
+-include $(wildcard tools/checks.mk tools/handoff.mk scripts/checks.mk tools/power.mk)
 OWN_CHECKS += clock-report xcheck gate-checks scan-shift check-netlist power check-handoff
 
 # The own checks read the final layout

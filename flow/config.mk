@@ -64,6 +64,9 @@ export POST_CTS_TCL           = $(LAYOUT_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC             = $(LAYOUT_DIR)/tmo_flow.sdc
 
+# SRAM clocks leave the tree this many levels above the register leaves
+export SRAM_CLOCK_LEAD = 1
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -78,6 +81,8 @@ export HOLD_SLACK_MARGIN = 5
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/grt_pre.tcl
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

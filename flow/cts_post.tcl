@@ -158,7 +158,24 @@ dict for {inst_name pins} $srams {
     [$inst findITerm [lindex $pin 0]] connect $net
   }
 
-  # The repeater stands in for the leaf's parent driver, 2 um from it
+  # The SRAM clock leads the registers by SRAM_CLOCK_LEAD tree levels. Its
+  # pins hold for 50 ps, against a few ps at a flip-flop, so every input
+  # clocked with the registers needed about three hold buffers, while their
+  # setup had more than 100 ps to spare.
+  for {set level 0} {$level < $::env(SRAM_CLOCK_LEAD)} {incr level} {
+    if {$parent_driver eq "NULL" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} {
+      break
+    }
+    set upper_net [input_net [$parent_driver getInst]]
+    set upper_driver [driver $upper_net]
+    if {$upper_driver eq "NULL" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} {
+      break
+    }
+    set parent $upper_net
+    set parent_driver $upper_driver
+  }
+
+  # The repeater stands in for the driver found above, 2 um from it
   set feed $parent
   if {$parent_driver ne "NULL" && [regexp {^(BUF|INV)} [[[$parent_driver getInst] getMaster] getName]]} {
     set upper [[$parent_driver getInst] getMaster]
@@ -192,7 +209,7 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 estimate_parasitics -placement
 
