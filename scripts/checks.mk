@@ -27,3 +27,18 @@ POWER_FULL ?= $(POWER_DIR)/full.rpt
 
 check-power: scripts/check_power.py
 	python3 scripts/check_power.py $(POWER_IDLE) $(POWER_HALF) $(POWER_FULL)
+
+# ------------------------------------------------------------------------------
+# Hold buffers by cause
+# ------------------------------------------------------------------------------
+
+.PHONY: hold-causes
+
+# The hand-off's DEF, fast-corner extraction and plain constraints, which
+# hold the same port delays as sign-off's at FF
+hold-causes: $(HANDOFF_WORK)/tmo.def $(HANDOFF)/tmo_FF.spef $(HANDOFF)/tmo_func.sdc $(HANDOFF_SEQ_LIBS) \
+             scripts/hold_causes.tcl
+	LIBS="$(call handoff_libs,FF)" DEF=$(HANDOFF_WORK)/tmo.def SPEF=$(HANDOFF)/tmo_FF.spef \
+	  SDC=$(HANDOFF)/tmo_func.sdc $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/hold_causes.tcl \
+	  2>&1 | grep -v '^\[\(INFO\|WARNING\)' | tee $(BUILD)/hold_causes.txt
+	grep -q '^hold buffers' $(BUILD)/hold_causes.txt
