@@ -64,7 +64,7 @@
             "+test=halfload +case=workload",
             "+test=idle +case=workload",
             "+test=stalls +case=basic +seed=7",
-            "+test=tables +case=tables +next_case=matrix",
+            "+test=tables +case=tables +next_case=matrix,booth_1,booth_2,booth_3,booth_4,booth_5",
             "+test=resets_core +case=basic +verilator+rand+reset+2 +verilator+seed+11",
             "+test=resets_reg +case=basic +verilator+rand+reset+2 +verilator+seed+12",
             "+test=resets_both +case=basic +verilator+rand+reset+2 +verilator+seed+13",

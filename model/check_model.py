@@ -9,6 +9,7 @@ import sys
 
 import numpy as np
 
+import gen_cases
 import tmo_model as model
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -269,6 +270,7 @@ def main():
     check_raster()
     check_samebin_case()
     check_cases()
+    check("Booth digits of the bench's cases", gen_cases.count_digits(CASES_DIR) == 0)
     print(f"{results['passed']} passed, {results['failed']} failed")
     return 1 if results["failed"] else 0
 

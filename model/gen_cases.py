@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
 # gen_cases.py
-# Writes the test cases under tests/cases
+# Writes the test cases and counts their Booth digits
 # ============================================================================
 
+import argparse
+import json
 import os
 import sys
 
@@ -12,7 +14,9 @@ import numpy as np
 import tmo_model as model
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-CASES_DIR = os.path.join(os.path.dirname(HERE), "tests", "cases")
+ROOT = os.path.dirname(HERE)
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+DESIGN = os.path.join(ROOT, "design.json")
 GENERATOR = "model/gen_cases.py"
 
 HEADER_REGION = 0x00000
@@ -298,7 +302,7 @@ def write_memory(path, memory):
 def write_case(name, frames, setup, midrun=(), midrun_frame=None, midrun_kind=MIDRUN_NONE,
                latency=0, incompressible=False, seed=1):
     rng = np.random.default_rng(seed)
-    case_dir = os.path.join(CASES_DIR, name)
+    case_dir = os.path.join(settings["out"], name)
     os.makedirs(case_dir, exist_ok=True)
 
     memory = model.Memory()
@@ -361,6 +365,23 @@ SWAP_MATRIX = (
     (1000, 6000, 1200),
 )
 
+# Radix-4 digits of these five, row 0 first. Each row from 1 to 7 holds every
+# digit once, and row 0 each of the four that it can hold:
+#   24936    0  -2  -1  +2  +1   0  -2  +2
+#  -10610   -2   0  +1  -2  -1  +2  +1  -1
+#   10311   -1  +2   0  +1   0  -2  -1  +1
+#  -25181   -1  +1  -2  -1  +2  -1  +2  -2
+#     541   +1  -1  +2   0  -2  +1   0   0
+# Row 7 sets the size, and the signs alternate around the cycle, so every row
+# of every Booth matrix holds a positive coefficient.
+BOOTH_VALUES = (24936, -10610, 10311, -25181, 541)
+BOOTH_CASES = 5
+
+
+def booth_matrix(index):
+    return tuple(tuple(BOOTH_VALUES[(index + i + j) % len(BOOTH_VALUES)] for j in range(3))
+                 for i in range(3))
+
 
 def case_basic():
     rng = np.random.default_rng(11)
@@ -422,6 +443,19 @@ def case_matrix():
                midrun_kind=MIDRUN_MATRIX, seed=72)
 
 
+def case_booth(index):
+    rng = np.random.default_rng(81 + index)
+    frames = [Frame(noise_frame(256, 8, rng)),
+              Frame(natural_frame(256, 8, rng, shift=50 * index))]
+    matrix = [list(row) for row in booth_matrix(index)]
+    for i, j, value in settings["drop"]:
+        if matrix[i][j] == value:
+            matrix[i][j] = 0
+    write_case(f"booth_{index + 1}", frames, table_writes(DEFAULT_TABLES),
+               midrun=matrix_writes(matrix), midrun_frame=0,
+               midrun_kind=MIDRUN_MATRIX, seed=91 + index)
+
+
 CASES = {
     "basic": case_basic,
     "workload": case_workload,
@@ -431,12 +465,168 @@ CASES = {
     "tables": case_tables,
     "matrix": case_matrix,
 }
+for booth_index in range(BOOTH_CASES):
+    CASES[f"booth_{booth_index + 1}"] = lambda index=booth_index: case_booth(index)
+
+settings = {"out": CASES_DIR, "drop": []}
 
 
-def main(names):
-    for name in names or CASES:
-        CASES[name]()
+# ----------------------------------------------------------------------------
+# Booth digit count
+# ----------------------------------------------------------------------------
+
+# Each multiplier recodes one operand in radix 4 (tmo_booth_encode): the
+# coefficient in tmo_gamut (16 bits, 8 rows) and the linear component in
+# tmo_gain (zero-extended to 17 bits, 9 rows). The gain itself is the
+# multiplicand and is not recoded.
+DIGIT_VALUES = (-2, -1, 0, 1, 2)
+GAMUT_ROWS = 8
+GAIN_ROWS = 9
+
+
+def booth_digits(values, bits, rows):
+    values = np.asarray(values, dtype=np.int64) & ((1 << bits) - 1)
+    digits = []
+    for row in range(rows):
+        below = (values >> (2 * row - 1)) & 1 if row else np.zeros_like(values)
+        low = (values >> (2 * row)) & 1
+        high = (values >> min(2 * row + 1, bits - 1)) & 1
+        digits.append(-2 * high + low + below)
+    return digits
+
+
+def legal_pairs(values, bits, rows):
+    return {(row, int(d)) for row, column in enumerate(booth_digits(values, bits, rows))
+            for d in np.unique(column)}
+
+
+def bench_cases():
+    with open(DESIGN) as handle:
+        runs = json.load(handle)["bench"]["plusargs"]
+    names = []
+    for run in runs:
+        arguments = dict(a[1:].split("=", 1) for a in run.split() if "=" in a)
+        found = [arguments.get("case", arguments.get("test"))]
+        found += arguments.get("next_case", "").split(",")
+        names += [n for n in found if n and n not in names]
+    return names
+
+
+def digit_reach(case_dirs):
+    gamut_legal = legal_pairs(np.arange(-32768, 32768), 16, GAMUT_ROWS)
+    gain_legal = legal_pairs(np.arange(65536), 17, GAIN_ROWS)
+    multipliers = [(f"K_{i}{j}", gamut_legal) for i in range(3) for j in range(3)]
+    multipliers += [(f"gain {c}", gain_legal) for c in "RGB"]
+    reached = {name: {} for name, _ in multipliers}
+
+    def add(name, digits, mask):
+        for row, column in enumerate(digits):
+            values, counts = np.unique(column[mask], return_counts=True)
+            for d, n in zip(values, counts):
+                key = (row, int(d))
+                reached[name][key] = reached[name].get(key, 0) + int(n)
+
+    for case_dir in case_dirs:
+        frames = []
+        model.run_case(case_dir, operands=frames)
+        for frame in frames:
+            # gain products that do not saturate
+            gain = frame["gain"].ravel()
+            for c, component in zip("RGB", frame["linear"]):
+                component = component.ravel()
+                mask = (gain > 0) & (((component * gain + 512) >> 10) < 65535)
+                add(f"gain {c}", booth_digits(component, 17, GAIN_ROWS), mask)
+
+            # matrix products whose output row is neither 0 nor full scale
+            inputs = [x.ravel() for x in frame["mapped"]]
+            for i, row in enumerate(frame["matrix"]):
+                total = sum(k * x for k, x in zip(row, inputs))
+                output = (total + 4096) >> 13
+                inside = (output > 0) & (output < 65535)
+                for j, k in enumerate(row):
+                    mask = inside & (inputs[j] > 0)
+                    digits = [np.full(mask.shape, d) for d in booth_digits([k], 16, GAMUT_ROWS)]
+                    add(f"K_{i}{j}", digits, mask)
+    return multipliers, reached
+
+
+def count_digits(out_dir):
+    names = bench_cases()
+    absent = [n for n in names if not os.path.isdir(os.path.join(out_dir, n))]
+    if absent:
+        print(f"DIGITS FAIL: cases of the bench not in {out_dir}: {' '.join(absent)}")
+        return 1
+
+    multipliers, reached = digit_reach([os.path.join(out_dir, n) for n in names])
+    print(f"Booth digits over the bench's cases: {' '.join(names)}")
+    print("# reached, . no legal operand has it, ? missing; digits -2 -1 0 +1 +2 by row")
+    print(f"{'multiplier':11s} " + " ".join(f"row {r:<2d}" for r in range(GAIN_ROWS))
+          + "  pairs      fewest pixels")
+    missing = []
+    total = 0
+    found = 0
+    for name, legal in multipliers:
+        rows = max(r for r, _ in legal) + 1
+        cells = []
+        for row in range(rows):
+            marks = ""
+            for d in DIGIT_VALUES:
+                if (row, d) not in legal:
+                    marks += "."
+                elif reached[name].get((row, d), 0) > 0:
+                    marks += "#"
+                else:
+                    marks += "?"
+                    missing.append((name, row, d))
+            cells.append(f"{marks:6s}")
+        hits = [reached[name].get(pair, 0) for pair in legal]
+        have = sum(1 for n in hits if n > 0)
+        total += len(legal)
+        found += have
+        padding = "       " * (GAIN_ROWS - rows)
+        print(f"{name:11s} " + " ".join(cells) + padding
+              + f"  {have:2d} of {len(legal):2d}   {min(hits)}")
+    print(f"{found} of {total} multiplier, row and digit pairs reached")
+    if missing:
+        print(f"DIGITS FAIL: {len(missing)} pairs missing")
+        for name, _ in multipliers:
+            rows = {}
+            for where, row, d in missing:
+                if where == name:
+                    rows.setdefault(row, []).append(f"{d:+d}" if d else "0")
+            if rows:
+                print(f"  {name}: " + ", ".join(f"row {r} {' '.join(ds)}" for r, ds in sorted(rows.items())))
+        return 1
+    print("DIGITS PASS")
+    return 0
+
+
+def parse_drop(text):
+    name, value = text.split("=")
+    if len(name) != 4 or not name.startswith("K_"):
+        raise argparse.ArgumentTypeError(f"{text}: expected K_ij=VALUE")
+    return int(name[2]), int(name[3]), int(value, 0)
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser(description="Writes the test cases and counts their Booth digits")
+    parser.add_argument("names", nargs="*", help="cases to write, default all")
+    parser.add_argument("--out", default=CASES_DIR, help="folder of the cases")
+    parser.add_argument("--drop", action="append", type=parse_drop, default=[],
+                        help="K_ij=VALUE: write 0 where a Booth matrix holds VALUE at K_ij")
+    parser.add_argument("--count", action="store_true", help="count the digits only, write nothing")
+    options = parser.parse_args(arguments)
+    for name in options.names:
+        if name not in CASES:
+            parser.error(f"no case {name}; the cases are {' '.join(CASES)}")
+
+    settings["out"] = options.out
+    settings["drop"] = options.drop
+    if not options.count:
+        for name in options.names or CASES:
+            CASES[name]()
+    return count_digits(options.out)
 
 
 if __name__ == "__main__":
-    main(sys.argv[1:])
+    sys.exit(main(sys.argv[1:]))

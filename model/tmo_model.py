@@ -396,7 +396,7 @@ def curve_words(gains):
     return [(g << 16) | (s & 0xFFFF) for g, s in zip(gains, curve_slopes(gains))]
 
 
-def apply_gain(red, green, blue, gains):
+def pixel_gain(red, green, blue, gains):
     peak = channel_max(red, green, blue)
     exponent = floor_log2(peak)
     fraction = ((peak << 8) >> exponent) & 255
@@ -404,7 +404,11 @@ def apply_gain(red, green, blue, gains):
     step = fraction & 15
     gain_table = np.asarray(gains, dtype=np.int64)
     slope_table = np.asarray(curve_slopes(gains), dtype=np.int64)
-    gain = np.clip(gain_table[point] + ((slope_table[point] * step + 8) >> 4), 0, 65535)
+    return np.clip(gain_table[point] + ((slope_table[point] * step + 8) >> 4), 0, 65535)
+
+
+def apply_gain(red, green, blue, gains):
+    gain = pixel_gain(red, green, blue, gains)
     return tuple(np.minimum((channel * gain + 512) >> 10, 65535) for channel in (red, green, blue))
 
 
@@ -468,6 +472,7 @@ class TmoModel:
         self.reset()
 
     def reset(self):
+        self.operands = None
         self.pq_tables = [[0] * 64 for _ in range(3)]
         self.shadow = [list(row) for row in RESET_MATRIX]
         self.active = [list(row) for row in RESET_MATRIX]
@@ -505,7 +510,17 @@ class TmoModel:
         red, green, blue = self.linear_frame(memory, descriptor)
         counts, sums = histogram(red, green, blue)
 
+        # multiplier operands of the frame
+        if self.operands is not None:
+            self.operands.append({
+                "linear": (red, green, blue),
+                "gain": pixel_gain(red, green, blue, self.gains),
+                "matrix": [list(row) for row in self.active],
+            })
+
         red, green, blue = apply_gain(red, green, blue, self.gains)
+        if self.operands is not None:
+            self.operands[-1]["mapped"] = (red, green, blue)
         red, green, blue = apply_matrix(red, green, blue, self.active)
         pixels = pack_pixels(encode_bt1886(red), encode_bt1886(green), encode_bt1886(blue))
 
@@ -546,7 +561,7 @@ def read_memory(path):
     return memory
 
 
-def run_case(case_dir, trace=None):
+def run_case(case_dir, trace=None, operands=None):
     info = read_hex_words(os.path.join(case_dir, "info.hex"))
     memory = read_memory(os.path.join(case_dir, "mem.hex"))
     setup = read_hex_words(os.path.join(case_dir, "regs.hex"))
@@ -555,6 +570,7 @@ def run_case(case_dir, trace=None):
     frame_count, midrun_frame, midrun_kind = info[0], info[4], info[5]
 
     model = TmoModel()
+    model.operands = operands
     for word in setup:
         model.write_register(word >> 32, word & 0xFFFFFFFF)
 

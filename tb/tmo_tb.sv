@@ -1180,19 +1180,28 @@ module tmo_tb;
     endtask
 
     // R4: held PQ table update between back-to-back frames, with register traffic;
-    // then a matrix change with commit from the second case
+    // then the matrix changes of the cases in next_case, a comma-separated list
     task automatic run_tables();
+        string name;
+
         pq_traffic_allowed = 1'b0;
         start_session(CTRL_ENABLE | CTRL_IRQ_ENABLE);
         check_setup_reads();
         play(0, 1'b1);
         check_session_end(1'b0);
 
-        if (next_case_name != "") begin
-            pulse_core_reset();
-            load_case(next_case_name);
-            pq_traffic_allowed = 1'b0;
-            run_case(0, 1'b1, 1'b0);
+        name = "";
+        for (int i = 0; i <= next_case_name.len(); i++) begin
+            if (i < next_case_name.len() && next_case_name[i] != ",") begin
+                name = {name, next_case_name.substr(i, i)};
+            end else if (name != "") begin
+                pulse_core_reset();
+                case_name = name;
+                load_case(name);
+                pq_traffic_allowed = 1'b0;
+                run_case(0, 1'b1, 1'b0);
+                name = "";
+            end
         end
     endtask
 
