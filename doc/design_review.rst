@@ -155,7 +155,8 @@ specified.
      - Writes go to a shadow set. A commit loads all nine at the next frame
        start.
      - ``test=tables`` with the matrix case as its second case (change with
-       commit before frame 1)
+       commit before frame 1) and the five Booth cases after it (commit
+       before frame 0)
    * - L3
      - After a register reset the busy synchronizer read 0 before the core's
        busy level had passed it, so a new request took an old acknowledge.

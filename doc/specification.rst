@@ -774,18 +774,26 @@ left for supply noise, which gives t at most 80 ps. Both modes set the limit
 with ``set_max_transition -clock_path``, and the clock report reads it at
 every pin of the tree at SS, TT and FF.
 
-The SRAM clock pins hang on the register tree after it is built, at the depth
-of the register leaves. Each SRAM has a large buffer beside its clock pins,
-driven by a large repeater that stands beside the tree node one level higher.
-The long wire between them is then driven by a strong cell and loaded by one
-input. Fed straight from the tree over that wire, the SRAM buffers of run 008
-saw up to 95 ps of transition at SS.
+The SRAM clock pins hang on the register tree after it is built, one level
+of the tree ahead of the register leaves. An SRAM input must be held for
+50 ps after the clock, against a few ps at a flip-flop, so with the SRAM
+clocked at the depth of the leaves every address and data input needed about
+three hold buffers. The inputs have more than 100 ps of setup slack at SS, so
+one level of the tree (about 20 ps at FF) is given to hold. Each SRAM has a
+large buffer beside its clock pins, driven by a large repeater that stands
+beside the tree node two levels above the leaves. The long wire between them
+is then driven by a strong cell and loaded by one input. Fed straight from
+the tree over that wire, the SRAM buffers of run 008 saw up to 95 ps of
+transition at SS.
 
 Hold is repaired at FF after the tree and again at global routing, with a
 margin of 5 ps over the 8 ps of hold uncertainty. The margin covers what a
 path loses between the repair's estimate and extraction. Run 008 was repaired
 to 10 ps and its worst hold slack at sign-off was +6.4 ps, so no path lost more
-than 3.6 ps. The 5 ps keeps 1.4 ps over that loss.
+than 3.6 ps. The 5 ps keeps 1.4 ps over that loss. The repair pads only the
+endpoints that miss the margin. Left to pad endpoints that met it as well, it
+placed about 1,000 buffers at global routing where some 60 endpoints missed,
+and left the buffered endpoints about 30 ps over the margin (run 015).
 
 10. Floorplan
 =============
@@ -1065,20 +1073,28 @@ round trips and the committed cases. The testbench is written from this
 specification and checks every write beat, in order, against the model's
 output for the cases below.
 
-==========  =============  ===================================================
-Case        Frames         Content
-==========  =============  ===================================================
-basic       2 x 256x8      Natural content, mixed widths, permuted payloads
-workload    3 x 512x8      Incompressible, compressed, incompressible;
-                           read latency 200
-wide        1 x 4096x4     One tile row of 512 tiles, headers across a
-                           64 KB boundary
-flat        2 x 256x8      Flat tiles at 0, 100, 700 and 1023, widths 0
-                           and 1, width fields above 10
-samebin     2 x 256x8      Same-bin runs of 1, 2 and 3 and x, y, x
-tables      3 x 256x8      Held PQ table update before frame 2
-matrix      3 x 256x8      Matrix change with commit before frame 1
-==========  =============  ===================================================
+=================  =============  ===================================================
+Case               Frames         Content
+=================  =============  ===================================================
+basic              2 x 256x8      Natural content, mixed widths, permuted payloads
+workload           3 x 512x8      Incompressible, compressed, incompressible;
+                                  read latency 200
+wide               1 x 4096x4     One tile row of 512 tiles, headers across a
+                                  64 KB boundary
+flat               2 x 256x8      Flat tiles at 0, 100, 700 and 1023, widths 0
+                                  and 1, width fields above 10
+samebin            2 x 256x8      Same-bin runs of 1, 2 and 3 and x, y, x
+tables             3 x 256x8      Held PQ table update before frame 2
+matrix             3 x 256x8      Matrix change with commit before frame 1
+booth_1 to         2 x 256x8      Noise, then natural content, under one matrix
+booth_5            each           committed before frame 0. Across the five cases
+                                  every coefficient takes every radix-4 digit in
+                                  every Booth row.
+=================  =============  ===================================================
+
+The model's check counts the radix-4 digits that reach the output of each
+multiplier over the cases, and fails when a Booth row misses a digit that a
+legal operand can give.
 
 The workload run prints ``FIGURE pixels_per_kcycle N``. That is 1000 times
 the pixels of a frame's staging segments 1 to K-1 divided by the core cycles
