@@ -200,9 +200,9 @@ The generator writes the seven older cases byte for byte as committed.
 - The gatesim check, and with it the bench on the netlists, was not run, nor
   was the whole sign-off.
 - Mutant 21 is caught only from the start state of seed 6, which the bench
-  does not use. The mutant check was not run again with seed 11 after the
-  Booth cases were added, so the count with them alone (29 of 30 expected)
-  was not seen.
+  does not use. With seed 11 and the Booth cases, the mutant check of a CI
+  run on commit e13c0fc caught 29 of 30 and 18 of 20, with 21, 92 and 95
+  left.
 - The count treats digit 0 alike whether it is encoded as 000 or as 111, which
   asserts the negation bit with no multiple selected. It does not show that
   every change of a row is visible after the BT.1886 table.

@@ -15,3 +15,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 012,2026-12-24,363423d,bench,,,,,,,clock gate checks of all 218 gates in every bench run; mutant 26 caught by the bench, 21 92 95 failed by the gate checks in copies only
 013,2026-12-24,52d7541,sign-off,13.9,0,7.8,0,0,10111,make signoff RECORD=1 from a clean checkout: 28 checks pass; rebuilt failed on the run 008 views and record on its stale pending row; runs/signoff.csv written; own checks pass but the hand-off view check
 014,2026-12-24,667ca94,sign-off (release),13.9,0,7.8,0,0,10111,make signoff RELEASE=1 from a clean checkout: SIGNOFF PASS with 30 checks and the record reproduced; own checks pass but the hand-off view check (3 outputs 10.4 to 15.7 ps pessimistic in hold)
+015,2026-12-24,c96e765,sign-off timing (L5),23.9,0,2.6,,,,hold repair pads only missed endpoints and the SRAM clocks lead the register leaves by one tree level: 894 hold buffers (was 2690); setup and hold from signoff run --only slack,electrical
+016,2026-12-24,d764343,hand-off,,,,,,,hand-off models written with inputs on one net timed one by one: every port within 3.7 ps at SS TT FF on the run 013 layout (was 15.7 ps and 3 ports over 10 ps)
+017,2026-12-24,758ea3e,bench,,,,,,,five Booth digit cases in the tables run: mutant 18 caught; 21 92 95 survive (29 of 30 and 18 of 20 in CI)
