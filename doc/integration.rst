@@ -56,25 +56,16 @@ for the committed views is given in the table at the end of this section.
 
 The Liberty arcs are nominal, so the SoC must apply its 5% OCV derates to the
 macro instance as to its own cells. Without them, outputs came 14 to 30 ps
-apart from the flat block. The setup arcs at the inputs are 2 to 4 ps
+apart from the flat block. The setup arcs at the inputs are up to 3 ps
 optimistic, and the hold arcs as pessimistic, because the model leaves out
 the wire from each pin to its first cell. The timing model keeps no exception
 that ends inside the block, so the two clock-domain crossings and the reset
 paths are not in it. They are internal to the block and signed off there.
 
-At three outputs the views are pessimistic by more than 10 ps. The hold
-slack that OpenROAD gives them with the views is lower than with the flat
-block by the figures below (run 014). Their early paths start at the port
-reset synchronizers and pass an OA222 gate, whose early delay the timer that
-wrote the model takes about 12 ps shorter than OpenROAD does.
-
-===================  ===========  ===========
-Output               SS (ps)      TT (ps)
-===================  ===========  ===========
-``m_axi_arvalid``    11.9         under 10
-``m_axi_rready``     14.2         under 10
-``reg_ack``          15.7         10.4
-===================  ===========  ===========
+The models time each input of a gate alone, as sign-off does, also where two
+inputs of one gate share a net. Timed as switching together, such inputs of
+one OA222 on the port reset paths made three outputs up to 15.7 ps
+pessimistic in hold in the views of release 1.0 (run 016).
 
 The SoC must merge the layouts of the SRAMs (``fakeram_256x64``,
 ``fakeram7_64x28``, ``fakeregfile_128x64``, ``fakeram7_256x32`` and
@@ -87,17 +78,18 @@ The run whose layout the committed views come from is given below.
 =====================  ======================================
 Item                   Value
 =====================  ======================================
-Run of the views       run 013, commit 52d7541, rebuilt equal
-                       by run 014 from commit 667ca94
-Final database         ``6_final.odb``, sha256 466934ab1021c078
-View check             609 of 612 ports within 10 ps at SS and
-                       TT, all within 7.8 ps at FF (run 014)
+Run of the views       trial L5 of run 015, committed in
+                       c80a53d, rebuilt equal by run 018 from
+                       commit e13c0fc
+Final database         ``6_final.odb``, sha256 bc24bab2213d721c
+View check             all 612 ports within 3.7 ps at SS,
+                       3.3 ps at TT and 2.8 ps at FF (run 018)
 =====================  ======================================
 
 3. Placement
 ============
 
-The outline and pins of the block are given below (run 013).
+The outline and pins of the block are given below (run 018).
 
 =========================  ==================================================
 Item                       Value
@@ -125,23 +117,25 @@ registers, at the mean arrival of the tree. The SoC tree must therefore treat
 the ``clk_core`` and ``clk_reg`` pins of the block as sinks whose insertion
 delay is the mean below, and balance its own port registers against it. The
 port registers inside the block lie within 30 ps of the mean (the
-specification's limit). The clock report of run 013, on extracted wires,
+specification's limit). The clock report of run 018, on extracted wires,
 gives the figures below in ps. Both modes give the same figures.
 
 =====  ============  =======  =========  =====  =====  =====  ===============
 Mode   Clock         Corner   Registers  Min    Mean   Max    Port registers
 =====  ============  =======  =========  =====  =====  =====  ===============
-both   ``clk_core``  SS       16,082     296.2  316.7  339.5  +18.7
-both   ``clk_core``  TT       16,082     210.3  222.8  239.3  +13.5
-both   ``clk_core``  FF       16,082     155.5  170.0  186.0  +10.2
-both   ``clk_reg``   SS       84         103.2  104.8  106.3  -1.6
-both   ``clk_reg``   TT       84         71.6   73.1   74.2   -1.5
-both   ``clk_reg``   FF       84         53.5   55.0   55.9   -1.5
+both   ``clk_core``  SS       16,082     296.5  316.7  332.8  -17.5
+both   ``clk_core``  TT       16,082     209.9  222.8  237.8  +10.3
+both   ``clk_core``  FF       16,082     155.4  170.1  184.3  +9.9
+both   ``clk_reg``   SS       84         103.0  104.5  106.5  -1.5
+both   ``clk_reg``   TT       84         71.5   72.9   74.4   -1.4
+both   ``clk_reg``   FF       84         53.5   54.9   56.0   -1.4
 =====  ============  =======  =========  =====  =====  =====  ===============
 
 The last column gives the offset of the port register farthest from the
-mean. The SRAM clock pins arrive 24 to 26 ps after the mean, and every pin of
-the tree has at most 67.6 ps of transition at SS, against the limit of 80 ps.
+mean. The SRAM clock pins lead the mean by up to 42.5 ps at SS, 25.9 ps at TT
+and 17.3 ps at FF, because they leave the tree one level above the register
+leaves to meet the SRAMs' hold time. Every pin of the tree has at most
+67.3 ps of transition at SS, against the limit of 80 ps.
 
 The constraints drive each clock pin from a ``BUFx8_ASAP7_75t_R``, which
 stands for the last buffer of the SoC tree. ``clk_core`` runs at 1.1 GHz in
@@ -280,7 +274,7 @@ controller's clock if that differs.
 ===================
 
 The power at the three loads of the Zugspitze-TMO Specification, section
-11.3, is given below for run 013. It was analysed at TT on the routed netlist
+11.3, is given below for run 018. It was analysed at TT on the routed netlist
 with extracted parasitics and the activity of the testbench runs on short
 frames. The SRAM figures rest on the kit's typical-only views and are
 estimates. The targets apply to the standard cells.
@@ -289,18 +283,18 @@ estimates. The targets apply to the standard cells.
 Load    Standard cells  SRAMs (estimate)   Total     Standard cells against
                                                      full load
 ======  ==============  =================  ========  ==========================
-Full    10.62 mW        27.68 mW           38.29 mW  reference
-Half    4.97 mW         27.67 mW           32.64 mW  46.8% (at most 60%)
-Idle    1.33 mW         27.67 mW           28.99 mW  12.5% (at most 15%)
+Full    10.53 mW        27.68 mW           38.20 mW  reference
+Half    4.93 mW         27.67 mW           32.60 mW  46.9% (at most 60%)
+Idle    1.33 mW         27.67 mW           28.99 mW  12.6% (at most 15%)
 ======  ==============  =================  ========  ==========================
 
 For the static drop each SRAM is taken at its own power plus 5 mW, which
 gives the supply a load of 78.0 mW, or 111 mA per rail at 0.7 V, in the
-sign-off analysis of run 013. The SRAMs' 67.7 mW of it is an estimate.
+sign-off analysis of run 018. The SRAMs' 67.7 mW of it is an estimate.
 
 The drop budget of 3% per rail (21 mV) at TT is shared between the block and
 the SoC. The block takes 2.7% (18.9 mV) from its bump points to its cells and
-measured 2.63% on VDD and 2.33% on VSS in run 013.
+measured 2.63% on VDD and 2.33% on VSS in run 018.
 The SoC must deliver the supply to the bump points with at most 0.3%
 (2.1 mV) of static drop per rail at that load.
 
@@ -329,7 +323,7 @@ Scan uses eight chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``. In mode
 200 MHz. Every clock gate is then open through its test enable, and both
 reset synchronizers are bypassed. In mission mode ``scan_en`` and
 ``test_mode`` must be tied to 0. The chains are stitched after placement, so
-their lengths change with each layout. The lengths below are those of run 013,
+their lengths change with each layout. The lengths below are those of run 018,
 from the scan shift simulation that flushed every chain of the routed netlist.
 
 =======  ============  ==========  ===========

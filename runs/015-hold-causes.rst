@@ -127,9 +127,13 @@ Instances, without fill          58,763       56,955
 Utilization after repair         62.4%        61.8%
 Setup slack, SS (ps)             +13.9        +23.9
 Hold slack, FF (ps)              +7.8         +2.6
+Full-load cell power, TT (mW)    10.620       10.528
+Idle power, share of full        12.5%        12.6%
+Half-load power, share of full   46.8%        46.9%
 ===============================  ===========  ===========
 
-Power and the clock figures of the new layout are in the record of run 018.
+The power figures of L5 come from run 018, which rebuilt the same database.
+The clock figures of the new layout are in the record of run 018.
 Hold at FF fell to +2.6 ps, because no endpoint keeps slack beyond the margin
 now. The loss from the repair's estimate to extraction was 2.4 ps, within the
 3.6 ps that the margin of 5 ps is derived from (section 9.8 of the

@@ -49,7 +49,7 @@ Load on Y              9.26 fF, pi model C2 1.22     the same
                        fF, Rpi 0.89, C1 8.04 fF
 Arcs enabled           6 with ``when`` and the       the same
                        unconditional one; the 3
-                       with !A1 disabled by constant
+                       with !A1 off by a constant
 Arc taken (early)      ``when`` A1 !A2 !B1 C1 C2,    the unconditional arc,
                        39.55 ps from the table       40.58 ps from the table,
                                                      less 13.81 ps because B2

@@ -3,16 +3,16 @@ tmo,bench_cycles,24163
 tmo,bench_pixels_per_kcycle,1000
 tmo,bench_power_end_ns,31679
 tmo,bench_power_start_ns,9715
-tmo,cell_area_um2,10111.1
+tmo,cell_area_um2,9952.53
 tmo,core_area_um2,23400.7
 tmo,die_area_um2,24745.3
 tmo,excepted_endpoints,5190
 tmo,exceptions,20
-tmo,hold_slack_ns,0.007823
+tmo,hold_slack_ns,0.002568
 tmo,max_delays_ns,5.909
 tmo,period_ns,0.909
-tmo,power_mw,78.0464
-tmo,setup_slack_ns,0.013928
+tmo,power_mw,77.9549
+tmo,setup_slack_ns,0.023926
 tmo,synth_cells,48496
 tmo,timed_endpoints,66501
-tmo,wire_length_um,301883
+tmo,wire_length_um,298724

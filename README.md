@@ -8,35 +8,33 @@ writes SDR raster (BT.709, RGB 10:10:10:2) back over the same master at one
 pixel per cycle of a 1.1 GHz core clock. It is one flat ASAP7 block with eight
 SRAM macros, and the SoC places two instances of it, one per display output.
 
-![Routed tmo block, run 013](runs/013-final-layout.png)
+![Routed tmo block, run 018](runs/018-final-layout.png)
 
 ## Targets and results
 
 The table gives each target of the statement of work against its measured
-figure. The figures come from run 013, `make signoff RECORD=1` from a clean
-checkout of commit 52d7541, which rebuilt the block from the RTL to the GDS
+figure. The figures come from run 018, `make signoff RECORD=1` from a clean
+checkout of commit e13c0fc, which rebuilt the block from the RTL to the GDS
 and the hand-off views, ran the whole sign-off and then the project's own
-checks. Run 014, `make signoff RELEASE=1` from a clean checkout of commit
-667ca94, rebuilt the same layout and gives the verdict. The records are in
-`runs/`.
+checks. The records are in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C, 5% OCV, 909 ps | slack at least 0 | +13.9 ps | 013, 52d7541 |
-| Hold at FF, both modes | slack at least 0 | +7.8 ps | 013, 52d7541 |
-| Throughput, workload run of the bench | at least 990 pixels per 1000 cycles | 1000 | 013, 52d7541 |
-| Standard cells | about 50,000 | 48,496 at synthesis (3 lanes) | 013, 52d7541 |
-| Outline | 3:2 at 54% starting utilization, die at most 24,760 um2 | die 191.7 x 129.1 um (24,745 um2), core 187.6 x 124.7 um, 62.4% after repair | 013, 52d7541 |
-| SLVT share | at most 28% of cells | 5.8% | 013, 52d7541 |
-| Flip-flops behind clock gates | at least 90% | 98.7% | 013, 52d7541 |
-| Clock-path transition at SS | at most 80 ps (specification, section 9.8) | 67.6 ps, at every pin of the tree in both modes | 013, 52d7541 |
-| Port registers against the mean clock arrival | within 30 ps | 18.7 ps at SS | 013, 52d7541 |
-| Static IR drop | at most 3% per rail | 2.63% VDD, 2.33% VSS | 013, 52d7541 |
-| Idle power, TT | at most 15% of full load | 12.5% (1.33 of 10.62 mW) | 013, 52d7541 |
-| Half-load power, TT | at most 60% of full load | 46.8% (4.97 of 10.62 mW) | 013, 52d7541 |
-| Router and DRC markers, LVS | none | 0, 0, LVS pass | 013, 52d7541 |
-| Hand-off views against the flat block | within 10 ps at every port | 609 of 612 ports within 10 ps, 3 outputs 10.4 to 15.7 ps pessimistic in hold at SS and TT (open) | 014, 667ca94 |
-| Block sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, but `make signoff` ended with an error on the view check | 014, 667ca94 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 909 ps | slack at least 0 | +23.9 ps | 018, e13c0fc |
+| Hold at FF, both modes | slack at least 0 | +2.6 ps | 018, e13c0fc |
+| Throughput, workload run of the bench | at least 990 pixels per 1000 cycles | 1000 | 018, e13c0fc |
+| Standard cells | about 50,000 | 48,496 at synthesis (3 lanes) | 018, e13c0fc |
+| Outline | 3:2 at 54% starting utilization, die at most 24,760 um2 | die 191.7 x 129.1 um (24,745 um2), core 187.6 x 124.7 um, 61.8% after repair | 018, e13c0fc |
+| SLVT share | at most 28% of cells | 4.9% | 018, e13c0fc |
+| Flip-flops behind clock gates | at least 90% | 98.7% | 018, e13c0fc |
+| Clock-path transition at SS | at most 80 ps (specification, section 9.8) | 67.3 ps, at every pin of the tree in both modes | 018, e13c0fc |
+| Port registers against the mean clock arrival | within 30 ps | 17.5 ps at SS | 018, e13c0fc |
+| Static IR drop | at most 3% per rail | 2.63% VDD, 2.33% VSS | 018, e13c0fc |
+| Idle power, TT | at most 15% of full load | 12.6% (1.33 of 10.53 mW) | 018, e13c0fc |
+| Half-load power, TT | at most 60% of full load | 46.9% (4.93 of 10.53 mW) | 018, e13c0fc |
+| Router and DRC markers, LVS | none | 0, 0, LVS pass | 018, e13c0fc |
+| Hand-off views against the flat block | within 10 ps at every port | all 612 ports within 3.7 ps at SS, 3.3 ps at TT, 2.8 ps at FF | 018, e13c0fc |
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passed; not yet under the release bars | 018, e13c0fc |
 
 Power ratios are standard-cell power from gate-level activity of the bench
 runs on the routed netlist with extracted parasitics. SRAM power rests on
@@ -44,22 +42,26 @@ typical-only views and 5 mW per macro, so it is an estimate.
 
 ## Status
 
-Release 1.0 is commit 667ca94. Run 014, `make signoff RELEASE=1` from a
-clean checkout of it, gave SIGNOFF PASS for `tmo` under the release bars with
-nothing open, rebuilt the layout of run 013 exactly and found every figure of
-`runs/signoff.csv` again. On the same layout the scan flush, the four-state
-check, the clock gate checks, the clock report, the gated flip-flop and SLVT
-shares and the power ratios passed.
+Release 1.0 is commit 667ca94 (run 014). Release 1.1 is not made yet. Run
+018, `make signoff RECORD=1` from a clean checkout of commit e13c0fc, gave
+SIGNOFF PASS for `tmo` and passed every own check, so `make signoff` ended
+without an error. Its figures are in `runs/signoff.csv`. The release run,
+`make signoff RELEASE=1` from a clean checkout of the commit that holds that
+record, has not been run, and `signoff/pending` is empty.
 
-The block is nevertheless not signed off in full, because `make signoff`
-also runs the check of the hand-off views, and that check failed. At SS and
-TT the views show 10.4 to 15.7 ps less hold slack than the flat block at
-three outputs (`m_axi_arvalid`, `m_axi_rready`, `reg_ack`), against a
-tolerance of 10 ps. The other 609 ports agree within it. The model is
-pessimistic there, so it is safe to integrate, and the router's own timer
-gives the block the same slack as the views. The two timers differ by about
-12 ps on one gate of those paths (run 014). The item stands in
-`signoff/pending`.
+Since release 1.0 three items were closed:
+
+- The hand-off timing models now time each input of a gate alone, as
+  sign-off does, and the views agree with the flat block within 3.7 ps at
+  every port and corner (run 016). In release 1.0 three outputs were up to
+  15.7 ps pessimistic in hold.
+- The hold repair pads only the endpoints that miss its margin, and the SRAM
+  clocks leave the tree one level above the register leaves. Hold buffers
+  fell from 2,690 to 894 and setup slack rose from +13.9 to +23.9 ps, while
+  hold slack fell from +7.8 to +2.6 ps (runs 015 and 018).
+- Five cases give every radix-4 digit in every Booth row of the matrix
+  multipliers, the model's check counts them, and mutant 18 is caught
+  (run 017).
 
 The RTL is frozen at commit 83406cf, whose port gate enables were the last
 change (run 011). What the checks leave out, and the weaknesses that are
@@ -69,13 +71,16 @@ known, are listed below.
 - Timing and power through the SRAMs rest on typical-only views, and the
   drop on an assumed bump map (a bump every 50 um on each net). The block
   takes 2.7% of the 3% drop limit and measured 2.63%.
-- Mutants 18, 21, 92 and 95 survive in the sign-off count. The clock gate
-  checks fail 21, 92 and 95, but only in copies of the RTL made by hand
-  (run 012).
+- Mutants 21, 92 and 95 survive in the sign-off count. The clock gate checks
+  fail all three, but only in copies of the RTL made by hand (run 012).
+  Mutant 21 shows at the ports from one random start state (seed 6 of the
+  core reset run), which the bench does not use (run 017).
+- Of the 894 hold buffers, 738 delay input ports, whose minimum input delay
+  is 0 by the specification. Thirty-six sit on register paths between two
+  clock gates, which the tree does not put on shared branches (run 015).
 - The stage 1 gate of `tmo_pq` stays open while a frame waits for a table
   update. This meets the specification's rule but clocks a stage that takes
   no data.
-- The functional hold buffers (2,605) were not traced to their cause.
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register behaviour is in [doc/interface.rst](doc/interface.rst), the
@@ -105,8 +110,9 @@ report, the four-state check, the clock gate checks, the scan flush, the
 gated flip-flop and SLVT shares, the power ratios and the check of the
 hand-off views. `RECORD=1` writes the run's figures to `runs/signoff.csv`,
 and `RELEASE=1` holds the run to the release bars. `make handoff` alone
-builds the views into `build/handoff/`, and `make power` the three power
-results.
+builds the views into `build/handoff/`, `make power` the three power
+results, and `make hold-causes` counts the hold buffers by the timing of the
+paths that they delay.
 
 Required tools:
 
