@@ -42,12 +42,14 @@ typical-only views and 5 mW per macro, so it is an estimate.
 
 ## Status
 
-Release 1.0 is commit 667ca94 (run 014). Release 1.1 is not made yet. Run
-018, `make signoff RECORD=1` from a clean checkout of commit e13c0fc, gave
-SIGNOFF PASS for `tmo` and passed every own check, so `make signoff` ended
-without an error. Its figures are in `runs/signoff.csv`. The release run,
-`make signoff RELEASE=1` from a clean checkout of the commit that holds that
-record, has not been run, and `signoff/pending` is empty.
+Release 1.0 is commit 667ca94 (run 014). Its pending list was empty,
+although the check of the hand-off views failed in run 014 and `make
+signoff` ended with an error. Release 1.1 is not made yet. Run 018, `make
+signoff RECORD=1` from a clean checkout of commit e13c0fc, gave SIGNOFF PASS
+for `tmo` and passed every own check, so `make signoff` ended without an
+error. Its figures are in `runs/signoff.csv` from commit ae92971 on. The
+release run, `make signoff RELEASE=1` from a clean checkout of that commit,
+has not been run, and `signoff/pending` is empty.
 
 Since release 1.0 three items were closed:
 
