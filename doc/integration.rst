@@ -67,6 +67,12 @@ inputs of one gate share a net. Timed as switching together, such inputs of
 one OA222 on the port reset paths made three outputs up to 15.7 ps
 pessimistic in hold in the views of release 1.0 (run 016).
 
+Each model is written in a session of its own with only its corner's
+libraries read, so the fast view holds the fast corner's delays and hides no
+hold miss at the top. The clock to ``m_axi_arvalid`` arc, for example,
+starts at 406.0 ps at SS, 288.9 ps at TT and 222.3 ps at FF (first entry of
+its rise table in the views of run 019).
+
 The SoC must merge the layouts of the SRAMs (``fakeram_256x64``,
 ``fakeram7_64x28``, ``fakeregfile_128x64``, ``fakeram7_256x32`` and
 ``fakeram_256x128``) into the empty cells of the GDS. Timing that rests on the
@@ -80,10 +86,12 @@ Item                   Value
 =====================  ======================================
 Run of the views       trial L5 of run 015, committed in
                        c80a53d, rebuilt equal by run 018 from
-                       commit e13c0fc
+                       commit e13c0fc and by run 019, the
+                       release run of release 1.1 (0be1631)
 Final database         ``6_final.odb``, sha256 bc24bab2213d721c
 View check             all 612 ports within 3.7 ps at SS,
-                       3.3 ps at TT and 2.8 ps at FF (run 018)
+                       3.3 ps at TT and 2.8 ps at FF (runs 018
+                       and 019)
 =====================  ======================================
 
 3. Placement

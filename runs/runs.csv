@@ -19,3 +19,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 016,2026-12-24,d764343,hand-off,,,,,,,hand-off models written with inputs on one net timed one by one: every port within 3.7 ps at SS TT FF on the run 013 layout (was 15.7 ps and 3 ports over 10 ps)
 017,2026-12-24,758ea3e,bench,,,,,,,five Booth digit cases in the tables run: mutant 18 caught; 21 92 95 survive (29 of 30 and 18 of 20 in CI)
 018,2026-12-24,e13c0fc,sign-off,23.9,0,2.6,0,0,9953,make signoff RECORD=1 from a clean checkout: SIGNOFF PASS with 29 checks and every own check passed (views within 3.7 ps; idle 12.6% half 46.9%); runs/signoff.csv written; no release run yet
+019,2026-12-24,0be1631,sign-off (release),23.9,0,2.6,0,0,9953,make signoff RELEASE=1 from a clean checkout: SIGNOFF PASS with 30 checks and the record of run 018 reproduced (same final database); every own check passed; release 1.1

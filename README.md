@@ -16,7 +16,9 @@ The table gives each target of the statement of work against its measured
 figure. The figures come from run 018, `make signoff RECORD=1` from a clean
 checkout of commit e13c0fc, which rebuilt the block from the RTL to the GDS
 and the hand-off views, ran the whole sign-off and then the project's own
-checks. The records are in `runs/`.
+checks. Run 019, `make signoff RELEASE=1` from a clean checkout of commit
+0be1631, rebuilt the same final database (sha256 bc24bab2213d721c) and gave
+every figure again. The records are in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -34,7 +36,7 @@ checks. The records are in `runs/`.
 | Half-load power, TT | at most 60% of full load | 46.9% (4.93 of 10.53 mW) | 018, e13c0fc |
 | Router and DRC markers, LVS | none | 0, 0, LVS pass | 018, e13c0fc |
 | Hand-off views against the flat block | within 10 ps at every port | all 612 ports within 3.7 ps at SS, 3.3 ps at TT, 2.8 ps at FF | 018, e13c0fc |
-| Block sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passed; not yet under the release bars | 018, e13c0fc |
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, and every own check passed | 019, 0be1631 |
 
 Power ratios are standard-cell power from gate-level activity of the bench
 runs on the routed netlist with extracted parasitics. SRAM power rests on
@@ -42,14 +44,18 @@ typical-only views and 5 mW per macro, so it is an estimate.
 
 ## Status
 
+Release 1.1 is commit 0be1631 (run 019). Its release run, `make signoff
+RELEASE=1` from a clean checkout of that commit with an empty build folder,
+gave SIGNOFF PASS for `tmo` with no open item allowed, found every figure of
+the record of run 018 again, and passed every own check, so `make signoff`
+ended without an error. `signoff/pending` is empty, and no sign-off item is
+open. The README of commit 0be1631 was written before that run and still
+calls it not made; its pending list and its list of weaknesses are the ones
+below.
+
 Release 1.0 is commit 667ca94 (run 014). Its pending list was empty,
 although the check of the hand-off views failed in run 014 and `make
-signoff` ended with an error. Release 1.1 is not made yet. Run 018, `make
-signoff RECORD=1` from a clean checkout of commit e13c0fc, gave SIGNOFF PASS
-for `tmo` and passed every own check, so `make signoff` ended without an
-error. Its figures are in `runs/signoff.csv` from commit ae92971 on. The
-release run, `make signoff RELEASE=1` from a clean checkout of that commit,
-has not been run, and `signoff/pending` is empty.
+signoff` ended with an error.
 
 Since release 1.0 three items were closed:
 
