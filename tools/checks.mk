@@ -5,6 +5,9 @@
 
 SIMULATE = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1
 
+# Testbench folder: a patched copy may stand in for tb/
+TB_DIR ?= tb
+
 CELL_MODELS  := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
 ICG_MODEL    := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS := $(sort $(wildcard macros/*.v))
@@ -17,10 +20,10 @@ MACRO_MODELS := $(sort $(wildcard macros/*.v))
 
 XCHECK := $(BUILD)/xcheck
 
-xcheck: $(RTL) $(MACRO_MODELS) tb/tmo_xcheck_tb.sv
+xcheck: $(RTL) $(MACRO_MODELS) $(TB_DIR)/tmo_xcheck_tb.sv
 	mkdir -p $(XCHECK)
 	test -f $(ICG_MODEL)
-	printf '%s\n' $(RTL) $(MACRO_MODELS) '-v $(ICG_MODEL)' tb/tmo_xcheck_tb.sv > $(XCHECK)/files.f
+	printf '%s\n' $(RTL) $(MACRO_MODELS) '-v $(ICG_MODEL)' $(TB_DIR)/tmo_xcheck_tb.sv > $(XCHECK)/files.f
 	$(SIMULATE) -f $(XCHECK)/files.f --top tmo_xcheck_tb 2>&1 | tee $(XCHECK)/xcheck.log
 	grep -q '^XCHECK PASS' $(XCHECK)/xcheck.log
 
@@ -48,9 +51,9 @@ $(SCAN)/cells.f: $(CELL_MODELS)
 	done
 	printf -- '-v %s\n' $(CELL_MODELS) $(SCAN)/cells/*.v > $@
 
-scan-shift: $(SCAN_NETLIST) $(SCAN)/cells.f $(MACRO_MODELS) scripts/scan_chains.py tb/tmo_scan_tb.sv
+scan-shift: $(SCAN_NETLIST) $(SCAN)/cells.f $(MACRO_MODELS) scripts/scan_chains.py $(TB_DIR)/tmo_scan_tb.sv
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN)/chains.f
-	printf '%s\n' $(MACRO_MODELS) $(SCAN_NETLIST) tb/tmo_scan_tb.sv > $(SCAN)/files.f
+	printf '%s\n' $(MACRO_MODELS) $(SCAN_NETLIST) $(TB_DIR)/tmo_scan_tb.sv > $(SCAN)/files.f
 	$(SIMULATE) -f $(SCAN)/cells.f -f $(SCAN)/files.f -f $(SCAN)/chains.f --top tmo_scan_tb \
 	  2>&1 | tee $(SCAN)/scan.log
 	grep -q '^SCAN PASS' $(SCAN)/scan.log
@@ -73,7 +76,7 @@ hold-buffers: $(HOLD_DB) scripts/hold_buffers.tcl
 .PHONY: gate-checks
 
 GATES      := $(BUILD)/gates
-GATE_BENCH := tb/tmo_axi_memory.sv tb/tmo_desc_source.sv tb/tmo_reg_master.sv tb/tmo_tb.sv tb/tmo_gate_checks.sv
+GATE_BENCH := $(addprefix $(TB_DIR)/,tmo_axi_memory.sv tmo_desc_source.sv tmo_reg_master.sv tmo_tb.sv tmo_gate_checks.sv)
 
 # The checks reach into the design, so they stay out of the bench that
 # design.json gives, which also runs on netlists

@@ -41,7 +41,7 @@ $(POWER_VIEWS)/tmo.v $(POWER_VIEWS)/tmo.def $(POWER_VIEWS)/tmo.spef &: $(POWER_D
 # gives it ahead of the gate-level run, which then stops at the window's end.
 # The SDC's clk_core period; clk_reg keeps the bench's 5 ns
 POWER_PERIOD_NS := 0.909
-POWER_BENCH     := tb/tmo_axi_memory.sv tb/tmo_desc_source.sv tb/tmo_reg_master.sv tb/tmo_tb.sv
+POWER_BENCH     := $(addprefix $(TB_DIR)/,tmo_axi_memory.sv tmo_desc_source.sv tmo_reg_master.sv tmo_tb.sv)
 
 power_test_idle := idle
 power_test_half := halfload
