@@ -12,6 +12,7 @@ include flow/config.mk
 include tools/tools.mk
 
 RTL_DIR ?= rtl
+TB_DIR  ?= tb
 RTL     := $(sort $(wildcard $(RTL_DIR)/*.v))
 
 BUILD   ?= build
@@ -69,7 +70,7 @@ timing: $(LAYOUT)/timing.txt
 
 # Continuous integration: the model, the reset check, the bench and its clock
 # gate checks, then the flow through global placement and its checks
-test: model-check xcheck bench gate-checks ci
+test: model-check xcheck bench gate-checks eco-bench eco-gate-checks ci
 
 model-check:
 	python3 model/check_model.py
@@ -79,7 +80,8 @@ ci: check-placed equivalence signoff-early check-floorplan
 ci-place: $(LAYOUT)/global.def
 
 clean:
-	rm -rf $(SYNTH) $(FLOW_WORK) $(LAYOUT) $(EQ) $(BUILD)/signoff-early $(BUILD)/handoff $(BUILD)/power $(BUILD)/scan
+	rm -rf $(SYNTH) $(FLOW_WORK) $(LAYOUT) $(EQ) $(BUILD)/signoff-early $(BUILD)/handoff $(BUILD)/power $(BUILD)/scan \
+	  $(BUILD)/eco $(BUILD)/own_checks.log
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -232,6 +234,88 @@ clock-report: $(LAYOUT)/clock_func.txt $(LAYOUT)/clock_shift.txt
 $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
+# ------------------------------------------------------------------------------
+# ECO on the routed layout
+# ------------------------------------------------------------------------------
+
+# The stage 1 gate of tmo_pq, enabled by enter. The RTL and testbench change is
+# a patch that make applies to a copy, and the layout change is a script on the
+# final database above, which stays as make builds it.
+ECO         := $(BUILD)/eco
+ECO_SOURCES := $(ECO)/src
+ECO_LAYOUT  := $(ECO)/layout
+ECO_PATCH   := eco/stage_1_gate.patch
+ECO_SCRIPT  := eco/stage_1_gate.tcl
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/tmo/eco
+ECO_CONFIG  := signoff/tmo_eco.toml
+
+.PHONY: eco eco-sources eco-checks eco-bench eco-gate-checks
+
+eco: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.png $(ECO)/synth/tmo.v
+
+eco-sources: $(ECO_SOURCES)/design.json
+
+# Copies of rtl/ and tb/ with the patch, and a design file that names them
+$(ECO_SOURCES)/design.json: $(RTL) $(wildcard tb/*) design.json $(ECO_PATCH)
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	patch -d $(ECO_SOURCES) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  move = lambda files: [sys.argv[1] + "/" + f if f.startswith(("rtl/", "tb/")) else f for f in files]; \
+	  d["files"] = move(d["files"]); d["bench"]["files"] = move(d["bench"]["files"]); \
+	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=4)' $(ECO_SOURCES)
+
+# The patched RTL synthesized alone, the reference of the equivalence check
+$(ECO)/synth/tmo.v: $(ECO_SOURCES)/design.json constraints/tmo_func.sdc tools/synth.tcl flow/config.mk
+	$(MAKE) --no-print-directory synth BUILD=$(ECO) RTL_DIR=$(ECO_SOURCES)/rtl
+
+# The script writes the database that the flow's final report and GDS merge
+# take from the fill stage, with the constraints of the base layout
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPT)
+	rm -rf $(ECO_RESULTS) $(ECO_LAYOUT) && mkdir -p $(ECO_RESULTS) $(ECO_LAYOUT)
+	BASE_DB=$< ECO_DB=$@.new DRC_REPORT=$(abspath $(ECO_LAYOUT))/route_drc.rpt \
+	  $(ROUTER_RUN) $(ECO_SCRIPT) 2>&1 | tee $(ECO_LAYOUT)/eco.log
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	mv $@.new $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(FINAL_FILES)
+	rm -f $(ECO_RESULTS)/6_*final*
+	$(FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds
+	test -f $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
+	test -f $@
+
+$(ECO_LAYOUT)/final.def: $(ECO_RESULTS)/6_final.gds
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(ECO_LAYOUT)/final.gds: $(ECO_RESULTS)/6_final.gds
+	cp $< $@
+
+$(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.def flow/picture.tcl
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+
+# The patched bench on the patched RTL, as CI runs it
+eco-bench: $(ECO_SOURCES)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO)/signoff-bench
+
+# Clock gate checks of the patched testbench, and the stage 1 edges in the
+# wait for a table update, which must be none
+ECO_GATES := $(ECO)/gates
+ECO_WAIT   = grep -H '^FIGURE pq_' $(ECO_GATES)/_test_tables_*.log \
+             && grep -q '^FIGURE pq_stage_1_wait_edges 0$$' $(ECO_GATES)/_test_tables_*.log \
+             && grep -q '^FIGURE pq_wait_cycles [1-9]' $(ECO_GATES)/_test_tables_*.log
+
+eco-gate-checks: $(ECO_SOURCES)/design.json
+	$(MAKE) --no-print-directory gate-checks RTL_DIR=$(ECO_SOURCES)/rtl TB_DIR=$(ECO_SOURCES)/tb GATES=$(ECO_GATES)
+	$(ECO_WAIT)
+
+# The shipped block is the ECO's
+HANDOFF_DB  ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(ECO_RESULTS)/6_final.gds
+
 # The project's own checks that run after sign-off
 -include $(wildcard tools/checks.mk tools/handoff.mk scripts/checks.mk tools/power.mk)
 OWN_CHECKS += clock-report xcheck gate-checks scan-shift check-netlist power check-handoff
@@ -240,8 +324,22 @@ OWN_CHECKS += clock-report xcheck gate-checks scan-shift check-netlist power che
 FINAL_CHECKS = SCAN_DB=$(FLOW_RESULTS)/6_final.odb NETLIST_DEF=$(LAYOUT)/final.def \
   POWER_DB=$(FLOW_RESULTS)/6_final.odb POWER_PARASITICS=extraction
 
-# From a clean build to the GDS, every sign-off check in both modes and at every
-# corner, then the project's own checks. A failed sign-off still runs the checks.
+# The same checks on the ECO's layout, patched RTL and testbench, in a build
+# folder of their own. The hand-off views, built from the ECO, are checked once.
+ECO_CHECKS = BUILD=$(ECO) RTL_DIR=$(ECO_SOURCES)/rtl TB_DIR=$(ECO_SOURCES)/tb \
+  SCAN_DB=$(ECO_RESULTS)/6_final.odb NETLIST_DEF=$(ECO_LAYOUT)/final.def \
+  POWER_DB=$(ECO_RESULTS)/6_final.odb POWER_PARASITICS=extraction \
+  HANDOFF=$(BUILD)/handoff HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_GDS=$(ECO_RESULTS)/6_final.gds
+
+eco-checks: $(ECO_SOURCES)/design.json
+	status=0; \
+	$(MAKE) -k -j4 -o $(ECO_LAYOUT)/final.def $(OWN_CHECKS) $(ECO_CHECKS) || status=1; \
+	$(ECO_WAIT) || status=1; \
+	exit $$status
+
+# From a clean build to the GDS and the ECO on it, every sign-off check of both
+# layouts in both modes and at every corner, then the project's own checks,
+# which run beside sign-off. A failed sign-off still runs the checks.
 # RECORD=1 writes the run's figures to runs/signoff.csv, and RELEASE=1 holds
 # the run to the release bars.
 SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
@@ -249,8 +347,16 @@ SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
 signoff:
 	$(MAKE) clean
 	$(MAKE) final $(LAYOUT)/final.png
+	$(MAKE) eco
 	$(MAKE) -j2 handoff
 	status=0; \
+	{ checks=0; \
+	  $(MAKE) -k -j4 $(filter-out check-handoff,$(OWN_CHECKS)) $(FINAL_CHECKS) || checks=1; \
+	  $(MAKE) eco-checks || checks=1; \
+	  exit $$checks; } > $(BUILD)/own_checks.log 2>&1 & \
+	checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) -k -j4 $(OWN_CHECKS) $(FINAL_CHECKS) || status=1; \
+	signoff run $(ECO_CONFIG) --out $(ECO)/signoff $(SIGNOFF_FLAGS) || status=$$?; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/own_checks.log; \
 	exit $$status

@@ -1,0 +1,393 @@
+# ------------------------------------------------------------------------------
+# tmo_block.toml
+# Implementation settings of both tmo configurations
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tmo_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tmo_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Port drivers and loads
+# ------------------------------------------------------------------------------
+
+# AXI: a repeater at the NoC bridge boundary, about 50 um of M5/M6 to the pins
+[[timing.port]]
+name    = "m_axi_*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Descriptor, interrupt and register port: neighbouring blocks
+[[timing.port]]
+name    = "desc_*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "irq_*"
+load_ff = 5
+
+[[timing.port]]
+name    = "reg_*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Last buffer of the SoC clock tree
+[[timing.port]]
+name   = "clk_*"
+driver = "BUFx8_ASAP7_75t_R"
+
+# Scan ports: the chains' end flops drive scan_out in func too
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.410]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.410]
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Functional ports keep their budgets in shift
+[[timing.port]]
+name      = "m_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name      = "desc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name      = "irq_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Resets, scan_en and test_mode from the SoC reset and test controller
+[[timing.port]]
+name   = "*"
+driver = "BUFx2_ASAP7_75t_R"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each through a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["shift"]
+reason = "in scan shift the reset synchronizers are bypassed from their ports"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.xfer_req"]
+reason = "register request level into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.xfer_ack", "u_regs.xfer_busy"]
+reason = "acknowledge and busy levels back into the register domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.xfer_we", "u_regport.xfer_addr", "u_regport.xfer_wdata"]
+reason = "held stable from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.xfer_rdata"]
+reason = "read-data hold, loaded before the acknowledge rises and held until the next access"
+
+# ------------------------------------------------------------------------------
+# Power run and supply feed
+# ------------------------------------------------------------------------------
+
+# Power over the frames of the workload, first descriptor to last frame done.
+# The chip's bumps land on the block's M9 straps. Each supply has a bump every
+# 50 um in both directions, VSS 25 um east of VDD, centred on the block. A
+# bump's 16 um pad feeds each strap of its net under it at three points, 6 um
+# apart. The points follow the floorplan's M9 straps.
+[power]
+workload = "test=workload,case=workload"
+from_ns  = "power_start_ns"
+to_ns    = "power_end_ns"
+sources.VDD = [
+  ["M9", 12.902, 8.566],
+  ["M9", 12.902, 14.566],
+  ["M9", 12.902, 20.566],
+  ["M9", 18.302, 8.566],
+  ["M9", 18.302, 14.566],
+  ["M9", 18.302, 20.566],
+  ["M9", 23.702, 8.566],
+  ["M9", 23.702, 14.566],
+  ["M9", 23.702, 20.566],
+  ["M9", 12.902, 58.566],
+  ["M9", 12.902, 64.566],
+  ["M9", 12.902, 70.566],
+  ["M9", 18.302, 58.566],
+  ["M9", 18.302, 64.566],
+  ["M9", 18.302, 70.566],
+  ["M9", 23.702, 58.566],
+  ["M9", 23.702, 64.566],
+  ["M9", 23.702, 70.566],
+  ["M9", 12.902, 108.566],
+  ["M9", 12.902, 114.566],
+  ["M9", 12.902, 120.566],
+  ["M9", 18.302, 108.566],
+  ["M9", 18.302, 114.566],
+  ["M9", 18.302, 120.566],
+  ["M9", 23.702, 108.566],
+  ["M9", 23.702, 114.566],
+  ["M9", 23.702, 120.566],
+  ["M9", 66.902, 8.566],
+  ["M9", 66.902, 14.566],
+  ["M9", 66.902, 20.566],
+  ["M9", 72.302, 8.566],
+  ["M9", 72.302, 14.566],
+  ["M9", 72.302, 20.566],
+  ["M9", 77.702, 8.566],
+  ["M9", 77.702, 14.566],
+  ["M9", 77.702, 20.566],
+  ["M9", 66.902, 58.566],
+  ["M9", 66.902, 64.566],
+  ["M9", 66.902, 70.566],
+  ["M9", 72.302, 58.566],
+  ["M9", 72.302, 64.566],
+  ["M9", 72.302, 70.566],
+  ["M9", 77.702, 58.566],
+  ["M9", 77.702, 64.566],
+  ["M9", 77.702, 70.566],
+  ["M9", 66.902, 108.566],
+  ["M9", 66.902, 114.566],
+  ["M9", 66.902, 120.566],
+  ["M9", 72.302, 108.566],
+  ["M9", 72.302, 114.566],
+  ["M9", 72.302, 120.566],
+  ["M9", 77.702, 108.566],
+  ["M9", 77.702, 114.566],
+  ["M9", 77.702, 120.566],
+  ["M9", 115.502, 8.566],
+  ["M9", 115.502, 14.566],
+  ["M9", 115.502, 20.566],
+  ["M9", 120.902, 8.566],
+  ["M9", 120.902, 14.566],
+  ["M9", 120.902, 20.566],
+  ["M9", 126.302, 8.566],
+  ["M9", 126.302, 14.566],
+  ["M9", 126.302, 20.566],
+  ["M9", 115.502, 58.566],
+  ["M9", 115.502, 64.566],
+  ["M9", 115.502, 70.566],
+  ["M9", 120.902, 58.566],
+  ["M9", 120.902, 64.566],
+  ["M9", 120.902, 70.566],
+  ["M9", 126.302, 58.566],
+  ["M9", 126.302, 64.566],
+  ["M9", 126.302, 70.566],
+  ["M9", 115.502, 108.566],
+  ["M9", 115.502, 114.566],
+  ["M9", 115.502, 120.566],
+  ["M9", 120.902, 108.566],
+  ["M9", 120.902, 114.566],
+  ["M9", 120.902, 120.566],
+  ["M9", 126.302, 108.566],
+  ["M9", 126.302, 114.566],
+  ["M9", 126.302, 120.566],
+  ["M9", 164.102, 8.566],
+  ["M9", 164.102, 14.566],
+  ["M9", 164.102, 20.566],
+  ["M9", 169.502, 8.566],
+  ["M9", 169.502, 14.566],
+  ["M9", 169.502, 20.566],
+  ["M9", 174.902, 8.566],
+  ["M9", 174.902, 14.566],
+  ["M9", 174.902, 20.566],
+  ["M9", 164.102, 58.566],
+  ["M9", 164.102, 64.566],
+  ["M9", 164.102, 70.566],
+  ["M9", 169.502, 58.566],
+  ["M9", 169.502, 64.566],
+  ["M9", 169.502, 70.566],
+  ["M9", 174.902, 58.566],
+  ["M9", 174.902, 64.566],
+  ["M9", 174.902, 70.566],
+  ["M9", 164.102, 108.566],
+  ["M9", 164.102, 114.566],
+  ["M9", 164.102, 120.566],
+  ["M9", 169.502, 108.566],
+  ["M9", 169.502, 114.566],
+  ["M9", 169.502, 120.566],
+  ["M9", 174.902, 108.566],
+  ["M9", 174.902, 114.566],
+  ["M9", 174.902, 120.566]
+]
+sources.VSS = [
+  ["M9", 42.602, 8.566],
+  ["M9", 42.602, 14.566],
+  ["M9", 42.602, 20.566],
+  ["M9", 48.002, 8.566],
+  ["M9", 48.002, 14.566],
+  ["M9", 48.002, 20.566],
+  ["M9", 53.402, 8.566],
+  ["M9", 53.402, 14.566],
+  ["M9", 53.402, 20.566],
+  ["M9", 42.602, 58.566],
+  ["M9", 42.602, 64.566],
+  ["M9", 42.602, 70.566],
+  ["M9", 48.002, 58.566],
+  ["M9", 48.002, 64.566],
+  ["M9", 48.002, 70.566],
+  ["M9", 53.402, 58.566],
+  ["M9", 53.402, 64.566],
+  ["M9", 53.402, 70.566],
+  ["M9", 42.602, 108.566],
+  ["M9", 42.602, 114.566],
+  ["M9", 42.602, 120.566],
+  ["M9", 48.002, 108.566],
+  ["M9", 48.002, 114.566],
+  ["M9", 48.002, 120.566],
+  ["M9", 53.402, 108.566],
+  ["M9", 53.402, 114.566],
+  ["M9", 53.402, 120.566],
+  ["M9", 91.202, 8.566],
+  ["M9", 91.202, 14.566],
+  ["M9", 91.202, 20.566],
+  ["M9", 96.602, 8.566],
+  ["M9", 96.602, 14.566],
+  ["M9", 96.602, 20.566],
+  ["M9", 102.002, 8.566],
+  ["M9", 102.002, 14.566],
+  ["M9", 102.002, 20.566],
+  ["M9", 91.202, 58.566],
+  ["M9", 91.202, 64.566],
+  ["M9", 91.202, 70.566],
+  ["M9", 96.602, 58.566],
+  ["M9", 96.602, 64.566],
+  ["M9", 96.602, 70.566],
+  ["M9", 102.002, 58.566],
+  ["M9", 102.002, 64.566],
+  ["M9", 102.002, 70.566],
+  ["M9", 91.202, 108.566],
+  ["M9", 91.202, 114.566],
+  ["M9", 91.202, 120.566],
+  ["M9", 96.602, 108.566],
+  ["M9", 96.602, 114.566],
+  ["M9", 96.602, 120.566],
+  ["M9", 102.002, 108.566],
+  ["M9", 102.002, 114.566],
+  ["M9", 102.002, 120.566],
+  ["M9", 139.802, 8.566],
+  ["M9", 139.802, 14.566],
+  ["M9", 139.802, 20.566],
+  ["M9", 145.202, 8.566],
+  ["M9", 145.202, 14.566],
+  ["M9", 145.202, 20.566],
+  ["M9", 150.602, 8.566],
+  ["M9", 150.602, 14.566],
+  ["M9", 150.602, 20.566],
+  ["M9", 139.802, 58.566],
+  ["M9", 139.802, 64.566],
+  ["M9", 139.802, 70.566],
+  ["M9", 145.202, 58.566],
+  ["M9", 145.202, 64.566],
+  ["M9", 145.202, 70.566],
+  ["M9", 150.602, 58.566],
+  ["M9", 150.602, 64.566],
+  ["M9", 150.602, 70.566],
+  ["M9", 139.802, 108.566],
+  ["M9", 139.802, 114.566],
+  ["M9", 139.802, 120.566],
+  ["M9", 145.202, 108.566],
+  ["M9", 145.202, 114.566],
+  ["M9", 145.202, 120.566],
+  ["M9", 150.602, 108.566],
+  ["M9", 150.602, 114.566],
+  ["M9", 150.602, 120.566]
+]
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]",
+          "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_awlen", "m_axi_wstrb",
+          "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]",
+          "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_awaddr[6]", "m_axi_awaddr[7]",
+          "m_axi_awaddr[8]", "m_axi_awaddr[9]"]
+reason = "read bursts are at most 4 beats, raster bursts are 64 full beats at 1 KB boundaries"
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]",
+          "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "reserved descriptor bits are ignored, and no register holds bits 31:28"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
