@@ -244,6 +244,11 @@ segment spans up to 16,380. The tables that the tests load put 1000 cd/m2 at
 65535 and saturate above it. The tables case also loads tables with 4000,
 3000 and 2000 cd/m2 at 65535 for R, G and B.
 
+Stage 1 of ``tmo_pq`` registers the codes and starts the table read, and it
+loads only a pixel that enters. A first pixel held for a table access
+(section 6.3) waits in the input register, and stage 1 stays gated off until
+the pixel is released.
+
 4.3 Statistics (``tmo_stats``)
 ------------------------------
 
@@ -889,6 +894,19 @@ stays open until the cycle after the last response of every taken frame, so
 clearing ``ENABLE`` loses no response. An idle block, enabled with no
 descriptor, clocks only the root, the coarse gates, the SRAM clock pins and
 the always-on flip-flops.
+
+Stage 1 of ``tmo_pq`` takes no data while a first pixel is held at the input
+of the unit (section 6.3), so its gate is enabled only in a cycle in which a
+pixel enters (``enter``) and stays closed during the wait. The held pixel
+starts no table read. At every edge of the wait where the pipeline advances,
+``valid_1`` is loaded with 0, and it returns to 1 only at an edge where a pixel
+enters and the gate opens. Stage 2 passes the stage 1 registers on, and a
+stalled pixel reads its table word again, only while ``valid_1`` is 1, so
+outputs, table contents, frame counts and register reads do not depend on what
+the gate would have loaded during the wait. In the tables case the clock gate
+checks of the testbench count about 15,900 ``clk_core`` cycles of waiting in
+which a gate enabled by ``main_valid`` and ``advance`` alone would clock the
+stage.
 
 11.2 Power grid
 ---------------
