@@ -3,7 +3,7 @@
 # Scan shift mode constraints of the tmo block
 # ==============================================================================
 
-# Written by make handoff from constraints/tmo_shift.sdc and 6_final.odb, sha256 bc24bab2213d721c.
+# Written by make handoff from constraints/tmo_shift.sdc and 6_final.odb, sha256 ebf8289ff02e6321.
 # It needs no helper: the port delays are plain values, derived below.
 
 # Times in ps, capacitances in fF
