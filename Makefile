@@ -297,6 +297,21 @@ $(ECO_LAYOUT)/final.gds: $(ECO_RESULTS)/6_final.gds
 $(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.def flow/picture.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
+# Setup and hold of the gate enable before and after, at SS and FF
+ECO_TIMING := $(foreach layout,base eco,$(foreach corner,SS FF,$(ECO_LAYOUT)/path_$(layout)_$(corner).txt))
+eco_def     = $(if $(filter base,$(1)),$(LAYOUT)/final.def,$(ECO_LAYOUT)/final.def)
+
+.PHONY: eco-timing
+
+eco-timing: $(ECO_TIMING)
+	grep -H -E '^(enable input|.*slack)' $^
+
+$(ECO_LAYOUT)/path_%.txt: $(LAYOUT)/final.def $(ECO_LAYOUT)/final.def eco/path_timing.tcl constraints/tmo_func.sdc
+	LIBS="$(call corner_libs,$(lastword $(subst _, ,$*))) $(SRAM_LIBS)" CORNER=$(lastword $(subst _, ,$*)) \
+	  DEF=$(call eco_def,$(firstword $(subst _, ,$*))) SPEF=$(ECO_LAYOUT)/path_$*.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -no_splash -threads 4 -exit eco/path_timing.tcl > $@.log 2>&1
+	grep -v '^\[' $@.log > $@
+
 # The patched bench on the patched RTL, as CI runs it
 eco-bench: $(ECO_SOURCES)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO)/signoff-bench
