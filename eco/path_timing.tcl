@@ -29,7 +29,7 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 
 set enable [get_pins u_pq.u_stage_1_gate.u_icg/ENA]
-set driver [get_cells -of_objects [get_nets -of_objects $enable]]
+set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $enable] -filter "direction == output"]]
 
 puts "corner $::env(CORNER)"
 foreach pin [get_pins -of_objects $driver -filter "direction == input"] {
