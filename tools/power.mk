@@ -43,17 +43,30 @@ $(POWER_VIEWS)/tmo.v $(POWER_VIEWS)/tmo.def $(POWER_VIEWS)/tmo.spef &: $(POWER_D
 POWER_PERIOD_NS := 0.909
 POWER_BENCH     := $(addprefix $(TB_DIR)/,tmo_axi_memory.sv tmo_desc_source.sv tmo_reg_master.sv tmo_tb.sv)
 
-power_test_idle := idle
-power_test_half := halfload
-power_test_full := workload
-power_plusargs   = +test=$(power_test_$(1)) +case=workload +period_ns=$(POWER_PERIOD_NS)
+power_test_idle   := +test=idle +case=workload
+power_test_half   := +test=halfload +case=workload
+power_test_full   := +test=workload +case=workload
+power_test_tables := +test=tables +case=tables +next_case=matrix,booth_1,booth_2,booth_3,booth_4,booth_5
+power_test_wait   := $(power_test_tables)
+power_plusargs     = $(power_test_$(1)) +period_ns=$(POWER_PERIOD_NS)
+
+# The tables run prints no window, so it is taken whole, from the first step
+# after both resets to the end of the run that the simulator reports
+POWER_WHOLE_RUNS := tables
 
 $(POWER_DIR)/window/%.log: $(RTL) $(MACRO_MODELS) $(POWER_BENCH)
 	mkdir -p $(POWER_DIR)/window
 	test -f $(ICG_MODEL)
 	$(SIMULATE) $(RTL) $(MACRO_MODELS) -v $(ICG_MODEL) $(POWER_BENCH) --top tmo_tb \
-	  $(call power_plusargs,$*) > $@.new 2>&1
+	  $(call power_plusargs,$*) --status $@.status --status-ended > $@.new 2>&1
 	grep -q '^BENCH PASS' $@.new
+	if [[ " $(POWER_WHOLE_RUNS) " == *" $* "* ]]; then \
+	  if grep '^FIGURE power_' $@.new; then exit 1; fi; \
+	  start=$$(awk '/ ns: setup$$/ {print int($$1) + 1; exit}' $@.new); \
+	  end=$$(awk '/^finish / {print int(($$2 + 999) / 1000)}' $@.status); \
+	  test -n "$$start" -a -n "$$end"; \
+	  printf 'FIGURE power_%s_ns %s\n' start $$start end $$end >> $@.new; \
+	fi
 	mv $@.new $@
 
 power_figure = $$(awk '/^FIGURE power_$(2)_ns/ {print $$3}' $(POWER_DIR)/window/$(1).log)
