@@ -375,3 +375,60 @@ signoff:
 	wait $$checks || status=1; \
 	cat $(BUILD)/own_checks.log; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Power of the ECO
+# ------------------------------------------------------------------------------
+
+# Both layouts over the power runs, the tables run and the longest wait of a
+# first pixel at the PQ hold point in it. Both take the wait's window from the
+# patched gate checks, since the RTL change moves no cycle of the run.
+POWER_BASE_DB ?= $(FLOW_RESULTS)/6_final.odb
+POWER_ECO_DB  ?= $(ECO_RESULTS)/6_final.odb
+POWER_TABLE   := $(ECO)/power-table
+TABLE_RUNS    := tables wait full idle half
+ECO_WAIT_LOG  := $(ECO_GATES)/_test_tables_case_tables_next_case_matrix,booth_1,booth_2,booth_3,booth_4,booth_5.log
+
+.PHONY: power-eco-table
+
+$(ECO_WAIT_LOG): $(ECO_SOURCES)/design.json
+	$(MAKE) --no-print-directory eco-gate-checks
+
+$(POWER_DIR)/window/wait.log: $(ECO_WAIT_LOG)
+	mkdir -p $(POWER_DIR)/window
+	grep -q '^BENCH PASS' $<
+	sed -n 's/^FIGURE pq_wait_\(start\|end\)_ns /FIGURE power_\1_ns /p' $< > $@.new
+	test $$(grep -c '^FIGURE power_' $@.new) -eq 2
+	mv $@.new $@
+
+# Reports of one layout: table_reports LAYOUT DATABASE
+table_reports = $(foreach run,$(TABLE_RUNS),$(POWER_TABLE)/$(1)/$(notdir $(basename $(2)))/$(run).rpt)
+
+# A failed ratio check still writes the table
+power-eco-table: $(ECO_WAIT_LOG)
+	status=0; \
+	$(MAKE) --no-print-directory -j4 power $(call table_reports,base,$(POWER_BASE_DB)) \
+	  POWER_DB=$(POWER_BASE_DB) POWER_PARASITICS=extraction POWER_DIR=$(POWER_TABLE)/base || status=1; \
+	$(MAKE) --no-print-directory -j4 power $(call table_reports,eco,$(POWER_ECO_DB)) \
+	  RTL_DIR=$(ECO_SOURCES)/rtl TB_DIR=$(ECO_SOURCES)/tb \
+	  POWER_DB=$(POWER_ECO_DB) POWER_PARASITICS=extraction POWER_DIR=$(POWER_TABLE)/eco || status=1; \
+	awk -v runs='$(TABLE_RUNS)' ' \
+	  BEGIN {count = split(runs, names)} \
+	  FNR == 1 {file++; layout = file <= count ? "base" : "eco"; run = names[(file - 1) % count + 1]} \
+	  $$1 ~ /^(Sequential|Combinational|Clock)$$/ {power[layout, run, $$1] = $$5 * 1e3; power[layout, run] += $$5 * 1e3} \
+	  END { \
+	    printf "%-10s%9s%9s%9s%9s%9s%9s%9s\n", "Run (mW)", "Base", "Seq", "Clock", "ECO", "Seq", "Clock", "Change"; \
+	    for (i = 1; i <= count; i++) { \
+	      run = names[i]; \
+	      printf "%-10s%9.3f%9.3f%9.3f", run, power["base", run], power["base", run, "Sequential"], power["base", run, "Clock"]; \
+	      printf "%9.3f%9.3f%9.3f", power["eco", run], power["eco", run, "Sequential"], power["eco", run, "Clock"]; \
+	      printf "%8.1f%%\n", 100 * (power["eco", run] / power["base", run] - 1); \
+	    } \
+	    split("idle half", loads); \
+	    for (i = 1; i <= 2; i++) { \
+	      printf "%-10s%8.1f%%%18s%8.1f%%\n", loads[i] "/full", 100 * power["base", loads[i]] / power["base", "full"], "", \
+	        100 * power["eco", loads[i]] / power["eco", "full"]; \
+	    } \
+	  }' $(call table_reports,base,$(POWER_BASE_DB)) $(call table_reports,eco,$(POWER_ECO_DB)) \
+	  | tee $(POWER_TABLE)/table.txt; \
+	exit $$status
