@@ -16,3 +16,20 @@ tmo,setup_slack_ns,0.023926
 tmo,synth_cells,48496
 tmo,timed_endpoints,66501
 tmo,wire_length_um,298724
+tmo-eco,bench_cycles,24163
+tmo-eco,bench_pixels_per_kcycle,1000
+tmo-eco,bench_power_end_ns,31679
+tmo-eco,bench_power_start_ns,9715
+tmo-eco,cell_area_um2,9952.53
+tmo-eco,core_area_um2,23400.7
+tmo-eco,die_area_um2,24745.3
+tmo-eco,excepted_endpoints,5190
+tmo-eco,exceptions,20
+tmo-eco,hold_slack_ns,0.002568
+tmo-eco,max_delays_ns,5.909
+tmo-eco,period_ns,0.909
+tmo-eco,power_mw,77.9549
+tmo-eco,setup_slack_ns,0.023926
+tmo-eco,synth_cells,48326
+tmo-eco,timed_endpoints,66501
+tmo-eco,wire_length_um,298724
