@@ -16,14 +16,23 @@ instance needs its own AXI4 port on the NoC, its own descriptor source and
 interrupt line, and a slot on the register bus. The ports and protocols are
 given in the Zugspitze-TMO Interface, and the function, formats, registers,
 floorplan and supply grid in the Zugspitze-TMO Specification. Every figure
-below names the run that measured it.
+below names the run that measured it. The figures of run 018 hold for the
+shipped layout of release 1.2 as well, since its sign-off in run 020 gave the
+same slack, area, wire length, clock report, drop and power.
 
 2. Hand-off Views
 =================
 
-``make handoff`` builds the views below from the final layout. The LEF, the
-Liberty models and the SDC are also committed in ``handoff/``, so that the
-SoC can read them without building the block.
+``make handoff`` builds the views below from the final layout, which is the
+routed layout of release 1.1 with the stage 1 gate ECO of release 1.2
+applied. The LEF, the Liberty models and the SDC are also committed in
+``handoff/``, so that the SoC can read them without building the block.
+
+The ECO moves one input of a clock gate's enable inside ``tmo_pq`` and
+reroutes two internal nets. Nothing changed at the ports. The LEF, the three
+Liberty models and the two SDC files built from the ECO database were
+compared line by line with those of release 1.1, and they differ only in the
+database that their headers name (run 020).
 
 =============  ==============================================  ==========
 View           Content and origin                              Committed
@@ -71,7 +80,7 @@ Each model is written in a session of its own with only its corner's
 libraries read, so the fast view holds the fast corner's delays and hides no
 hold miss at the top. The clock to ``m_axi_arvalid`` arc, for example,
 starts at 406.0 ps at SS, 288.9 ps at TT and 222.3 ps at FF (first entry of
-its rise table in the views of run 019).
+its rise table in the views of runs 019 and 020).
 
 The SoC must merge the layouts of the SRAMs (``fakeram_256x64``,
 ``fakeram7_64x28``, ``fakeregfile_128x64``, ``fakeram7_256x32`` and
@@ -84,14 +93,15 @@ The run whose layout the committed views come from is given below.
 =====================  ======================================
 Item                   Value
 =====================  ======================================
-Run of the views       trial L5 of run 015, committed in
-                       c80a53d, rebuilt equal by run 018 from
-                       commit e13c0fc and by run 019, the
-                       release run of release 1.1 (0be1631)
-Final database         ``6_final.odb``, sha256 bc24bab2213d721c
+Run of the views       run 020 from commit 94b4c52, rebuilt
+                       equal by run 021, the release run of
+                       release 1.2 (389e4b4)
+Final database         ``6_final.odb`` of the ECO, sha256
+                       ebf8289ff02e6321, made from that of
+                       release 1.1, sha256 bc24bab2213d721c
 View check             all 612 ports within 3.7 ps at SS,
-                       3.3 ps at TT and 2.8 ps at FF (runs 018
-                       and 019)
+                       3.3 ps at TT and 2.8 ps at FF (runs 020
+                       and 021)
 =====================  ======================================
 
 3. Placement
