@@ -43,7 +43,7 @@ every figure again. The records are in `runs/`.
 | ECO: cells added, removed, resized, moved | none needed | 0, 0, 0, 0 | 020, 94b4c52 |
 | ECO: nets rerouted | the 2 nets whose pins change | 2 | 020, 94b4c52 |
 | ECO: frozen ports, pins, pin order, outline, clock tree, placement | unchanged from release 1.1 | 0 changes | 020, 94b4c52 |
-| ECO: standard-cell power of the wait, TT | lower than release 1.1 | 3.269 mW (3.329 before, -1.8%) | `make power-eco-table` on the databases of 020, 1dbffae |
+| ECO: standard-cell power of the wait, TT | no limit, given before and after | 3.269 mW (3.329 before, -1.8%) | `make power-eco-table` on the databases of 020, 1dbffae |
 | Block sign-off, both layouts | SIGNOFF PASS | SIGNOFF PASS under the release bars for `tmo` and `tmo-eco`, and every own check passed on both | 021, 389e4b4 |
 
 Power ratios are standard-cell power from gate-level activity of the bench
