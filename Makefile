@@ -11,6 +11,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 include flow/config.mk
 include tools/tools.mk
 
+# Core clock period of the speed grade in ps, which the constraints read
+CORE_PERIOD_PS ?= 909
+export CORE_PERIOD_PS
+
 RTL_DIR ?= rtl
 TB_DIR  ?= tb
 RTL     := $(sort $(wildcard $(RTL_DIR)/*.v))

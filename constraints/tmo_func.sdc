@@ -7,10 +7,21 @@
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# The functional core period in ps comes from the grade's make and sign-off
+# settings. The AXI4 budget is 65% of it, and the descriptor, interrupt and
+# functional scan budgets 45%, as each grade's specification rounds them.
+set core_period [expr {int($::env(CORE_PERIOD_PS))}]
+set budgets     [dict create 909 {590 410} 833 {542 375}]
+lassign [dict get $budgets $core_period] axi_budget side_budget
+
+# ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk_core -period 909  [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg  -period 5000 [get_ports clk_reg]
 
 set_clock_uncertainty -setup 27  [get_clocks clk_core]
@@ -91,15 +102,15 @@ set core_edge [at_mean_arrival clk_core]
 set reg_edge  [at_mean_arrival clk_reg]
 
 # AXI4 read and write
-set_input_delay  {*}$core_edge -max 590 [concat $axi_read_in $axi_write_in]
+set_input_delay  {*}$core_edge -max $axi_budget [concat $axi_read_in $axi_write_in]
 set_input_delay  {*}$core_edge -min 0   [concat $axi_read_in $axi_write_in]
-set_output_delay {*}$core_edge -max 590 [concat $axi_read_out $axi_write_out]
+set_output_delay {*}$core_edge -max $axi_budget [concat $axi_read_out $axi_write_out]
 set_output_delay {*}$core_edge -min 0   [concat $axi_read_out $axi_write_out]
 
 # Descriptor and interrupt
-set_input_delay  {*}$core_edge -max 410 $desc_in
+set_input_delay  {*}$core_edge -max $side_budget $desc_in
 set_input_delay  {*}$core_edge -min 0   $desc_in
-set_output_delay {*}$core_edge -max 410 [concat $desc_out $irq_out]
+set_output_delay {*}$core_edge -max $side_budget [concat $desc_out $irq_out]
 set_output_delay {*}$core_edge -min 0   [concat $desc_out $irq_out]
 
 # Register port
@@ -109,9 +120,9 @@ set_output_delay {*}$reg_edge -max 2500 $reg_out
 set_output_delay {*}$reg_edge -min 0    $reg_out
 
 # Scan ports, by the clock of each chain
-set_input_delay  {*}$core_edge -max 410 $scan_core_in
+set_input_delay  {*}$core_edge -max $side_budget $scan_core_in
 set_input_delay  {*}$core_edge -min 0   $scan_core_in
-set_output_delay {*}$core_edge -max 410 $scan_core_out
+set_output_delay {*}$core_edge -max $side_budget $scan_core_out
 set_output_delay {*}$core_edge -min 0   $scan_core_out
 set_input_delay  {*}$reg_edge  -max 2000 $scan_reg_in
 set_input_delay  {*}$reg_edge  -min 0    $scan_reg_in
@@ -124,11 +135,11 @@ set_output_delay {*}$reg_edge  -min 0    $scan_reg_out
 
 # The register request enters the core through a two-flop synchronizer, and the
 # handshake holds address and write data until it has crossed: one core period bounds them.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # Acknowledge and busy return through two-flop synchronizers, with the read data
 # held until the request falls: one core period bounds them too.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # The clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
@@ -142,7 +153,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # The core reset asserts at any time, clears its synchronizer at once and gates
 # the port handshakes, so it must reach them within one core period.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 
 # An asynchronous assertion has no hold relation to the core clock
 set_false_path -hold -from [get_ports rst_core_n]

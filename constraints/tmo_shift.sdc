@@ -7,6 +7,17 @@
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# The functional core period in ps comes from the grade's make and sign-off
+# settings. The AXI4 budget is 65% of it, and the descriptor, interrupt and
+# functional scan budgets 45%, as each grade's specification rounds them.
+set core_period [expr {int($::env(CORE_PERIOD_PS))}]
+set budgets     [dict create 909 {590 410} 833 {542 375}]
+lassign [dict get $budgets $core_period] axi_budget side_budget
+
+# ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
@@ -95,13 +106,13 @@ set_output_delay {*}$reg_edge  -max 2000 $scan_reg_out
 set_output_delay {*}$reg_edge  -min 0    $scan_reg_out
 
 # Functional ports keep their functional budgets
-set_input_delay  {*}$core_edge -max 590  [concat $axi_read_in $axi_write_in]
+set_input_delay  {*}$core_edge -max $axi_budget [concat $axi_read_in $axi_write_in]
 set_input_delay  {*}$core_edge -min 0    [concat $axi_read_in $axi_write_in]
-set_output_delay {*}$core_edge -max 590  [concat $axi_read_out $axi_write_out]
+set_output_delay {*}$core_edge -max $axi_budget [concat $axi_read_out $axi_write_out]
 set_output_delay {*}$core_edge -min 0    [concat $axi_read_out $axi_write_out]
-set_input_delay  {*}$core_edge -max 410  $desc_in
+set_input_delay  {*}$core_edge -max $side_budget $desc_in
 set_input_delay  {*}$core_edge -min 0    $desc_in
-set_output_delay {*}$core_edge -max 410  [concat $desc_out $irq_out]
+set_output_delay {*}$core_edge -max $side_budget [concat $desc_out $irq_out]
 set_output_delay {*}$core_edge -min 0    [concat $desc_out $irq_out]
 set_input_delay  {*}$reg_edge  -max 2500 $reg_in
 set_input_delay  {*}$reg_edge  -min 0    $reg_in
@@ -114,10 +125,10 @@ set_output_delay {*}$reg_edge  -min 0    $reg_out
 
 # Each chain stays within one clock. The functional crossings keep their bound of
 # one core period, since the synchronizers still sit between the domains.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # The same bound into the register domain
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # The clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]

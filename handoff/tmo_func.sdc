@@ -9,10 +9,21 @@
 # Times in ps, capacitances in fF
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# The functional core period in ps comes from the grade's make and sign-off
+# settings. The AXI4 budget is 65% of it, and the descriptor, interrupt and
+# functional scan budgets 45%, as each grade's specification rounds them.
+set core_period 909
+set axi_budget  590
+set side_budget 410
+
+# ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk_core -period 909  [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg  -period 5000 [get_ports clk_reg]
 
 set_clock_uncertainty -setup 27  [get_clocks clk_core]
@@ -147,11 +158,11 @@ set_output_delay -clock clk_reg  -min -50.5   $scan_reg_out
 
 # The register request enters the core through a two-flop synchronizer, and the
 # handshake holds address and write data until it has crossed: one core period bounds them.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # Acknowledge and busy return through two-flop synchronizers, with the read data
 # held until the request falls: one core period bounds them too.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # The clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
@@ -165,7 +176,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # The core reset asserts at any time, clears its synchronizer at once and gates
 # the port handshakes, so it must reach them within one core period.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 
 # An asynchronous assertion has no hold relation to the core clock
 set_false_path -hold -from [get_ports rst_core_n]

@@ -9,6 +9,17 @@
 # Times in ps, capacitances in fF
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# The functional core period in ps comes from the grade's make and sign-off
+# settings. The AXI4 budget is 65% of it, and the descriptor, interrupt and
+# functional scan budgets 45%, as each grade's specification rounds them.
+set core_period 909
+set axi_budget  590
+set side_budget 410
+
+# ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
@@ -137,10 +148,10 @@ set_output_delay -clock clk_reg  -min -50.5   $reg_out
 
 # Each chain stays within one clock. The functional crossings keep their bound of
 # one core period, since the synchronizers still sit between the domains.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # The same bound into the register domain
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # The clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]

@@ -68,11 +68,33 @@ set derivation [join [list \
   "#   Clock     Corner    Mean   Early    Late  Reference register" \
   {*}$rows] \n]
 
+# The grade's settings, such as the core period and the port budgets, are
+# worked out here and written as plain values
+set grade [interp create -safe]
+$grade eval [list array set env [array get ::env CORE_PERIOD_PS]]
+set values {}
+
 set lines {}
 set noted 0
 set last_uncertainty -1
 foreach line [split [string trimright $text] \n] {
   if {[regexp {^source\s+\S*sdc\.tcl} $line]} {
+    continue
+  }
+  if {[regexp {^(set\s+\w+\s+\[(expr|dict)\s|lassign\s)} $line]} {
+    set before [$grade eval {info vars}]
+    $grade eval $line
+    foreach name [$grade eval {info vars}] {
+      if {$name in $before} {
+        continue
+      }
+      set value [$grade eval [list set $name]]
+      if {[llength $value] != 1} {
+        continue
+      }
+      dict set values $name $value
+      lappend lines [format "set %-11s %s" $name $value]
+    }
     continue
   }
   if {[regexp {^set\s+\w+\s+\[at_mean_arrival} $line]} {
@@ -82,8 +104,11 @@ foreach line [split [string trimright $text] \n] {
     }
     continue
   }
-  if {[regexp {^(set_(input|output)_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+([-0-9.]+)\s+(.*)$} $line \
+  if {[regexp {^(set_(input|output)_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+([-0-9.]+|\$\w+)\s+(.*)$} $line \
         -> command direction variable side budget ports]} {
+    if {[string index $budget 0] eq "\$"} {
+      set budget [dict get $values [string range $budget 1 end]]
+    }
     set clock [dict get $clock_of $variable]
     if {$side eq "max"} {
       set latency [dict get $arrival $clock SS late]

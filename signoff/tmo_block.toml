@@ -1,19 +1,7 @@
 # ------------------------------------------------------------------------------
 # tmo_block.toml
-# Implementation settings of both tmo configurations
+# Implementation settings that both speed grades share
 # ------------------------------------------------------------------------------
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/tmo_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/tmo_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -69,45 +57,24 @@ load_ff = 5
 name   = "clk_*"
 driver = "BUFx8_ASAP7_75t_R"
 
-# Scan ports: the chains' end flops drive scan_out in func too
+# Scan ports: the chains' end flops drive scan_out in func too, within the
+# budgets of the grade's settings
 [[timing.port]]
-name     = "scan_in*"
-modes    = ["func"]
-input_ns = [0.0, 0.410]
-driver   = "BUFx2_ASAP7_75t_R"
+name   = "scan_in*"
+driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0.0, 0.410]
-load_ff   = 5
+name    = "scan_out*"
+load_ff = 5
 
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
 
-# Functional ports keep their budgets in shift
-[[timing.port]]
-name      = "m_axi_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.590]
-output_ns = [0.0, 0.590]
-
-[[timing.port]]
-name      = "desc_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.410]
-output_ns = [0.0, 0.410]
-
-[[timing.port]]
-name      = "irq_*"
-modes     = ["shift"]
-output_ns = [0.0, 0.410]
-
+# The register port keeps its budget in shift. The core-clock ports keep
+# theirs too, which the grade's settings give.
 [[timing.port]]
 name      = "reg_*"
 modes     = ["shift"]
