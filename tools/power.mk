@@ -39,8 +39,8 @@ $(POWER_VIEWS)/tmo.v $(POWER_VIEWS)/tmo.def $(POWER_VIEWS)/tmo.spef &: $(POWER_D
 
 # The bench prints each run's window when the run ends, so a short RTL run
 # gives it ahead of the gate-level run, which then stops at the window's end.
-# The SDC's clk_core period; clk_reg keeps the bench's 5 ns
-POWER_PERIOD_NS := 0.909
+# The grade's clk_core period; clk_reg keeps the bench's 5 ns
+POWER_PERIOD_NS := $(shell awk 'BEGIN {printf "%g", $(CORE_PERIOD_PS) / 1000}')
 POWER_BENCH     := $(addprefix $(TB_DIR)/,tmo_axi_memory.sv tmo_desc_source.sv tmo_reg_master.sv tmo_tb.sv)
 
 power_test_idle   := +test=idle +case=workload
