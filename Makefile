@@ -8,7 +8,10 @@ SHELL       := /bin/bash
 .DEFAULT_GOAL := all
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-include flow/config.mk
+
+# Layout settings of the speed grade, which synthesis reads too
+FLOW_CONFIG ?= flow/config.mk
+include $(FLOW_CONFIG)
 include tools/tools.mk
 
 # Core clock period of the speed grade in ps, which the constraints read
@@ -51,7 +54,7 @@ corner_libs = $(foreach vt,$(ASAP7_USE_VT),$(addprefix $(LIB_DIR)/asap7sc7p5t_, 
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: all synth floorplan place cts route final picture timing test bench ci ci-place check-placed equivalence \
+.PHONY: all synth floorplan place cts grt route final picture timing test bench ci ci-place check-placed equivalence \
         signoff-early check-floorplan clean clock-report signoff model-check
 
 all: place picture timing
@@ -64,6 +67,8 @@ place: $(LAYOUT)/placed.def
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
 route: $(FLOW_RESULTS)/5_route.odb
 
 final: $(LAYOUT)/final.def $(LAYOUT)/final.gds
@@ -74,7 +79,7 @@ timing: $(LAYOUT)/timing.txt
 
 # Continuous integration: the model, the reset check, the bench and its clock
 # gate checks, then the flow through global placement and its checks
-test: model-check xcheck bench gate-checks eco-bench eco-gate-checks ci
+test: model-check xcheck bench gate-checks eco-bench eco-gate-checks grade-bench ci
 
 model-check:
 	python3 model/check_model.py
@@ -85,13 +90,13 @@ ci-place: $(LAYOUT)/global.def
 
 clean:
 	rm -rf $(SYNTH) $(FLOW_WORK) $(LAYOUT) $(EQ) $(BUILD)/signoff-early $(BUILD)/handoff $(BUILD)/power $(BUILD)/scan \
-	  $(BUILD)/eco $(BUILD)/own_checks.log
+	  $(BUILD)/eco $(BUILD)/1g2 $(BUILD)/own_checks.log $(BUILD)/power-grades.txt
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
-$(NETLIST): $(RTL) constraints/tmo_func.sdc tools/synth.tcl flow/config.mk
+$(NETLIST): $(RTL) constraints/tmo_func.sdc tools/synth.tcl $(FLOW_CONFIG)
 	mkdir -p $(SYNTH)
 	$(SYNTHESIZE) $(RTL_DIR) constraints/tmo_func.sdc $@.new $(SYNTH)/stages $(SYNTH)/reports \
 	  2>&1 | tee $(SYNTH)/synth.log
@@ -104,10 +109,10 @@ $(NETLIST): $(RTL) constraints/tmo_func.sdc tools/synth.tcl flow/config.mk
 
 # The flow takes the netlist as given and never synthesizes again itself
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 $(ROUTER_SETTINGS) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=8 $(ROUTER_SETTINGS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_FILES := flow/config.mk flow/tmo_flow.sdc constraints/tmo_func.sdc flow/macros.tcl \
+FLOORPLAN_FILES := flow/config.mk $(FLOW_CONFIG) $(FLOW_EXTRA_FILES) flow/tmo_flow.sdc constraints/tmo_func.sdc flow/macros.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
 PLACE_FILES := flow/scan_stitch.tcl flow/write_global.tcl
 
@@ -176,6 +181,18 @@ $(LAYOUT)/timing.txt: $(FLOW_RESULTS)/3_place.odb flow/report_placed.tcl
 	mkdir -p $(LAYOUT)
 	DB=$< SDC=flow/tmo_flow.sdc $(ROUTER_RUN) flow/report_placed.tcl > $@
 	grep -E '^(worst slack|tns)' $@
+
+# Worst setup path of each path class, placed with ideal clocks and globally
+# routed with the tree
+class_db = $(FLOW_RESULTS)/$(if $(filter placement,$(1)),3_place.odb,5_1_grt.odb)
+
+$(LAYOUT)/classes_placement.txt: $(FLOW_RESULTS)/3_place.odb
+$(LAYOUT)/classes_grt.txt: $(FLOW_RESULTS)/5_1_grt.odb
+$(LAYOUT)/classes_%.txt: scripts/path_classes.tcl flow/tmo_flow.sdc
+	mkdir -p $(LAYOUT)
+	DB=$(call class_db,$*) STAGE=$* SDC=flow/tmo_flow.sdc $(ROUTER_RUN) scripts/path_classes.tcl > $@.log 2>&1
+	sed -n '/^class /,$$p' $@.log > $@
+	cat $@
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -356,9 +373,10 @@ eco-checks: $(ECO_SOURCES)/design.json
 	$(ECO_WAIT) || status=1; \
 	exit $$status
 
-# From a clean build to the GDS and the ECO on it, every sign-off check of both
-# layouts in both modes and at every corner, then the project's own checks,
-# which run beside sign-off. A failed sign-off still runs the checks.
+# From a clean build to the GDS, the ECO on it and the 1.2 GHz grade, every
+# sign-off check of the three layouts in both modes and at every corner, then
+# the project's own checks, which run beside sign-off, and the power and drop
+# of both grades. A failed sign-off still runs the checks.
 # RECORD=1 writes the run's figures to runs/signoff.csv, and RELEASE=1 holds
 # the run to the release bars.
 SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
@@ -367,17 +385,22 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) final $(LAYOUT)/final.png
 	$(MAKE) eco
+	$(MAKE) grade-final
 	$(MAKE) -j2 handoff
+	$(MAKE) grade-handoff
 	status=0; \
 	{ checks=0; \
 	  $(MAKE) -k -j4 $(filter-out check-handoff,$(OWN_CHECKS)) $(FINAL_CHECKS) || checks=1; \
 	  $(MAKE) eco-checks || checks=1; \
+	  $(MAKE) grade-checks || checks=1; \
 	  exit $$checks; } > $(BUILD)/own_checks.log 2>&1 & \
 	checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=$$?; \
 	signoff run $(ECO_CONFIG) --out $(ECO)/signoff $(SIGNOFF_FLAGS) || status=$$?; \
+	signoff run $(GRADE_CONFIG) --out $(GRADE)/signoff $(SIGNOFF_FLAGS) || status=$$?; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/own_checks.log; \
+	$(MAKE) power-grades || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -435,4 +458,112 @@ power-eco-table: $(ECO_WAIT_LOG)
 	    } \
 	  }' $(call table_reports,base,$(POWER_BASE_DB)) $(call table_reports,eco,$(POWER_ECO_DB)) \
 	  | tee $(POWER_TABLE)/table.txt; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Speed grade at 1.2 GHz
+# ------------------------------------------------------------------------------
+
+# The function of release 1.2, from a copy of its patched sources with the
+# grade's own patches, laid out in a build folder of its own on the outline
+# and pins of the 1.1 GHz grade
+GRADE         := $(BUILD)/1g2
+GRADE_SOURCES := $(GRADE)/src
+GRADE_PATCHES := $(sort $(wildcard grade_1g2/*.patch))
+GRADE_CONFIG  := signoff/tmo_1g2.toml
+GRADE_RESULTS := $(GRADE)/tmo/results/asap7/tmo/base
+GRADE_PERIOD  := 833
+
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) RTL_DIR=$(GRADE_SOURCES)/rtl TB_DIR=$(GRADE_SOURCES)/tb \
+  CORE_PERIOD_PS=$(GRADE_PERIOD) FLOW_CONFIG=grade_1g2/config.mk FLOW_EXTRA_FILES="grade_1g2/pins.tcl handoff/tmo.lef"
+
+.PHONY: grade-sources grade-place grade-grt grade-final grade-classes grade-handoff grade-bench \
+        grade-gate-checks grade-checks grade-pins power-grades
+
+grade-sources: $(GRADE_SOURCES)/design.json
+
+# The design file names the copies, the grade's period, and the period that
+# the bench runs the power runs at
+$(GRADE_SOURCES)/design.json: $(ECO_SOURCES)/design.json $(GRADE_PATCHES)
+	rm -rf $(GRADE_SOURCES) && mkdir -p $(GRADE_SOURCES)
+	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(GRADE_SOURCES)/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -d $(GRADE_SOURCES) -p1 --forward --no-backup-if-mismatch < $$patch; \
+	done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  move = lambda files: [f.replace(sys.argv[2] + "/", sys.argv[3] + "/", 1) for f in files]; \
+	  d["files"] = move(d["files"]); d["bench"]["files"] = move(d["bench"]["files"]); \
+	  period = int(sys.argv[4]) / 1000; \
+	  d["clocks"][0].update(period_ns=period, target_ns=period); \
+	  power = ("+test=workload ", "+test=halfload ", "+test=idle "); \
+	  d["bench"]["plusargs"] = [a + " +period_ns=%g" % period if a.startswith(power) else a for a in d["bench"]["plusargs"]]; \
+	  json.dump(d, open(sys.argv[3] + "/design.json", "w"), indent=4)' \
+	  $(ECO_SOURCES)/design.json $(ECO_SOURCES) $(GRADE_SOURCES) $(GRADE_PERIOD)
+	test "$$(python3 -c 'import json; print(json.load(open("$@"))["clocks"][0]["period_ns"])')" = 0.833
+
+grade-place: $(GRADE_SOURCES)/design.json
+	$(GRADE_MAKE) place picture timing
+
+grade-grt: $(GRADE_SOURCES)/design.json
+	$(GRADE_MAKE) grt
+
+grade-classes: $(GRADE_SOURCES)/design.json
+	$(GRADE_MAKE) $(GRADE)/layout/classes_placement.txt $(GRADE)/layout/classes_grt.txt
+
+grade-final: $(GRADE_SOURCES)/design.json
+	$(GRADE_MAKE) final $(GRADE)/layout/final.png
+
+# Hand-off views of the grade, built as those of release 1.2 are
+GRADE_HANDOFF := $(GRADE)/handoff
+GRADE_VIEWS   = HANDOFF=$(GRADE_HANDOFF) HANDOFF_DB=$(GRADE_RESULTS)/6_final.odb \
+  HANDOFF_GDS=$(GRADE_RESULTS)/6_final.gds
+
+grade-handoff: $(GRADE_SOURCES)/design.json
+	$(GRADE_MAKE) -j2 handoff $(GRADE_VIEWS)
+
+# The grade's abstract has every pin of release 1.2's, with the same shapes
+# on the same layers
+lef_pins = awk '/^  PIN / {pin = 1} pin; /^  END / {pin = 0}' $(1)
+
+grade-pins: handoff/tmo.lef
+	test -f $(GRADE_HANDOFF)/tmo.lef
+	diff <($(call lef_pins,handoff/tmo.lef)) <($(call lef_pins,$(GRADE_HANDOFF)/tmo.lef))
+	echo "grade pins: $$($(call lef_pins,handoff/tmo.lef) | grep -c '^  PIN ') pins equal to those of handoff/tmo.lef"
+
+# The grade's bench on its copy of the sources, as CI runs it
+grade-bench: $(GRADE_SOURCES)/design.json
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE)/signoff-bench
+
+# Clock gate checks of release 1.2's patched testbench on the grade's copy,
+# with no stage 1 edge in the wait for a table update
+GRADE_GATES := $(GRADE)/gates
+GRADE_WAIT   = $(subst $(ECO_GATES),$(GRADE_GATES),$(ECO_WAIT))
+
+grade-gate-checks: $(GRADE_SOURCES)/design.json
+	$(MAKE) --no-print-directory gate-checks RTL_DIR=$(GRADE_SOURCES)/rtl TB_DIR=$(GRADE_SOURCES)/tb GATES=$(GRADE_GATES)
+	$(GRADE_WAIT)
+
+# The project's own checks on the grade's layout, in its build folder
+GRADE_CHECKS = SCAN_DB=$(GRADE_RESULTS)/6_final.odb NETLIST_DEF=$(GRADE)/layout/final.def \
+  POWER_DB=$(GRADE_RESULTS)/6_final.odb POWER_PARASITICS=extraction $(GRADE_VIEWS)
+
+grade-checks: $(GRADE_SOURCES)/design.json
+	status=0; \
+	$(GRADE_MAKE) -k -j4 -o $(GRADE)/layout/final.def $(OWN_CHECKS) $(GRADE_CHECKS) || status=1; \
+	$(GRADE_WAIT) || status=1; \
+	$(MAKE) --no-print-directory grade-pins || status=1; \
+	exit $$status
+
+# Standard-cell power at TT of both grades over the three load runs, with
+# each grade's drop per rail from its sign-off run, held to the block's share
+# of the 3% that the specification gives each grade
+DROP_SHARE_1G1 := 2.70
+DROP_SHARE_1G2 := 2.67
+
+power-grades: $(GRADE_SOURCES)/design.json
+	status=0; \
+	$(MAKE) --no-print-directory -k -j4 power $(ECO_CHECKS) || status=1; \
+	$(GRADE_MAKE) -k -j4 power $(GRADE_CHECKS) || status=1; \
+	python3 scripts/power_grades.py 1g1 $(ECO)/power/6_final $(ECO)/signoff/ir $(DROP_SHARE_1G1) \
+	  1g2 $(GRADE)/power/6_final $(GRADE)/signoff/ir $(DROP_SHARE_1G2) | tee $(BUILD)/power-grades.txt || status=1; \
 	exit $$status

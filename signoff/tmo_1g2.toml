@@ -1,0 +1,30 @@
+# ------------------------------------------------------------------------------
+# tmo_1g2.toml
+# Sign-off configuration of the 1.2 GHz speed grade
+# ------------------------------------------------------------------------------
+
+# The function of release 1.2 laid out anew for 833 ps, from the copy of its
+# patched sources that make writes under $build/1g2/src
+include = ["signoff/tmo-1g2.limits.toml", "signoff/tmo_grade_1g2.toml", "signoff/tmo_block.toml"]
+name    = "tmo-1g2"
+design  = "$build/1g2/src/design.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/1g2/synth/tmo.v"
+def   = "$build/1g2/layout/final.def"
+gds   = "$build/1g2/layout/final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------------------
+
+# A drop-in for release 1.2: the SoC floorplan takes either grade's abstract
+# in the same place, so its ports, pin shapes and layers, pin order and outline
+# stay. Placement and clock tree are laid out anew for the shorter period.
+[frozen]
+start  = "$build/eco/layout/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.2 GHz grade drops into the place of release 1.2, whose final layout make rebuilds"
