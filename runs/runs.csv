@@ -22,3 +22,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 019,2026-12-24,0be1631,sign-off (release),23.9,0,2.6,0,0,9953,make signoff RELEASE=1 from a clean checkout: SIGNOFF PASS with 30 checks and the record of run 018 reproduced (same final database); every own check passed; release 1.1
 020,2026-12-24,94b4c52,ECO and sign-off,23.9,0,2.6,0,0,9953,stage 1 gate of tmo_pq enabled by enter on the routed database of release 1.1: 0 cells added and 2 nets rerouted; make signoff RECORD=1 from a clean checkout: SIGNOFF PASS for tmo and tmo-eco and every own check passed on both; wait edges 15903 to 0 and wait power -1.8%
 021,2026-12-24,389e4b4,sign-off (release),23.9,0,2.6,0,0,9953,make signoff RELEASE=1 from a clean checkout: SIGNOFF PASS for tmo and tmo-eco under the release bars with the record of run 020 reproduced (same databases); every own check passed on both; release 1.2
+022,2026-12-24,e47c0e0,placement and global route (1.2 GHz grade),7.6,0,,0,,14253,release 1.2's function at 833 ps on its floorplan and pins: placed -42.4 ps (OETF code) with the multipliers 5.6 and 19.6 ps short; after the tree and repair every path class met at global route; drop estimate VDD 2.88% against a share of 2.67%
