@@ -22,8 +22,11 @@ gds   = "$build/1g2/layout/final.gds"
 # ------------------------------------------------------------------------------
 
 # A drop-in for release 1.2: the SoC floorplan takes either grade's abstract
-# in the same place, so its ports, pin shapes and layers, pin order and outline
-# stay. Placement and clock tree are laid out anew for the shorter period.
+# in the same place. Placement and clock tree are laid out anew for the
+# shorter period. The check compares the list of ports, each pin's layer and
+# rectangle, each pin's neighbour along its edge, and the die area with the
+# final DEF of release 1.2. Supply pins are held by make grade-pins, which
+# compares every pin of both abstracts.
 [frozen]
 start  = "$build/eco/layout/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
