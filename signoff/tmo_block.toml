@@ -126,13 +126,12 @@ reason = "read-data hold, loaded before the acknowledge rises and held until the
 # Power run and supply feed
 # ------------------------------------------------------------------------------
 
-# Power over the frames of the workload, first descriptor to last frame done.
-# The chip's bumps land on the block's M9 straps. Each supply has a bump every
-# 50 um in both directions, VSS 25 um east of VDD, centred on the block. A
-# bump's 16 um pad feeds each strap of its net under it at three points, 6 um
-# apart. The points follow the floorplan's M9 straps.
+# Power over the frames of the grade's workload run, first descriptor to last
+# frame done. The chip's bumps land on the block's M9 straps. Each supply has
+# a bump every 50 um in both directions, VSS 25 um east of VDD, centred on the
+# block. A bump's 16 um pad feeds each strap of its net under it at three
+# points, 6 um apart. The points follow the floorplan's M9 straps.
 [power]
-workload = "test=workload,case=workload"
 from_ns  = "power_start_ns"
 to_ns    = "power_end_ns"
 sources.VDD = [

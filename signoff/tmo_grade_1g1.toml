@@ -50,3 +50,11 @@ output_ns = [0.0, 0.410]
 name      = "irq_*"
 modes     = ["shift"]
 output_ns = [0.0, 0.410]
+
+# ------------------------------------------------------------------------------
+# Power run
+# ------------------------------------------------------------------------------
+
+# The workload run of the bench at the grade's clock
+[power]
+workload = "test=workload,case=workload"

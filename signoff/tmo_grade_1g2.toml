@@ -50,3 +50,11 @@ output_ns = [0.0, 0.375]
 name      = "irq_*"
 modes     = ["shift"]
 output_ns = [0.0, 0.375]
+
+# ------------------------------------------------------------------------------
+# Power run
+# ------------------------------------------------------------------------------
+
+# The workload run of the bench at the grade's clock
+[power]
+workload = "test=workload,case=workload,period_ns=0.833"
