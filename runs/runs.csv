@@ -23,3 +23,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020,2026-12-24,94b4c52,ECO and sign-off,23.9,0,2.6,0,0,9953,stage 1 gate of tmo_pq enabled by enter on the routed database of release 1.1: 0 cells added and 2 nets rerouted; make signoff RECORD=1 from a clean checkout: SIGNOFF PASS for tmo and tmo-eco and every own check passed on both; wait edges 15903 to 0 and wait power -1.8%
 021,2026-12-24,389e4b4,sign-off (release),23.9,0,2.6,0,0,9953,make signoff RELEASE=1 from a clean checkout: SIGNOFF PASS for tmo and tmo-eco under the release bars with the record of run 020 reproduced (same databases); every own check passed on both; release 1.2
 022,2026-12-24,e47c0e0,placement and global route (1.2 GHz grade),7.6,0,,0,,14253,release 1.2's function at 833 ps on its floorplan and pins: placed -42.4 ps (OETF code) with the multipliers 5.6 and 19.6 ps short; after the tree and repair every path class met at global route; drop estimate VDD 2.88% against a share of 2.67%
+023,2026-12-25,4e91e68,detailed route and sign-off checks (1.2 GHz grade),14.0,0,0.8,0,0,,release 1.2's layout settings at 833 ps: slack clocks electrical frozen routing power and ir passed with --only; every own check passed (SLVT 8.2% idle 12.2% half 46.5% views within 2.5 ps); drop VDD 2.87% VSS 2.55% against a share of 2.67%
