@@ -475,7 +475,7 @@ GRADE_RESULTS := $(GRADE)/tmo/results/asap7/tmo/base
 GRADE_PERIOD  := 833
 
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) RTL_DIR=$(GRADE_SOURCES)/rtl TB_DIR=$(GRADE_SOURCES)/tb \
-  CORE_PERIOD_PS=$(GRADE_PERIOD) FLOW_CONFIG=grade_1g2/config.mk FLOW_EXTRA_FILES="grade_1g2/pins.tcl handoff/tmo.lef"
+  CORE_PERIOD_PS=$(GRADE_PERIOD) FLOW_CONFIG=grade_1g2/config.mk FLOW_EXTRA_FILES="grade_1g2/pins.tcl grade_1g2/pdn.tcl handoff/tmo.lef"
 
 .PHONY: grade-sources grade-place grade-grt grade-final grade-classes grade-handoff grade-bench \
         grade-gate-checks grade-checks grade-pins power-grades

@@ -23,3 +23,6 @@ export CORE_AREA        = 2 2 189.658 127.112
 export FOOTPRINT_TCL        = $(GRADE_DIR)/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(GRADE_DIR)/pins.tcl
 export DROP_IN_LEF          = $(abspath $(GRADE_DIR)/../handoff/tmo.lef)
+
+# The grid of release 1.2 with the PQ tables on a denser SRAM grid
+export PDN_TCL = $(GRADE_DIR)/pdn.tcl
