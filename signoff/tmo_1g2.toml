@@ -31,3 +31,20 @@ gds   = "$build/1g2/layout/final.gds"
 start  = "$build/eco/layout/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1.2 GHz grade drops into the place of release 1.2, whose final layout make rebuilds"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# make grade-handoff writes them from the grade's database into $build/1g2/handoff
+[[rebuilt]]
+committed = "handoff/1g2/tmo.lef"
+built     = "$build/1g2/handoff/tmo.lef"
+
+[[rebuilt]]
+committed = "handoff/1g2/tmo_*.lib"
+built     = "$build/1g2/handoff/tmo_*.lib"
+
+[[rebuilt]]
+committed = "handoff/1g2/tmo_*.sdc"
+built     = "$build/1g2/handoff/tmo_*.sdc"
