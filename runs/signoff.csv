@@ -16,6 +16,23 @@ tmo,setup_slack_ns,0.023926
 tmo,synth_cells,48496
 tmo,timed_endpoints,66501
 tmo,wire_length_um,298724
+tmo-1g2,bench_cycles,24163
+tmo-1g2,bench_pixels_per_kcycle,1000
+tmo-1g2,bench_power_end_ns,29843
+tmo-1g2,bench_power_start_ns,9715
+tmo-1g2,cell_area_um2,9931.63
+tmo-1g2,core_area_um2,23400.7
+tmo-1g2,die_area_um2,24745.3
+tmo-1g2,excepted_endpoints,5190
+tmo-1g2,exceptions,20
+tmo-1g2,hold_slack_ns,0.000174
+tmo-1g2,max_delays_ns,5.833
+tmo-1g2,period_ns,0.833
+tmo-1g2,power_mw,85.4541
+tmo-1g2,setup_slack_ns,0.019776
+tmo-1g2,synth_cells,48762
+tmo-1g2,timed_endpoints,66501
+tmo-1g2,wire_length_um,303760
 tmo-eco,bench_cycles,24163
 tmo-eco,bench_pixels_per_kcycle,1000
 tmo-eco,bench_power_end_ns,31679
