@@ -186,3 +186,82 @@ specified.
      - ``test=idle`` with the idle power ratio on the next routed layout
        (about 12.0% estimated from run 008), ``test=flat`` (L1),
        ``test=resets_core`` (``m_axi_bready`` after reset)
+
+3. Review of the 1.2 GHz Speed Grade
+====================================
+
+The plan of the 1.2 GHz speed grade was reviewed in the same way. The cases
+below are fixed in the Zugspitze-TMO Specification, section 13, or in the
+grade's sign-off settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A throughput bar of 990 pixels a kcycle gives 8,378,182 cycles of
+       pixel stream for a 3840 x 2160 frame and leaves out the curve build
+       between frames. With the build that is 143.1 frames a second at
+       1.2 GHz, short of 4K144.
+     - high
+     - The bar is locked at 997, from 8,294,400 pixels in the 8,333,333
+       cycles of a frame less the build's 8,192, with the descriptor and
+       first-segment overhead inside the margin.
+     - Frame budget (Specification, section 13.4) and the workload run of
+       the bench on the grade's RTL, ``pixels_per_kcycle`` 1000
+   * - S2
+     - The grade draws about 9% more (85.4 mW against 78.0 mW). The drop of
+       release 1.2 scaled to that load is 2.88% on VDD, over the block's
+       share, and the M8 and M9 supply pins are frozen by the drop-in, so
+       only straps up to M7 can change.
+     - high
+     - The drop is estimated at placement and given per rail against the
+       share re-derived at the grade's load, 2.67% for the block and 0.33%
+       for the SoC grid. The routed grade measured 2.87% on VDD at the PQ
+       tables (run 023), so the grade's grid crosses their M4 pins with
+       M5 straps twice as densely, below M8.
+     - Estimate in run 022, measurement in run 023, the grade's grid in
+       run 024, and ``make power-grades``, which fails where a rail of
+       either grade is over its share
+   * - S3
+     - The shared sign-off settings bound 1.1 GHz figures: SDCs at 909 ps,
+       port budgets of 590 and 410 ps in ``shift``, functional scan-port
+       budgets of 410 ps and ``set_max_delay 909`` on the crossings and
+       from ``rst_core_n``. The grade would be signed off against them.
+     - high
+     - The settings are split into those that both grades share and one
+       file of modes and period-derived budgets per grade. Every
+       period-derived figure of the SDCs comes from one period variable.
+       The port budgets are looked up by it, because 590 ps is 65% of
+       909 ps rounded down and 542 ps is 65% of 833 ps rounded up, and any
+       other period stops the SDC.
+     - Databases of release 1.1 (sha256 bc24bab2213d721c) and 1.2 (sha256
+       ebf8289ff02e6321) rebuilt unchanged after the split, the grade's port
+       budgets in the release 1.3 record run
+   * - S4
+     - The AXI and descriptor budgets stay at 65% and 45% of the period, so
+       the NoC must meet 542 and 375 ps. The path from ``rst_core_n``
+       through the port gate to ``m_axi_wvalid`` had 13.2 ps of slack in
+       319 ps at 1.1 GHz (run 003c) and would miss by 14.8 ps in 291 ps.
+     - high
+     - The budgets are stated as a requirement on the premium part's NoC.
+       The reset path must close in the 291 ps left inside the block. It
+       did so with no change of its own: +13.4 ps placed and +51.1 ps after
+       the tree, where the outputs count from the mean arrival (run 022).
+     - Path classes at placement and global route in run 022, setup of
+       every path at SS in sign-off in runs 023 and 024
+   * - S5
+     - The locked testbench instantiates ``tmo`` without parameters, so an
+       RTL change of the grade cannot be selected by a parameter, and a
+       change to the shared sources would alter release 1.2.
+     - medium
+     - RTL changes for the grade are patches applied to a copy of release
+       1.2's patched sources, with their own design file and an
+       equivalence check against that copy.
+     - Equivalence of the grade's netlist against the patched copy and the
+       bench on the copy, in the release 1.3 record run

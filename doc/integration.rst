@@ -166,7 +166,8 @@ edge and ``clk_reg`` on the south edge.
 
 The block was built against the external delays, drivers and loads below. The
 delays count from the clock edge of section 4 and hold in both modes, apart
-from the scan ports. Every minimum delay is 0.
+from the scan ports. Every minimum delay is 0. The figures are those of the
+1.1 GHz grade, and section 12 gives those of the 1.2 GHz grade.
 
 =========================================  ==========  ==========  ===================  =======
 Ports                                      Clock       Delay       Driver               Load
@@ -378,3 +379,73 @@ Scan chains and their lengths             Resets, if the SoC gives each
 ========================================  ==================================
 
 A reset of one instance has no effect on the other.
+
+12. Speed Grades
+================
+
+The block comes in two speed grades, the 1.1 GHz grade of release 1.2 and
+the 1.2 GHz grade (``tmo-1g2``). Both have the same function, register map,
+outline, signal pins and supply pins with their M8 and M9 straps, so either
+drops into the same place of the SoC floorplan with the same bump points
+(section 9), orientations (section 3), AXI attributes, resets and scan ports.
+The SoC picks a grade by the views that it reads. The standard part uses the
+views of release 1.2 and the premium part those of the 1.2 GHz grade. The
+grade is specified in the Zugspitze-TMO Specification, section 13.
+
+The views of each grade are given below.
+
+=====================  ============================  ============================
+View                   1.1 GHz grade                 1.2 GHz grade
+=====================  ============================  ============================
+LEF                    ``handoff/``, committed       ``handoff/1g2/``, committed
+Liberty, SS, TT, FF    ``handoff/``, committed       ``handoff/1g2/``, committed
+SDC, ``func`` and      ``handoff/``, committed       ``handoff/1g2/``, committed
+``shift``
+GDS, netlists, SPEF    built by make                 built by make from the
+                                                     grade's own layout
+=====================  ============================  ============================
+
+The grade's views are committed with its release. Its LEF has the outline,
+signal pins and supply pins of release 1.2, and only its obstructions may
+differ. ``make grade-pins`` compares every pin of the two abstracts, and all
+616 are equal (run 025). The clock insertion delays of section 4, the chain
+lengths of section 10 and the figures of run 018 belong to the 1.1 GHz
+layout. The grade's mean clock arrivals at its registers, read on its routed
+layout in run 025, are given below in ps. The scan chains keep their ports
+and lengths, since the chains are stitched by the same script.
+
+============  ======  ======  ======
+Clock         SS      TT      FF
+============  ======  ======  ======
+``clk_core``  241.8   179.7   145.8
+``clk_reg``   79.2    58.0    46.4
+============  ======  ======  ======
+
+What the premium part's NoC, clock and supply grid must meet is given below
+against the 1.1 GHz grade. Delays count from the mean clock arrival of
+section 4, and every minimum delay is 0.
+
+========================================  ====================  ====================
+Requirement                               1.1 GHz grade         1.2 GHz grade
+========================================  ====================  ====================
+``clk_core`` in ``func``                  909 ps                833 ps
+``m_axi_*`` input and output delay        590 ps                542 ps
+``desc_*`` and ``irq_frame_done``         410 ps                375 ps
+``scan_in[6:0]``, ``scan_out[6:0]`` in    410 ps                375 ps
+``func``
+Register port, scan ports in ``shift``    2.5 ns, 2.0 ns        2.5 ns, 2.0 ns
+``rst_core_n`` to its gating              909 ps                833 ps
+Supply load of the drop analysis          78.0 mW, 111 mA       85.4 mW, 122 mA
+                                          per rail              per rail
+SoC share of the static drop per rail     0.30% (2.1 mV)        0.33% (2.3 mV)
+========================================  ====================  ====================
+
+The NoC bridge of the premium part must therefore deliver its AXI inputs to
+the pins within 542 ps and take the outputs with 542 ps left for its own
+path, 48 ps less than at 1.1 GHz. Its ready signals may still be
+combinational within that delay. The picture manager and the interrupt
+controller must meet 375 ps. The grid's share grows with the load, since the
+SoC's path to the bumps carries 9% more current. It is the same resistance
+of about 19 mohm per rail from the supply to the bump points, so a grid that
+holds 2.1 mV for the 1.1 GHz grade holds 2.3 mV for the 1.2 GHz grade. The
+load is an estimate, derived in the Specification, section 13.5.

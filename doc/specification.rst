@@ -16,7 +16,8 @@ formatter of a video decoder. It reads losslessly compressed reference frames
 tone-maps them with a curve built from the previous frame, and writes SDR
 raster (BT.709, RGB 10:10:10:2) back over the same master. The block runs at
 one pixel per ``clk_core`` cycle at 1.1 GHz. Two instances serve the two
-display outputs of the SoC.
+display outputs of the SoC. A speed grade at 1.2 GHz with the same function,
+outline and pins is specified in section 13.
 
 The main figures are listed below. Cell and area figures are estimates until
 synthesis gives counts.
@@ -1118,8 +1119,237 @@ The workload run prints ``FIGURE pixels_per_kcycle N``. That is 1000 times
 the pixels of a frame's staging segments 1 to K-1 divided by the core cycles
 between the first write beat of segment 1 and the first write beat of segment
 K (the frame's last), and the lowest over the workload's frames. It must be at
-least 990. Other runs cover half load, idle, random AXI stalls, register
+least 990, and at least 997 in the 1.2 GHz grade (section 13.4). Other runs cover half load, idle, random AXI stalls, register
 traffic and table updates during frames, each reset alone and both together
 in mid-traffic and at their minimum lengths from random start states, and
 error responses. The design review table lists the run that covers each
 finding.
+
+13. Speed Grade at 1.2 GHz
+==========================
+
+13.1 Grade
+----------
+
+The 1.2 GHz speed grade (configuration ``tmo-1g2``) is a second layout of
+the block of release 1.2 with ``clk_core`` at 833 ps. It keeps the outline,
+signal pins and supply pins of release 1.2, so the SoC can place either grade
+in the same place. The grade is built from a copy of release 1.2's patched
+sources in a build folder of its own, and release 1.2 is not changed by it.
+What the two grades share and what differs is given below.
+
+============================================  ============================================
+Same in both grades                           Own to the 1.2 GHz grade
+============================================  ============================================
+Function and RTL of release 1.2, including    ``clk_core`` period of 833 ps and every
+the stage 1 gate ECO                          figure derived from it
+Testbench and reference model                 Port budgets of the ``clk_core`` ports
+Outline, 191.658 x 129.112 um                 Layout settings, with the outline and pins
+                                              fixed instead of sized from utilization
+Signal pins, supply pins and their M8 and     Cell mix (drive strengths and Vt share)
+M9 straps
+Eight SRAM macros                             Placement, clock tree, hold buffers and
+                                              chain order of its own layout
+Scan (eight chains, modes), clock gates       Load of the drop analysis and the block's
+                                              share of the drop (section 13.5)
+Register map and reset values                 M5 straps over the PQ tables, twice as
+                                              dense (section 13.5)
+============================================  ============================================
+
+The figures of the grade's layout (run 025) are given below against those
+of release 1.2 (run 020).
+
+==============================  ================  ================
+Figure                          1.1 GHz grade     1.2 GHz grade
+==============================  ================  ================
+Standard cells at synthesis     48,496            48,762
+SLVT share of cells             4.9%              8.0%
+Setup slack, SS (ps)            +23.9             +19.8
+Hold slack, FF (ps)             +2.6              +0.2
+==============================  ================  ================
+
+The Vt limit of the 1.1 GHz grade holds for the grade, with SLVT at most 28%
+of cells.
+
+13.2 RTL changes
+----------------
+
+The grade has no RTL change so far, and its RTL is that of release 1.2. The
+testbench instantiates ``tmo`` without parameters, so a variant cannot be
+selected by a parameter. Every RTL change of the grade must be a patch to the
+copy of release 1.2's patched sources, with a design file of its own, and
+the grade's netlist is proved equivalent to that patched copy.
+
+13.3 Clocks and port budgets
+----------------------------
+
+The grade is timed at SS, 0.63 V, 100 C with OCV, and for hold also at FF.
+Its clocks are given below.
+
+=============  ========  ========  ================  ===============
+Clock          Mode      Period    Setup             Hold
+                                   uncertainty       uncertainty
+=============  ========  ========  ================  ===============
+``clk_core``   func      833 ps    27 ps             8 ps
+``clk_reg``    func      5.0 ns    150 ps            8 ps
+both           shift     5.0 ns    as in func        8 ps
+=============  ========  ========  ================  ===============
+
+The ``clk_core`` port budgets keep the shares of the period that the 1.1 GHz
+grade has, rounded up to the next ps (541.45 and 374.85 ps). Every budget is
+an input and output delay counted from the mean clock arrival at the block's
+registers, and the ``clk_core`` ports keep their functional budgets in
+``shift``. The budgets are given below.
+
+==========================================  ========  =======  =============
+Ports                                       Budget    Share    1.1 GHz grade
+==========================================  ========  =======  =============
+``m_axi_*``                                 542 ps    65%      590 ps
+``desc_*``, ``irq_*``                       375 ps    45%      410 ps
+``scan_in[6:0]``, ``scan_out[6:0]``,        375 ps    45%      410 ps
+``func``
+``reg_*``                                   2.5 ns    n/a      2.5 ns
+Scan ports, ``shift``                       2.0 ns    n/a      2.0 ns
+==========================================  ========  =======  =============
+
+The register crossings in both directions and every path from
+``rst_core_n`` are bounded by one core period, 833 ps.
+
+The AXI ports leave 833 - 542 = 291 ps inside the block, against 319 ps at
+1.1 GHz. After the deductions of section 9.5 (27 ps of uncertainty, a 30 ps
+skew window, about 20 ps of OCV and about 20 ps of setup) about 190 ps remain
+for logic and wire, against about 220 ps. The descriptor and interrupt ports
+leave 458 ps, or about 360 ps after the same deductions. The path from
+``rst_core_n`` through the port reset gate to ``m_axi_wvalid`` had 13.2 ps of
+slack in its 319 ps at placement in run 003c, so at 291 ps it could have
+missed by 14.8 ps. In the grade's layout it has +13.4 ps placed and +51.1 ps
+after the tree, where the outputs count from the mean arrival (run 022),
+and it needed no change of its own.
+
+13.4 Frame budget at 4K144
+--------------------------
+
+The grade carries 3840 x 2160 pixels at 144 frames a second. The pixel stream
+of a frame must fit in the cycles of the frame together with the curve build
+that holds the next frame at ``tmo_stats`` (section 2.3) and the descriptor
+and first-segment overhead. The overhead is counted as if it did not overlap
+the previous frame, although a queued descriptor lets the front end read
+ahead. The budget is given below.
+
+====================================================  ==============  ==========
+Item                                                  Cycles          Origin
+====================================================  ==============  ==========
+Cycles of a frame at 1.2 GHz and 144 Hz               8,333,333
+Curve build between frames, at most (section 4.4)     8,192
+Left for the pixels                                   8,325,141
+Pixels of a frame                                     8,294,400
+Rate needed, pixels per 1000 cycles                   996.3           bar 997
+Pixel stream at 997 per 1000 cycles                   8,319,358
+Left for the descriptor and first segment             5,783
+Descriptor to first pixel at a read latency of 200    about 480       section 2.2
+First pixel to first write burst                      about 1,050     section 2.2
+Margin                                                about 4,250
+====================================================  ==============  ==========
+
+The throughput bar of the grade is therefore 997 pixels per 1000 cycles,
+measured as the bench's ``pixels_per_kcycle`` (section 12.2). The 990 of the
+1.1 GHz grade would give 8,378,182 cycles of pixel stream and, with the
+build, 143.1 frames a second at 1.2 GHz.
+
+The workload run of the bench on the grade's RTL was made once, with the
+grade's sources, the SRAM models, the kit's clock-gate model and the bench
+files of the grade's design file, and the arguments ``+test=workload
++case=workload +period_ns=0.833``. It passed. The bench prints the lowest
+``pixels_per_kcycle`` over the frames, the cycles from the moment the first
+descriptor is offered to the write response of the last frame, and the window
+of the power analysis. It prints neither the build gap nor the descriptor and
+first-segment overhead, which are taken from sections 2.2 and 9.6. The
+figures of the run are given below.
+
+=====================================  ================  ==========
+Figure                                 Value             Origin
+=====================================  ================  ==========
+Frames                                 3 x 512x8         case
+Read latency                           200 cycles        case
+``pixels_per_kcycle``, lowest frame    1000              measured
+``cycles``, first descriptor offered   24,163            measured
+to the last write response
+Power window                           9,715 to          measured
+                                       29,843 ns
+Pixels of the run                      12,288            derived
+Cycles beyond one a pixel              11,875            derived
+=====================================  ================  ==========
+
+The cycle figures equal those of release 1.2's sign-off record (run 020), as
+expected for the same RTL, and only the end of the window in ns follows the
+period. The 11,875
+cycles beyond one a pixel hold two curve builds and the start and end of the
+run together. They are less than the 38,933 cycles that a 4K144 frame leaves
+beyond one cycle a pixel.
+
+13.5 Static drop share
+----------------------
+
+The limit of 3% per rail (21 mV) is shared with the SoC as in section 11.2.
+At 1.1 GHz the block takes 2.7% and leaves 0.3% (2.1 mV) to the SoC grid at
+the load of the sign-off analysis, 78.0 mW in run 020. That load is 10.3 mW
+of standard cells, 27.7 mW of the SRAMs' own power in the kit's views and
+40 mW that the analysis adds at 5 mW per SRAM.
+
+At 1.2 GHz the analysis adds 5.5 mW per SRAM, the 5 mW scaled with the clock.
+The SRAMs' own power in the views is the energy of their clock pins, which
+take the ungated clock, and 0.13 mW of leakage per macro, so all but the
+leakage is scaled with the clock. Standard-cell power is scaled by 1.2/1.1.
+The SoC grid's drop grows with the current that it carries, and the block's
+share is what is left of 21 mV. The table gives the arithmetic. The figures
+are estimates, since the SRAM power rests on typical-only views.
+
+==============================  ==================  ==================  ==================
+Item                            1.1 GHz grade       Scaling             1.2 GHz grade
+                                (run 020)
+==============================  ==================  ==================  ==================
+Standard cells                  10.30 mW            x 1.2/1.1           11.24 mW
+SRAMs' own power, clock pins    26.67 mW            x 1.2/1.1           29.09 mW
+SRAMs' own power, leakage       1.03 mW             none                1.03 mW
+Added SRAM load                 8 x 5 = 40.00 mW    8 x 5.5             44.00 mW
+Whole load                      78.00 mW            x 1.094             85.36 mW
+Current per rail at 0.7 V       111.4 mA            x 1.094             121.9 mA
+SoC grid's share                2.10 mV (0.30%)     x 1.094             2.30 mV (0.33%)
+Block's share                   18.90 mV (2.70%)    21 mV less the      18.70 mV (2.67%)
+                                                    grid's share
+==============================  ==================  ==================  ==================
+
+As a first estimate, the drop that release 1.2 measured in run 020 is scaled
+with the whole load, taking the distribution of the load as unchanged. The
+estimate is given per rail below.
+
+=====  ================  ==================  ================  ==========
+Rail   Run 020           Scaled to           Block's share     Margin
+                         85.36 mW
+=====  ================  ==================  ================  ==========
+VDD    2.63% (18.4 mV)   2.88% (20.1 mV)     2.67% (18.7 mV)   -1.4 mV
+VSS    2.33% (16.3 mV)   2.55% (17.8 mV)     2.67% (18.7 mV)   +0.9 mV
+=====  ================  ==================  ================  ==========
+
+On VDD the estimate exceeds the share by 1.4 mV. The worst point of the
+release is the pins of ``u_pq_lut0``, where M8 and M9 carry about 8.6 mV of
+the drop and the straps up to M7 about 6.7 mV by the estimate of section
+11.2. The M8 and M9 straps are fixed by the supply pins of the drop-in, so
+the 1.4 mV must come from the straps up to M7. The routed grade measured
+2.87% on VDD and 2.55% on VSS (run 023), with the PQ tables' supply pins
+20.1 mV down and no standard cell more than 10 mV.
+
+The grade's grid therefore crosses the M4 supply pins of the three PQ tables
+with M5 straps every 0.54 um, twice as often as over the other SRAMs, which
+doubles the M4 to M5 and M5 to M6 cuts over them. The rest of the grid is
+that of section 11.2. The drop is then given below against the share.
+
+=====  =================  ================  ==========
+Rail   Drop (run 024)     Block's share     Margin
+=====  =================  ================  ==========
+VDD    2.61% (18.3 mV)    2.67% (18.7 mV)   +0.4 mV
+VSS    2.35% (16.4 mV)    2.67% (18.7 mV)   +2.3 mV
+=====  =================  ================  ==========
+
+``make power-grades`` holds each rail of each grade to its share, 2.70% for
+the 1.1 GHz grade and 2.67% for the 1.2 GHz grade.

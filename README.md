@@ -5,52 +5,55 @@ set-top video decoder. It reads the decoder's losslessly compressed reference
 frames (10-bit PQ, BT.2020, 4:2:0, 8x4 tiles) over one 128-bit AXI4 master,
 tone-maps them with a curve built from the previous frame's histogram, and
 writes SDR raster (BT.709, RGB 10:10:10:2) back over the same master at one
-pixel per cycle of a 1.1 GHz core clock. It is one flat ASAP7 block with eight
-SRAM macros, and the SoC places two instances of it, one per display output.
+pixel per cycle of the core clock. It is one flat ASAP7 block with eight SRAM
+macros, and the SoC places two instances of it, one per display output. It
+comes in two speed grades with the same function, outline and pins: 1.1 GHz
+for 4K120, and 1.2 GHz (`tmo-1g2`) for the premium part's 4K144 panels.
 
-![Routed tmo block with the stage 1 gate ECO, run 020](runs/020-final-layout.png)
+![Routed tmo block, 1.2 GHz grade, run 025](runs/025-grade-layout.png)
 
 ## Targets and results
 
 The table gives each target of the statement of work against its measured
-figure on the shipped layout, which is the routed layout of release 1.1 with
-the stage 1 gate ECO applied. The figures come from run 020, `make signoff
-RECORD=1` from a clean checkout of commit 94b4c52, which rebuilt the block
-from the RTL to the GDS, applied the ECO, built the hand-off views from it,
-signed off both layouts (configurations `tmo` and `tmo-eco`) and ran the
-project's own checks on both. Run 021, `make signoff RELEASE=1` from a clean
-checkout of commit 389e4b4, rebuilt the same databases (sha256
-bc24bab2213d721c for release 1.1 and ebf8289ff02e6321 for the ECO) and gave
-every figure again. The records are in `runs/`.
+figure on the shipped layout of each grade. The 1.1 GHz grade is the routed
+layout of release 1.1 with the stage 1 gate ECO applied, and its figures come
+from run 020, `make signoff RECORD=1` from a clean checkout of commit 94b4c52.
+The 1.2 GHz grade is a second layout of the same function, and its figures
+come from run 025, `make signoff RECORD=1` from a clean checkout of commit
+5d713c4, which rebuilt all three layouts from the RTL to the GDS, signed off
+`tmo`, `tmo-eco` and `tmo-1g2` and ran the project's own checks on all
+three. A cell that names another run takes its figure from that run. The
+records are in `runs/`.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit, 1.1 GHz / 1.2 GHz | 1.1 GHz grade (run 020, 94b4c52) | 1.2 GHz grade (run 025, 5d713c4) |
 | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C, 5% OCV, 909 ps, both modes | slack at least 0 | +23.9 ps | 020, 94b4c52 |
-| Hold at FF, both modes | slack at least 0 | +2.6 ps | 020, 94b4c52 |
-| Throughput, workload run of the bench | at least 990 pixels per 1000 cycles | 1000 | 020, 94b4c52 |
-| Standard cells | about 50,000 | 48,496 at synthesis (3 lanes) | 020, 94b4c52 |
-| Outline | 3:2 at 54% starting utilization, die at most 24,760 um2 | die 191.7 x 129.1 um (24,745 um2), core 187.6 x 124.7 um, 61.8% after repair | 020, 94b4c52 |
-| SLVT share | at most 28% of cells | 4.9% | 020, 94b4c52 |
-| Flip-flops behind clock gates | at least 90% | 98.7% | 020, 94b4c52 |
-| Clock-path transition at SS | at most 80 ps (specification, section 9.8) | 67.3 ps, at every pin of the tree in both modes | 020, 94b4c52 |
-| Port registers against the mean clock arrival | within 30 ps | 17.5 ps at SS | 020, 94b4c52 |
-| Static IR drop | at most 3% per rail | 2.63% VDD, 2.33% VSS | 020, 94b4c52 |
-| Idle power, TT | at most 15% of full load | 12.6% (1.33 of 10.53 mW) | 020, 94b4c52 |
-| Half-load power, TT | at most 60% of full load | 46.9% (4.93 of 10.53 mW) | 020, 94b4c52 |
-| Router and DRC markers, LVS | none | 0, 0, LVS pass | 020, 94b4c52 |
-| Hand-off views against the flat block | within 10 ps at every port | all 612 ports within 3.7 ps at SS, 3.3 ps at TT, 2.8 ps at FF | 020, 94b4c52 |
-| ECO: stage 1 edges of `tmo_pq` in the wait for a table update, tables run | 0 | 0 in 15,903 cycles of waiting (15,903 before) | 020, 94b4c52 |
-| ECO: cells added, removed, resized, moved | none needed | 0, 0, 0, 0 | 020, 94b4c52 |
-| ECO: nets rerouted | the 2 nets whose pins change | 2 | 020, 94b4c52 |
-| ECO: frozen ports, pins, pin order, outline, clock tree, placement | unchanged from release 1.1 | 0 changes | 020, 94b4c52 |
-| ECO: standard-cell power of the wait, TT | no limit, given before and after | 3.269 mW (3.329 before, -1.8%) | `make power-eco-table` on the databases of 020, 1dbffae |
-| Block sign-off, both layouts | SIGNOFF PASS | SIGNOFF PASS under the release bars for `tmo` and `tmo-eco`, and every own check passed on both | 021, 389e4b4 |
+| Setup at SS 0.63 V 100 C, 5% OCV, both modes | slack at least 0 at 909 / 833 ps | +23.9 ps | +19.8 ps |
+| Hold at FF, both modes | slack at least 0 | +2.6 ps | +0.2 ps |
+| Throughput, workload run of the bench | at least 990 / 997 pixels per 1000 cycles | 1000 | 1000 |
+| Standard cells | about 50,000 | 48,496 at synthesis (3 lanes) | 48,762 at synthesis |
+| Outline | 3:2 at 54% starting utilization, die at most 24,760 um2 | die 191.7 x 129.1 um (24,745 um2), 61.8% after repair | the same die, core and pins, 61.7% after repair |
+| SLVT share | at most 28% of cells | 4.9% | 8.0% |
+| Flip-flops behind clock gates | at least 90% | 98.7% | 98.7% |
+| Clock-path transition at SS | at most 80 ps (specification, section 9.8) | 67.3 ps, at every pin of the tree in both modes | 60.2 ps, at every pin of the tree in both modes |
+| Port registers against the mean clock arrival | within 30 ps | 17.5 ps at SS | 8.3 ps at SS |
+| Static IR drop, per rail | at most 3%, and the block's share: 2.70% / 2.67% | 2.63% VDD, 2.33% VSS | 2.61% VDD, 2.35% VSS |
+| Idle power, TT | at most 15% of full load | 12.6% (1.33 of 10.53 mW) | 12.6% (1.45 of 11.49 mW) |
+| Half-load power, TT | at most 60% of full load | 46.9% (4.93 of 10.53 mW) | 46.9% (5.39 of 11.49 mW) |
+| Router and DRC markers, LVS | none | 0, 0, LVS pass | 0, 0, LVS pass |
+| Hand-off views against the flat block | within 10 ps at every port | all 612 ports within 3.7 ps at SS, 3.3 ps at TT, 2.8 ps at FF | all 612 ports within 2.4 ps at SS, 2.6 ps at TT, 2.2 ps at FF |
+| Drop-in: ports, pins, pin order, outline of release 1.2 | unchanged | | 0 changes; all 616 pins of the abstract equal, supply pins included |
+| Frame budget at 4K144 (specification, section 13.4) | 8,294,400 pixels, the build and the first segment in 8,333,333 cycles | | about 4,250 cycles to spare at 997 |
+| ECO: stage 1 edges of `tmo_pq` in the wait for a table update, tables run | 0 | 0 in 15,903 cycles of waiting (15,903 before) | 0 in 15,903 cycles of waiting |
+| ECO: cells added, removed, resized, moved; nets rerouted | none needed; the 2 nets whose pins change | 0, 0, 0, 0; 2 | (laid out anew) |
+| ECO: standard-cell power of the wait, TT | no limit, given before and after | 3.269 mW (3.329 before, -1.8%; `make power-eco-table` on the databases of 020, 1dbffae) | |
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars for `tmo` and `tmo-eco` (run 021, 389e4b4), and in run 025 | SIGNOFF PASS for `tmo-1g2` (29 passed), and every own check passed |
 
 Power ratios are standard-cell power from gate-level activity of the bench
-runs on the routed netlist with extracted parasitics. SRAM power rests on
-typical-only views and 5 mW per macro, so it is an estimate. The power of the
-wait comes from `make power-eco-table` on databases equal to those of run
-020, made at commit 1dbffae.
+runs on the routed netlist with extracted parasitics, each grade at its own
+clock. SRAM power rests on typical-only views and 5 mW per macro (5.5 mW at
+1.2 GHz), so it and the drop are estimates. The block's share of the drop is
+what the SoC grid leaves of 3% at each grade's load (specification, section
+13.5), and `make power-grades` holds both grades to it.
 
 ## Status
 
@@ -58,45 +61,59 @@ Release 1.2 is commit 389e4b4 (run 021). It ships the block of release 1.1
 with one functional ECO: the stage 1 clock gate of `tmo_pq` is enabled by
 `enter`, so it stays closed while a first pixel waits for a table update or
 a register access. The RTL and the layout scripts of release 1.1 are
-unchanged, and `make` still rebuilds its final database. The ECO is the
-patch `eco/stage_1_gate.patch`, which `make` applies to copies of `rtl/` and
-`tb/`, and the script `eco/stage_1_gate.tcl` on the routed database. It moves
-one input of the gate's enable OR to the existing `enter` net and reroutes
-two nets (run 020). The release run, `make signoff RELEASE=1` from a clean
-checkout of commit 389e4b4 with an empty build folder, gave SIGNOFF PASS for
-both configurations with no open item allowed, found every figure of the
-record of run 020 again, and passed every own check on both layouts (run
-021). `signoff/pending` is empty, and no sign-off item is open. The README
-of commit 389e4b4 was written before that run and still names release 1.1.
-
+unchanged, and `make` still rebuilds its final database (sha256
+bc24bab2213d721c) and the ECO's (ebf8289ff02e6321). The ECO is the patch
+`eco/stage_1_gate.patch`, which `make` applies to copies of `rtl/` and `tb/`,
+and the script `eco/stage_1_gate.tcl` on the routed database (run 020).
 Release 1.1 is commit 0be1631 (run 019), and release 1.0 is commit 667ca94
 (run 014).
 
-Since release 1.1 one item was closed. The stage 1 gate of `tmo_pq` stayed
-open while a frame waited for a table update, and clocked a stage that takes
-no data for 15,903 cycles of the tables run. It is now closed in the wait,
-and the clock gate checks fail where it opens (run 020).
+Release 1.3 adds the 1.2 GHz speed grade. It is the function of release
+1.2, built from a copy of its patched sources in `build/1g2`, with no RTL
+change of its own, and laid out at 833 ps on release 1.2's die, core and
+pins (`grade_1g2/`). The constraints take every period-derived figure from
+one period variable, and the sign-off settings are split into those that both
+grades share and one file per grade, with both databases of release 1.2
+rebuilt unchanged (commit 2a262f9). With the layout settings of release 1.2
+every path class met timing after the tree's repair (run 022), and the routed
+grade passed every timing check, but its VDD drop was 2.87%, over the block's
+share of 2.67% (run 023). A grid of its own over the three PQ tables, with
+M5 straps twice as dense, brought VDD to 2.61% (run 024). The record run, `make signoff
+RECORD=1` from a clean checkout of commit 5d713c4, gave SIGNOFF PASS for all
+three configurations, passed every own check on all three layouts, rebuilt
+release 1.2's databases with the same sha256, and held both grades' drops to
+their shares (run 025). The release run of release 1.3 has not been made at
+the commit of this README.
+
+`signoff/pending` is empty, and no sign-off item is open.
 
 What the checks leave out, and the weaknesses that are known, are listed
 below.
 
 - The DRC deck of the sign-off ran on 52 of the die's 260 windows.
 - Timing and power through the SRAMs rest on typical-only views, and the
-  drop on an assumed bump map (a bump every 50 um on each net). The block
-  takes 2.7% of the 3% drop limit and measured 2.63%.
+  drop on an assumed bump map (a bump every 50 um on each net). The
+  1.2 GHz grade's VDD drop is within its share by 0.4 mV, at the PQ tables.
+- Hold slack at FF is +2.6 ps in the 1.1 GHz grade and +0.2 ps in the
+  1.2 GHz grade, on input ports whose minimum input delay is 0. The flow
+  repairs hold with 5 ps of margin on its own estimate, which sign-off's
+  extraction reads lower on those paths (run 024).
 - Mutants 21, 92 and 95 survive in the sign-off count. The clock gate checks
   fail all three, but only in copies of the RTL made by hand (run 012).
   Mutant 21 shows at the ports from one random start state (seed 6 of the
   core reset run), which the bench does not use (run 017).
-- Of the 894 hold buffers, 738 delay input ports, whose minimum input delay
-  is 0 by the specification. Thirty-six sit on register paths between two
-  clock gates, which the tree does not put on shared branches (run 015).
-- Hold slack at FF is +2.6 ps.
+- Of the 894 hold buffers of the 1.1 GHz grade, 738 delay input ports, whose
+  minimum input delay is 0 by the specification. Thirty-six sit on register
+  paths between two clock gates, which the tree does not put on shared
+  branches (run 015). The 1.2 GHz grade's buffers were not sorted so.
 - The extended clock gate check was seen to fail on the unpatched RTL once,
   in a run made by hand (run 020). `make` does not repeat that run.
 - The hand-off timing models were written with the router's joint-input
   setting off, which was compared with the flat block but not with the
   cells' own behaviour.
+- The frame budget at 4K144 takes the descriptor and first-segment overhead
+  from the specification, since the bench prints neither it nor the build
+  gap. The bench measures 1000 pixels per 1000 cycles on short frames.
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register behaviour is in [doc/interface.rst](doc/interface.rst), the
@@ -114,8 +131,8 @@ It runs the model's self-check, the four-state check after reset, the
 sign-off command on the lock, the design description, the bench (twelve runs
 against the reference model's cases), coverage and the mutants, the clock
 gate checks over every bench run, the ECO's patch with the bench and the
-clock gate checks on the patched copy, then the flow through global placement with
-its checks: unconstrained endpoints, constraints that match nothing, macro
+clock gate checks on the patched copy, the lock, design and bench of the
+1.2 GHz grade, then the flow through global placement with its checks: unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, equivalence of the placed netlist with the RTL,
 the early sign-off of constraints and taps, and the floorplan and scan
 targets.
@@ -124,12 +141,18 @@ targets.
 `make eco` applies the ECO to the final layout and writes its database, DEF,
 GDS, netlist and picture under `build/eco/`, with the patched RTL
 synthesized alone as the reference of its equivalence check.
+`make grade-final` builds the 1.2 GHz grade to the GDS in `build/1g2/`,
+`make grade-place` and `make grade-classes` stop at placement and give the
+worst path of each path class, and `make grade-handoff` writes its views.
 `make signoff` rebuilds the block from a clean build to the GDS, applies the
-ECO, builds the hand-off views from it, and runs the whole sign-off of both
-layouts (`signoff/tmo.toml` and `signoff/tmo_eco.toml`) beside the project's
-own checks on both: the clock report, the four-state check, the clock gate
+ECO, builds the 1.2 GHz grade and the hand-off views of both grades, and
+runs the whole sign-off of the three layouts (`signoff/tmo.toml`,
+`signoff/tmo_eco.toml` and `signoff/tmo_1g2.toml`) beside the project's own
+checks on all three: the clock report, the four-state check, the clock gate
 checks, the scan flush, the gated flip-flop and SLVT shares, the power ratios
-and the check of the hand-off views. `RECORD=1` writes the run's figures to
+and the check of the hand-off views, and for the grade the comparison of its
+abstract's pins with release 1.2's. It ends with `make power-grades`, the
+power table of both grades with each drop per rail held to its share. `RECORD=1` writes the run's figures to
 `runs/signoff.csv`, and `RELEASE=1` holds the run to the release bars. `make
 handoff` alone builds the views of the ECO layout into `build/handoff/`, `make
 power` the three power results, `make power-eco-table` the power of both
@@ -148,11 +171,14 @@ Required tools:
 
 ## Hand-off
 
-`make handoff` writes, from the ECO layout, the GDS, the LEF abstract, the Liberty timing model at
-SS, TT and FF, the routed netlist with and without physical cells, the SPEF of
-each corner and the SDC of both modes with plain port delays. The LEF,
-Liberty and SDC are committed in `handoff/`, and the rebuilt check of
-`signoff/tmo_eco.toml` holds them equal to the views of each run. The GDS, netlists and SPEF are
+`make handoff` writes, from the ECO layout, the GDS, the LEF abstract, the
+Liberty timing model at SS, TT and FF, the routed netlist with and without
+physical cells, the SPEF of each corner and the SDC of both modes with plain
+port delays. The LEF, Liberty and SDC are committed in `handoff/`, and the
+rebuilt check of `signoff/tmo_eco.toml` holds them equal to the views of each
+run. `make grade-handoff` writes the same views of the 1.2 GHz grade, whose
+LEF, Liberty and SDC are committed in `handoff/1g2/` and held by
+`signoff/tmo_1g2.toml`. The GDS, netlists and SPEF are
 built, never committed. [doc/integration.rst](doc/integration.rst) says how
 each view is made and what the SoC must provide.
 
@@ -164,13 +190,14 @@ each view is made and what the SoC must provide.
 | `macros/` | Simulation models of the five SRAM macro types |
 | `tb/` | The self-checking top-level testbench and the clock gate checks |
 | `eco/` | The ECO's RTL and testbench patch, its layout script and its timing report |
+| `grade_1g2/` | Layout settings, pin placement and power grid of the 1.2 GHz grade |
 | `model/` | The bit-exact reference model and the case generator |
 | `tests/cases/` | Generated test frames and expected raster |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Floorplan, pins, macros, power grid, scan, clock tree and layout scripts |
 | `tools/` | Everything specific to the team's tools |
 | `scripts/` | The project's own checks and the hand-off scripts |
-| `handoff/` | LEF, Liberty and SDC views generated by `make handoff` |
-| `signoff/` | Sign-off configurations of both layouts, locked limits and open items |
+| `handoff/` | LEF, Liberty and SDC views generated by `make handoff`, and by `make grade-handoff` in `handoff/1g2/` |
+| `signoff/` | Sign-off configurations of the three layouts, settings of each grade, locked limits and open items |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Run table, figures record and run records |
