@@ -26,3 +26,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 023,2026-12-25,4e91e68,detailed route and sign-off checks (1.2 GHz grade),14.0,0,0.8,0,0,,release 1.2's layout settings at 833 ps: slack clocks electrical frozen routing power and ir passed with --only; every own check passed (SLVT 8.2% idle 12.2% half 46.5% views within 2.5 ps); drop VDD 2.87% VSS 2.55% against a share of 2.67%
 024,2026-12-25,5d713c4,detailed route and sign-off checks (1.2 GHz grade),19.8,0,0.2,0,0,,PQ tables on a grid of their own with M5 every 0.54 um: drop VDD 2.61% VSS 2.35% within the share of 2.67%; slack power ir grid routing frozen passed with --only; hold at FF +0.17 ps on desc_data
 025,2026-12-25,5d713c4,sign-off (record),19.8,0,0.2,0,0,9932,make signoff RECORD=1 from a clean checkout: SIGNOFF PASS for tmo tmo-eco and tmo-1g2 and every own check passed on all three; release 1.2's databases unchanged; 1.2 GHz grade at 833 ps with drop VDD 2.61% VSS 2.35% within its share of 2.67%
+026,2026-12-25,feb9929,sign-off (release),19.8,0,0.2,0,0,9932,make signoff RELEASE=1 from a clean checkout: SIGNOFF PASS for tmo tmo-eco and tmo-1g2 under the release bars with the record of run 025 reproduced (same databases); every own check passed on all three; release 1.3

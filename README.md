@@ -46,7 +46,7 @@ records are in `runs/`.
 | ECO: stage 1 edges of `tmo_pq` in the wait for a table update, tables run | 0 | 0 in 15,903 cycles of waiting (15,903 before) | 0 in 15,903 cycles of waiting |
 | ECO: cells added, removed, resized, moved; nets rerouted | none needed; the 2 nets whose pins change | 0, 0, 0, 0; 2 | (laid out anew) |
 | ECO: standard-cell power of the wait, TT | no limit, given before and after | 3.269 mW (3.329 before, -1.8%; `make power-eco-table` on the databases of 020, 1dbffae) | |
-| Block sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars for `tmo` and `tmo-eco` (run 021, 389e4b4), and in run 025 | SIGNOFF PASS for `tmo-1g2` (29 passed), and every own check passed |
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars for `tmo` and `tmo-eco` (run 021, 389e4b4), and in runs 025 and 026 | SIGNOFF PASS for `tmo-1g2` (29 passed) and every own check passed; under the release bars in run 026 (feb9929) |
 
 Power ratios are standard-cell power from gate-level activity of the bench
 runs on the routed netlist with extracted parasitics, each grade at its own
@@ -82,8 +82,13 @@ M5 straps twice as dense, brought VDD to 2.61% (run 024). The record run, `make 
 RECORD=1` from a clean checkout of commit 5d713c4, gave SIGNOFF PASS for all
 three configurations, passed every own check on all three layouts, rebuilt
 release 1.2's databases with the same sha256, and held both grades' drops to
-their shares (run 025). The release run of release 1.3 has not been made at
-the commit of this README.
+their shares (run 025). Release 1.3 is commit feb9929: its release run,
+`make signoff RELEASE=1` from a clean checkout with an empty build folder,
+gave SIGNOFF PASS for all three configurations with no open item allowed,
+found every figure of the record of run 025 again on the same databases,
+held the committed views of both grades equal to those it built, and passed
+every own check on all three layouts (run 026). The README of commit feb9929
+was written before that run and calls it not made.
 
 `signoff/pending` is empty, and no sign-off item is open.
 
