@@ -78,8 +78,9 @@ picture: $(LAYOUT)/placed.png
 timing: $(LAYOUT)/timing.txt
 
 # Continuous integration: the model, the reset check, the bench and its clock
-# gate checks, then the flow through global placement and its checks
-test: model-check xcheck bench gate-checks eco-bench eco-gate-checks grade-bench ci
+# gate checks, the lock of the compact, then the flow through global placement
+# and its checks
+test: model-check xcheck bench gate-checks eco-bench eco-gate-checks grade-bench compact-lock ci
 
 model-check:
 	python3 model/check_model.py
@@ -90,7 +91,7 @@ ci-place: $(LAYOUT)/global.def
 
 clean:
 	rm -rf $(SYNTH) $(FLOW_WORK) $(LAYOUT) $(EQ) $(BUILD)/signoff-early $(BUILD)/handoff $(BUILD)/power $(BUILD)/scan \
-	  $(BUILD)/eco $(BUILD)/1g2 $(BUILD)/own_checks.log $(BUILD)/power-grades.txt
+	  $(BUILD)/eco $(BUILD)/1g2 $(BUILD)/compact $(BUILD)/own_checks.log $(BUILD)/power-grades.txt
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -113,7 +114,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_FILES := flow/config.mk $(FLOW_CONFIG) $(FLOW_EXTRA_FILES) flow/tmo_flow.sdc constraints/tmo_func.sdc flow/macros.tcl \
-  flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
+  flow/sram_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
 PLACE_FILES := flow/scan_stitch.tcl flow/write_global.tcl
 
 # A new netlist or new settings start the flow again from that stage
@@ -181,6 +182,14 @@ $(LAYOUT)/timing.txt: $(FLOW_RESULTS)/3_place.odb flow/report_placed.tcl
 	mkdir -p $(LAYOUT)
 	DB=$< SDC=flow/tmo_flow.sdc $(ROUTER_RUN) flow/report_placed.tcl > $@
 	grep -E '^(worst slack|tns)' $@
+
+# Global route of the tree, and its congestion estimate over the cells
+$(LAYOUT)/grt.def: $(FLOW_RESULTS)/5_1_grt.odb flow/write_db_def.tcl
+	mkdir -p $(LAYOUT)
+	DB=$< DEF=$@ $(ROUTER_RUN) flow/write_db_def.tcl
+
+$(LAYOUT)/congestion.png: $(LAYOUT)/grt.def scripts/congestion_map.tcl
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/congestion_map.tcl
 
 # Worst setup path of each path class, placed with ideal clocks and globally
 # routed with the tree
@@ -373,33 +382,73 @@ eco-checks: $(ECO_SOURCES)/design.json
 	$(ECO_WAIT) || status=1; \
 	exit $$status
 
-# From a clean build to the GDS, the ECO on it and the 1.2 GHz grade, every
-# sign-off check of the three layouts in both modes and at every corner, then
-# the project's own checks, which run beside sign-off, and the power and drop
-# of both grades. A failed sign-off still runs the checks.
+# From a clean build to the GDS, the ECO on it, the 1.2 GHz grade and the
+# compact outline, every sign-off check of the four layouts in both modes and
+# at every corner, then the project's own checks, which run beside sign-off,
+# and the power and drop of every layout. The three layouts that don't depend
+# on each other are built side by side, and so are the four sign-off runs,
+# each on a fixed number of cores. A failed sign-off still runs the checks.
 # RECORD=1 writes the run's figures to runs/signoff.csv, and RELEASE=1 holds
 # the run to the release bars.
 SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
+SIGNOFF_CORES = 3
+
+# Run the make targets in $(1) side by side, each with its log in $(BUILD)/
+side_by_side = status=0; pids=""; \
+  for target in $(1); do \
+    $(MAKE) --no-print-directory $$target > $(BUILD)/$$target.log 2>&1 & pids="$$pids $$!"; \
+  done; \
+  for pid in $$pids; do wait $$pid || status=1; done; \
+  for target in $(1); do echo "==== $$target"; cat $(BUILD)/$$target.log; done; \
+  exit $$status
+
+.PHONY: signoff-layouts signoff-views signoff-runs release-layout release-views signoff-tmo signoff-eco signoff-grade \
+        signoff-compact own-checks
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) final $(LAYOUT)/final.png
-	$(MAKE) eco
-	$(MAKE) grade-final
-	$(MAKE) -j2 handoff
-	$(MAKE) grade-handoff
+	mkdir -p $(BUILD)
+	$(MAKE) eco-sources
+	$(MAKE) signoff-layouts
+	$(MAKE) signoff-views
+	$(MAKE) signoff-runs
+
+release-layout:
+	$(MAKE) --no-print-directory final $(LAYOUT)/final.png
+	$(MAKE) --no-print-directory eco
+
+signoff-layouts:
+	$(call side_by_side,release-layout grade-final compact-final)
+
+release-views:
+	$(MAKE) --no-print-directory -j2 handoff
+
+signoff-views:
+	$(call side_by_side,release-views grade-handoff compact-handoff)
+
+signoff-tmo:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff $(SIGNOFF_FLAGS)
+
+signoff-eco:
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO)/signoff $(SIGNOFF_FLAGS)
+
+signoff-grade:
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --out $(GRADE)/signoff $(SIGNOFF_FLAGS)
+
+signoff-compact:
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --out $(COMPACT)/signoff $(SIGNOFF_FLAGS)
+
+own-checks:
 	status=0; \
-	{ checks=0; \
-	  $(MAKE) -k -j4 $(filter-out check-handoff,$(OWN_CHECKS)) $(FINAL_CHECKS) || checks=1; \
-	  $(MAKE) eco-checks || checks=1; \
-	  $(MAKE) grade-checks || checks=1; \
-	  exit $$checks; } > $(BUILD)/own_checks.log 2>&1 & \
-	checks=$$!; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=$$?; \
-	signoff run $(ECO_CONFIG) --out $(ECO)/signoff $(SIGNOFF_FLAGS) || status=$$?; \
-	signoff run $(GRADE_CONFIG) --out $(GRADE)/signoff $(SIGNOFF_FLAGS) || status=$$?; \
-	wait $$checks || status=1; \
-	cat $(BUILD)/own_checks.log; \
+	$(MAKE) -k -j4 $(filter-out check-handoff,$(OWN_CHECKS)) $(FINAL_CHECKS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) grade-checks || status=1; \
+	$(MAKE) compact-checks || status=1; \
+	exit $$status
+
+signoff-runs:
+	status=0; \
+	( $(call side_by_side,signoff-tmo signoff-eco signoff-grade signoff-compact own-checks) ) || status=1; \
 	$(MAKE) power-grades || status=1; \
 	exit $$status
 
@@ -554,9 +603,10 @@ grade-checks: $(GRADE_SOURCES)/design.json
 	$(MAKE) --no-print-directory grade-pins || status=1; \
 	exit $$status
 
-# Standard-cell power at TT of both grades over the three load runs, with
-# each grade's drop per rail from its sign-off run, held to the block's share
-# of the 3% that the specification gives each grade
+# Standard-cell power at TT of the ECO's layout, the 1.2 GHz grade and the
+# compact over the three load runs, with each layout's drop per rail from its
+# sign-off run, held to the block's share of the 3% that the specification
+# gives each
 DROP_SHARE_1G1 := 2.70
 DROP_SHARE_1G2 := 2.67
 
@@ -564,6 +614,94 @@ power-grades: $(GRADE_SOURCES)/design.json
 	status=0; \
 	$(MAKE) --no-print-directory -k -j4 power $(ECO_CHECKS) || status=1; \
 	$(GRADE_MAKE) -k -j4 power $(GRADE_CHECKS) || status=1; \
+	$(COMPACT_MAKE) -k -j4 power $(COMPACT_CHECKS) || status=1; \
 	python3 scripts/power_grades.py 1g1 $(ECO)/power/6_final $(ECO)/signoff/ir $(DROP_SHARE_1G1) \
-	  1g2 $(GRADE)/power/6_final $(GRADE)/signoff/ir $(DROP_SHARE_1G2) | tee $(BUILD)/power-grades.txt || status=1; \
+	  1g2 $(GRADE)/power/6_final $(GRADE)/signoff/ir $(DROP_SHARE_1G2) \
+	  compact $(COMPACT)/power/6_final $(COMPACT)/signoff/ir $(DROP_SHARE_1G1) | tee $(BUILD)/power-grades.txt || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Compact outline of the 1.1 GHz block
+# ------------------------------------------------------------------------------
+
+# The function of release 1.2, from its patched sources and design file, with
+# the 1.1 GHz constraints, laid out in a build folder of its own on a 3:2
+# outline at 65% starting utilization with release 1.2's pin order
+COMPACT         := $(BUILD)/compact
+COMPACT_CONFIG  := signoff/tmo_compact.toml
+COMPACT_RESULTS := $(COMPACT)/tmo/results/asap7/tmo/base
+
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) RTL_DIR=$(ECO_SOURCES)/rtl TB_DIR=$(ECO_SOURCES)/tb \
+  FLOW_CONFIG=compact/config.mk \
+  FLOW_EXTRA_FILES="compact/macros.tcl compact/pins.tcl grade_1g2/pdn.tcl handoff/tmo.lef"
+
+.PHONY: compact-place compact-grt compact-classes compact-final compact-handoff compact-checks compact-lock
+
+compact-place: $(ECO_SOURCES)/design.json
+	$(COMPACT_MAKE) place picture timing
+
+compact-grt: $(ECO_SOURCES)/design.json
+	$(COMPACT_MAKE) grt
+
+compact-classes: $(ECO_SOURCES)/design.json
+	$(COMPACT_MAKE) $(COMPACT)/layout/classes_placement.txt $(COMPACT)/layout/classes_grt.txt
+
+compact-final: $(ECO_SOURCES)/design.json
+	$(COMPACT_MAKE) final $(COMPACT)/layout/final.png
+
+# Hand-off views of the compact, built as those of release 1.2 are
+COMPACT_HANDOFF := $(COMPACT)/handoff
+COMPACT_VIEWS   = HANDOFF=$(COMPACT_HANDOFF) HANDOFF_DB=$(COMPACT_RESULTS)/6_final.odb \
+  HANDOFF_GDS=$(COMPACT_RESULTS)/6_final.gds
+
+compact-handoff: $(ECO_SOURCES)/design.json
+	$(COMPACT_MAKE) -j2 handoff $(COMPACT_VIEWS)
+
+# The compact's lock, as CI runs it. Its design file is the ECO's, whose
+# bench CI already runs.
+compact-lock:
+	signoff run $(COMPACT_CONFIG) --only lock --out $(COMPACT)/signoff-lock
+
+# The project's own checks on the compact's layout, in its build folder, with
+# release 1.2's patched RTL and testbench
+COMPACT_GATES  := $(COMPACT)/gates
+COMPACT_WAIT    = $(subst $(ECO_GATES),$(COMPACT_GATES),$(ECO_WAIT))
+COMPACT_CHECKS  = SCAN_DB=$(COMPACT_RESULTS)/6_final.odb NETLIST_DEF=$(COMPACT)/layout/final.def \
+  POWER_DB=$(COMPACT_RESULTS)/6_final.odb POWER_PARASITICS=extraction $(COMPACT_VIEWS)
+
+compact-checks: $(ECO_SOURCES)/design.json
+	status=0; \
+	$(COMPACT_MAKE) -k -j4 -o $(COMPACT)/layout/final.def $(OWN_CHECKS) $(COMPACT_CHECKS) || status=1; \
+	$(COMPACT_WAIT) || status=1; \
+	$(MAKE) --no-print-directory compact-floorplan FLOORPLAN_DEF=$(COMPACT)/layout/final.def || status=1; \
+	exit $$status
+
+# Floorplan and scan targets of the compact outline
+.PHONY: compact-floorplan
+
+compact-floorplan: $(ECO_SOURCES)/design.json
+	$(COMPACT_MAKE) check-floorplan FLOORPLAN_TARGETS=compact/floorplan_targets.tcl
+
+# ------------------------------------------------------------------------------
+# Savings of the compact outline against release 1.2
+# ------------------------------------------------------------------------------
+
+# Release 1.2's router total is that of the ECO's own reroute in eco.log.
+# SAVINGS_FLAGS="--without-power compact" leaves out a power figure on purpose,
+# where that layout's reports are not written yet.
+SAVINGS_RELEASE_DEF       ?= $(ECO_LAYOUT)/final.def
+SAVINGS_RELEASE_FLOORPLAN ?= $(FLOW_WORK)/logs/asap7/tmo/base/2_1_floorplan.log
+SAVINGS_RELEASE_ROUTE     ?= $(ECO_LAYOUT)/eco.log
+SAVINGS_RELEASE_POWER     ?= $(ECO)/power/6_final
+SAVINGS_COMPACT_DEF       ?= $(COMPACT)/layout/final.def
+SAVINGS_COMPACT_FLOORPLAN ?= $(COMPACT)/tmo/logs/asap7/tmo/base/2_1_floorplan.log
+SAVINGS_COMPACT_ROUTE     ?= $(COMPACT)/tmo/logs/asap7/tmo/base/5_2_route.log
+SAVINGS_COMPACT_POWER     ?= $(COMPACT)/power/6_final
+SAVINGS_FLAGS             ?=
+
+.PHONY: compact-savings
+
+compact-savings:
+	python3 scripts/outline_savings.py $(addprefix --lef ,$(STD_LEFS) $(SRAM_LEFS)) $(SAVINGS_FLAGS) \
+	  --layout 1.2 $(SAVINGS_RELEASE_DEF) $(SAVINGS_RELEASE_FLOORPLAN) $(SAVINGS_RELEASE_ROUTE) $(SAVINGS_RELEASE_POWER) \
+	  --layout compact $(SAVINGS_COMPACT_DEF) $(SAVINGS_COMPACT_FLOORPLAN) $(SAVINGS_COMPACT_ROUTE) $(SAVINGS_COMPACT_POWER)
