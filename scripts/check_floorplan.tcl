@@ -3,6 +3,13 @@
 # Placed design against the floorplan and scan targets
 # ==============================================================================
 
+# Targets of the outline, the release's unless FLOORPLAN_TARGETS names others
+if {[info exists ::env(FLOORPLAN_TARGETS)] && $::env(FLOORPLAN_TARGETS) ne ""} {
+  source $::env(FLOORPLAN_TARGETS)
+} else {
+  source [file join [file dirname [info script]] .. flow floorplan_targets.tcl]
+}
+
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(STD_LEFS) $::env(SRAM_LEFS)] {
   read_lef $lef
@@ -14,6 +21,7 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 set core   [$block getCoreArea]
 set die    [$block getDieArea]
 set failed 0
+set checks 0
 
 proc um {dbu} {
   global micron
@@ -21,7 +29,8 @@ proc um {dbu} {
 }
 
 proc verdict {name faults {figures ""}} {
-  global failed
+  global failed checks
+  incr checks
   if {[llength $faults]} {
     incr failed
     puts "FAIL  $name"
@@ -49,11 +58,58 @@ set aspect [expr {$height / $width}]
 if {abs($aspect - 2.0 / 3.0) > 0.01} {
   lappend faults [format "core is %.1f x %.1f um, not 3:2" $width $height]
 }
-if {abs($::env(CORE_ASPECT_RATIO) - 2.0 / 3.0) > 0.001} {
-  lappend faults "CORE_ASPECT_RATIO is $::env(CORE_ASPECT_RATIO), not 2/3"
-}
-if {$::env(CORE_UTILIZATION) != 54} {
-  lappend faults "CORE_UTILIZATION is $::env(CORE_UTILIZATION), not 54"
+set target $outline(utilization)
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+set die_area   [expr {$die_width * $die_height}]
+
+switch $outline(sizing) {
+  utilization {
+    if {abs($::env(CORE_ASPECT_RATIO) - 2.0 / 3.0) > 0.001} {
+      lappend faults "CORE_ASPECT_RATIO is $::env(CORE_ASPECT_RATIO), not 2/3"
+    }
+    if {$::env(CORE_UTILIZATION) != $target} {
+      lappend faults "CORE_UTILIZATION is $::env(CORE_UTILIZATION), not $target"
+    }
+  }
+  explicit {
+    # A CORE_UTILIZATION that is set would size the core and ignore DIE_AREA
+    if {[string trim $::env(CORE_UTILIZATION)] ne ""} {
+      lappend faults "CORE_UTILIZATION is $::env(CORE_UTILIZATION), not empty"
+    }
+    set die_set  [string trim $::env(DIE_AREA)]
+    set core_set [string trim $::env(CORE_AREA)]
+    if {[llength $die_set] != 4 || [llength $core_set] != 4} {
+      error "DIE_AREA ($die_set) or CORE_AREA ($core_set) is not four numbers"
+    }
+    set have [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+    foreach set_value $die_set value $have {
+      if {abs($value - $set_value) > 0.001} {
+        lappend faults [format "die is %.3f %.3f %.3f %.3f um, not DIE_AREA %s" {*}$have $die_set]
+        break
+      }
+    }
+
+    # Rows fill CORE_AREA less the snap to whole sites and rows
+    set row  [lindex [$block getRows] 0]
+    set snap [um [[$row getSite] getHeight]]
+    lassign $core_set x0 y0 x1 y1
+    set have [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+    lassign $have cx0 cy0 cx1 cy1
+    foreach inset [list [expr {$cx0 - $x0}] [expr {$cy0 - $y0}] [expr {$x1 - $cx1}] [expr {$y1 - $cy1}]] {
+      if {$inset < -0.001 || $inset > $snap} {
+        lappend faults [format "core is %.3f %.3f %.3f %.3f um, not within %.2f um inside CORE_AREA %s" \
+          {*}$have $snap $core_set]
+        break
+      }
+    }
+    if {$die_area > $outline(die_area_max)} {
+      lappend faults [format "die is %.1f um2, over %s um2" $die_area $outline(die_area_max)]
+    }
+  }
+  default {
+    error "outline sizing $outline(sizing) is neither utilization nor explicit"
+  }
 }
 
 # Synthesis reports cells and SRAMs together
@@ -61,8 +117,8 @@ set stream [open $::env(SYNTH_REPORT)]
 regexp -line {^area\s+([0-9.]+)} [read $stream] -> synth_area
 close $stream
 set start [expr {100.0 * $synth_area / $core_area}]
-if {abs($start - 54.0) > 1.0} {
-  lappend faults [format "synthesized cells and SRAMs fill %.1f%% of the core, not 54%%" $start]
+if {abs($start - $target) > 1.0} {
+  lappend faults [format "synthesized cells and SRAMs fill %.1f%% of the core, not %s%%" $start $target]
 }
 
 set placed_area 0.0
@@ -71,8 +127,11 @@ foreach inst [$block getInsts] {
   set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set now [expr {100.0 * $placed_area / $core_area}]
-verdict utilization $faults [format "(core %.1f x %.1f um, die %.1f x %.1f um, %.1f%% at synthesis, %.1f%% placed)" \
-  $width $height [um [$die dx]] [um [$die dy]] $start $now]
+set figures [format "core %.1f x %.1f um, die %.1f x %.1f um" $width $height $die_width $die_height]
+if {[info exists outline(die_area_max)]} {
+  append figures [format " (%.1f um2)" $die_area]
+}
+verdict utilization $faults [format "(%s, %.1f%% at synthesis, %.1f%% placed)" $figures $start $now]
 
 # ------------------------------------------------------------------------------
 # SRAM places and orientations
@@ -96,19 +155,8 @@ proc sram {wrapper} {
   return ""
 }
 
-# Wrapper, orientations allowed, edges it stands flush against
-set plan {
-  u_hdr_cache {MY}    {north west}
-  u_pq_lut0   {R0 MY} {south}
-  u_pq_lut1   {R0 MY} {}
-  u_pq_lut2   {R0 MY} {}
-  u_hist      {MY}    {south}
-  u_curve     {R0}    {south}
-  u_stage0    {R0}    {north east}
-  u_stage1    {MY}    {north}
-}
 set tolerance [expr {0.1 * $micron}]
-foreach {wrapper orientations edges} $plan {
+foreach {wrapper orientations edges} $outline(srams) {
   set inst [sram $wrapper]
   if {$inst eq ""} {
     lappend faults "no SRAM under $wrapper"
@@ -135,21 +183,60 @@ foreach {wrapper orientations edges} $plan {
 
 if {[llength $faults] == 0} {
   set middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
-  foreach wrapper {u_pq_lut0 u_pq_lut1 u_pq_lut2 u_hist} {
+  foreach wrapper $outline(west_of_centre) {
     if {$centre($wrapper) >= $middle} {
       lappend faults "$wrapper is not west of the centre"
     }
   }
-  if {$centre(u_curve) <= $middle} {
-    lappend faults "u_curve is not east of the centre"
+  foreach wrapper $outline(east_of_centre) {
+    if {$centre($wrapper) <= $middle} {
+      lappend faults "$wrapper is not east of the centre"
+    }
   }
-  set channel [um [expr {[$bbox(u_stage0) xMin] - [$bbox(u_stage1) xMax]}]]
-  if {abs($channel - 20.0) > 0.5} {
-    lappend faults [format "the staging channel is %.2f um, not 20" $channel]
+  if {[info exists outline(spacings)]} {
+    foreach {west east want allowed fault} $outline(spacings) {
+      set spacing [um [expr {[$bbox($east) xMin] - [$bbox($west) xMax]}]]
+      if {abs($spacing - $want) > $allowed} {
+        lappend faults [format $fault $spacing]
+      }
+    }
   }
-  set gap [um [expr {[$bbox(u_curve) xMin] - [$bbox(u_hist) xMax]}]]
-  if {abs($gap - 40.0) > 5.0} {
-    lappend faults [format "u_curve stands %.2f um east of u_hist, not about 40" $gap]
+
+  # Each SRAM clear of the one before it along its edge
+  if {[info exists outline(edge_order)]} {
+    foreach {edge wrappers} $outline(edge_order) {
+      set across [expr {$edge in {north south} ? "west" : "south"}]
+      foreach before [lrange $wrappers 0 end-1] after [lrange $wrappers 1 end] {
+        set low  [expr {$across eq "west" ? [$bbox($before) xMax] : [$bbox($before) yMax]}]
+        set high [expr {$across eq "west" ? [$bbox($after) xMin] : [$bbox($after) yMin]}]
+        if {$low > $high} {
+          lappend faults "on the $edge edge $before does not stand $across of $after"
+        }
+      }
+    }
+  }
+
+  # Stacks rise from the core edge, each SRAM on the one below, against one
+  # side of their neighbour
+  if {[info exists outline(stacks)]} {
+    foreach {neighbour side wrappers} $outline(stacks) {
+      set below ""
+      foreach wrapper $wrappers {
+        set box $bbox($wrapper)
+        set gap [um [expr {$side eq "west" ? [$bbox($neighbour) xMin] - [$box xMax]
+                                           : [$box xMin] - [$bbox($neighbour) xMax]}]]
+        if {$gap < 0 || $gap > 0.2} {
+          lappend faults [format "%s stands %.3f um off the %s side of %s" $wrapper $gap $side $neighbour]
+        }
+        if {$below ne ""} {
+          set step [um [expr {[$box yMin] - [$bbox($below) yMax]}]]
+          if {$step < 0 || $step > 1.0} {
+            lappend faults [format "%s stands %.3f um above %s, not on it" $wrapper $step $below]
+          }
+        }
+        set below $wrapper
+      }
+    }
   }
 }
 verdict "SRAM places and orientations" $faults
@@ -198,6 +285,155 @@ foreach inst [$block getInsts] {
 verdict keep-outs $faults
 
 # ------------------------------------------------------------------------------
+# Channels and row regions
+# ------------------------------------------------------------------------------
+
+# Keep-out of each SRAM, as xMin yMin xMax yMax in database units
+set keepouts {}
+foreach inst $srams {
+  set box [$inst getBBox]
+  dict set keepouts [$inst getName] [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+                                          [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+}
+
+# Two keep-outs that overlap along y face each other across a vertical
+# channel, and along x across a horizontal one
+if {[info exists outline(channel_min)]} {
+  set faults {}
+  set group {}
+  set wrapper_of {}
+  foreach inst $srams {
+    set wrapper [lindex [split [$inst getName] .] end-1]
+    dict set wrapper_of [$inst getName] $wrapper
+    dict set group [$inst getName] $wrapper
+    foreach members $outline(channel_groups) {
+      if {$wrapper in $members} {
+        dict set group [$inst getName] [lindex $members 0]
+      }
+    }
+  }
+  set narrowest ""
+  set names [dict keys $keepouts]
+  foreach first $names {
+    foreach second [lrange $names [expr {[lsearch -exact $names $first] + 1}] end] {
+      if {[dict get $group $first] eq [dict get $group $second]} continue
+      lassign [dict get $keepouts $first] ax0 ay0 ax1 ay1
+      lassign [dict get $keepouts $second] bx0 by0 bx1 by1
+      set overlap_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+      set overlap_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
+      if {$overlap_x > 0 && $overlap_y > 0} {
+        set width [expr {-min($overlap_x, $overlap_y)}]
+      } elseif {$overlap_y > 0} {
+        set width [expr {-$overlap_x}]
+      } elseif {$overlap_x > 0} {
+        set width [expr {-$overlap_y}]
+      } else {
+        continue
+      }
+      set pair "[dict get $wrapper_of $first] and [dict get $wrapper_of $second]"
+      if {$narrowest eq "" || $width < [lindex $narrowest 0]} {
+        set narrowest [list $width $pair]
+      }
+      if {[um $width] < $outline(channel_min)} {
+        lappend faults [format "the channel between the keep-outs of %s is %.3f um, under %s" \
+          $pair [um $width] $outline(channel_min)]
+      }
+    }
+  }
+  set figures ""
+  if {$narrowest ne ""} {
+    set figures [format "(narrowest %.3f um, between %s)" [um [lindex $narrowest 0]] [lindex $narrowest 1]]
+  }
+  verdict channels $faults $figures
+}
+
+# Region that a stretch of rows belongs to
+proc root {node} {
+  global parent
+  while {[dict get $parent $node] != $node} {
+    set node [dict get $parent $node]
+  }
+  return $node
+}
+
+# The core is cut into bands one row high. In each band the stretches clear
+# of every keep-out are joined to those of the band below that they overlap.
+if {[info exists outline(one_row_region)] && $outline(one_row_region)} {
+  set faults {}
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set bands [expr {[$core dy] / $row_height}]
+  set stretches {}
+  set parent {}
+
+  set below {}
+  for {set band 0} {$band < $bands} {incr band} {
+    set y0 [expr {[$core yMin] + $band * $row_height}]
+    set y1 [expr {$y0 + $row_height}]
+    set blocked {}
+    dict for {name box} $keepouts {
+      lassign $box kx0 ky0 kx1 ky1
+      if {$ky0 < $y1 && $ky1 > $y0} {
+        lappend blocked [list $kx0 $kx1]
+      }
+    }
+    set free {}
+    set x [$core xMin]
+    foreach span [lsort -integer -index 0 $blocked] {
+      lassign $span kx0 kx1
+      if {$kx0 > $x} {
+        lappend free [list $x [expr {min($kx0, [$core xMax])}]]
+      }
+      set x [expr {max($x, $kx1)}]
+    }
+    if {$x < [$core xMax]} {
+      lappend free [list $x [$core xMax]]
+    }
+    set here {}
+    foreach span $free {
+      set node [llength $stretches]
+      lappend stretches [list {*}$span $y0 $y1]
+      dict set parent $node $node
+      lappend here $node
+      foreach other $below {
+        lassign [lindex $stretches $other] ox0 ox1
+        if {min($ox1, [lindex $span 1]) > max($ox0, [lindex $span 0])} {
+          dict set parent [root $node] [root $other]
+        }
+      }
+    }
+    set below $here
+  }
+
+  # Area and extent of each region
+  set regions {}
+  for {set node 0} {$node < [llength $stretches]} {incr node} {
+    lassign [lindex $stretches $node] sx0 sx1 sy0 sy1
+    set top [root $node]
+    set area [expr {[um [expr {$sx1 - $sx0}]] * [um $row_height]}]
+    if {[dict exists $regions $top]} {
+      lassign [dict get $regions $top] total rx0 ry0 rx1 ry1
+      dict set regions $top [list [expr {$total + $area}] [expr {min($rx0, $sx0)}] [expr {min($ry0, $sy0)}] \
+                                  [expr {max($rx1, $sx1)}] [expr {max($ry1, $sy1)}]]
+    } else {
+      dict set regions $top [list $area $sx0 $sy0 $sx1 $sy1]
+    }
+  }
+  set sizes [lsort -real -decreasing -index 0 [dict values $regions]]
+  set figures ""
+  if {[llength $sizes] == 1} {
+    set figures [format "(one region of %.1f um2)" [lindex $sizes 0 0]]
+  } else {
+    foreach region $sizes {
+      lassign $region area rx0 ry0 rx1 ry1
+      lappend faults [format "region of %.1f um2 within %.3f %.3f %.3f %.3f um" \
+        $area [um $rx0] [um $ry0] [um $rx1] [um $ry1]]
+    }
+    set faults [linsert $faults 0 "the rows outside the keep-outs form [llength $sizes] regions"]
+  }
+  verdict "row regions" $faults $figures
+}
+
+# ------------------------------------------------------------------------------
 # Pin sides
 # ------------------------------------------------------------------------------
 
@@ -241,6 +477,101 @@ foreach port [$block getBTerms] {
   }
 }
 verdict "pin sides" $faults
+
+# ------------------------------------------------------------------------------
+# Pin order
+# ------------------------------------------------------------------------------
+
+# Edge of a pin shape and its centre along that edge, from the outline's corner
+proc edge_place {x0 y0 x1 y1 width height near} {
+  if {$y1 >= $height - $near} {
+    return [list north [expr {($x0 + $x1) / 2.0}]]
+  } elseif {$y0 <= $near} {
+    return [list south [expr {($x0 + $x1) / 2.0}]]
+  } elseif {$x0 <= $near} {
+    return [list west [expr {($y0 + $y1) / 2.0}]]
+  } elseif {$x1 >= $width - $near} {
+    return [list east [expr {($y0 + $y1) / 2.0}]]
+  }
+  return {inside 0}
+}
+
+if {[info exists outline(pin_order)]} {
+  set faults {}
+  set reference [file tail $outline(pin_order)]
+  set stream [open $outline(pin_order)]
+  set text [read $stream]
+  close $stream
+  if {![regexp {\n\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $text -> old_width old_height]} {
+    error "$reference gives no SIZE"
+  }
+
+  # Signal pins of the abstract, each one rectangle
+  set shapes {}
+  set pin ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+      set signal 0
+    } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*USE\s+SIGNAL\s*;} $line]} {
+      set signal 1
+    } elseif {$pin ne "" && $signal && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+      dict lappend shapes $pin [list $x0 $y0 $x1 $y1]
+    }
+  }
+  if {[dict size $shapes] == 0} {
+    error "$reference holds no signal pin"
+  }
+
+  set old {north {} south {} west {} east {}}
+  dict for {name boxes} $shapes {
+    if {[llength $boxes] != 1} {
+      lappend faults "$name has [llength $boxes] shapes in $reference"
+      continue
+    }
+    lassign [edge_place {*}[lindex $boxes 0] $old_width $old_height 0.001] edge along
+    dict lappend old $edge [list $along $name]
+    set old_edge($name) $edge
+  }
+
+  set new {north {} south {} west {} east {}}
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    set name [$port getName]
+    set box [$port getBBox]
+    lassign [edge_place [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+      [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}] [$die dx] [$die dy] 0] edge along
+    if {![info exists old_edge($name)]} {
+      lappend faults "$name is not a signal pin of $reference"
+    } elseif {$old_edge($name) ne $edge} {
+      lappend faults "$name is on the $edge edge, not $old_edge($name) as in $reference"
+    } else {
+      dict lappend new $edge [list $along $name]
+    }
+    unset -nocomplain old_edge($name)
+  }
+  foreach name [lsort [array names old_edge]] {
+    lappend faults "$name of $reference is missing"
+  }
+
+  # Names along each edge, west to east or south to north
+  set counts {}
+  foreach edge {north south west east} {
+    set want [lmap pin [lsort -real -index 0 [dict get $old $edge]] {lindex $pin 1}]
+    set have [lmap pin [lsort -real -index 0 [dict get $new $edge]] {lindex $pin 1}]
+    set want [lmap name $want {if {$name ni $have} continue; set name}]
+    foreach wanted $want had $have {
+      if {$wanted ne $had} {
+        lappend faults "on the $edge edge $had stands where $reference has $wanted"
+        break
+      }
+    }
+    lappend counts "[llength $have] $edge"
+  }
+  verdict "pin order" $faults "([join $counts {, }] in the order of $reference)"
+}
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -487,7 +818,7 @@ close $stream
 verdict "routing layers" $faults
 
 if {$failed} {
-  puts "FLOORPLAN CHECK FAILED: $failed of 6"
+  puts "FLOORPLAN CHECK FAILED: $failed of $checks"
   exit 1
 }
 puts "FLOORPLAN CHECK PASSED"
