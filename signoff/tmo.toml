@@ -5,7 +5,8 @@
 
 # The routed layout that make rebuilds unchanged. The shipped block is the
 # ECO's, whose configuration holds the hand-off views.
-include = ["signoff/tmo.limits.toml", "signoff/tmo_grade_1g1.toml", "signoff/tmo_block.toml"]
+include = ["signoff/tmo.limits.toml", "signoff/tmo_grade_1g1.toml",
+           "signoff/tmo_block.toml", "signoff/tmo_feed_release.toml"]
 design  = "design.json"
 
 # A layout built elsewhere: signoff run ... -D build=FOLDER

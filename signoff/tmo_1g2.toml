@@ -5,7 +5,8 @@
 
 # The function of release 1.2 laid out anew for 833 ps, from the copy of its
 # patched sources that make writes under $build/1g2/src
-include = ["signoff/tmo-1g2.limits.toml", "signoff/tmo_grade_1g2.toml", "signoff/tmo_block.toml"]
+include = ["signoff/tmo-1g2.limits.toml", "signoff/tmo_grade_1g2.toml",
+           "signoff/tmo_block.toml", "signoff/tmo_feed_release.toml"]
 name    = "tmo-1g2"
 design  = "$build/1g2/src/design.json"
 

@@ -5,7 +5,8 @@
 
 # The routed layout of release 1.1 with the ECO script applied, against the
 # RTL and testbench with the ECO's patch, which make copies under $build/eco
-include = ["signoff/tmo.limits.toml", "signoff/tmo_grade_1g1.toml", "signoff/tmo_block.toml"]
+include = ["signoff/tmo.limits.toml", "signoff/tmo_grade_1g1.toml",
+           "signoff/tmo_block.toml", "signoff/tmo_feed_release.toml"]
 name    = "tmo-eco"
 design  = "$build/eco/src/design.json"
 
