@@ -27,3 +27,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 024,2026-12-25,5d713c4,detailed route and sign-off checks (1.2 GHz grade),19.8,0,0.2,0,0,,PQ tables on a grid of their own with M5 every 0.54 um: drop VDD 2.61% VSS 2.35% within the share of 2.67%; slack power ir grid routing frozen passed with --only; hold at FF +0.17 ps on desc_data
 025,2026-12-25,5d713c4,sign-off (record),19.8,0,0.2,0,0,9932,make signoff RECORD=1 from a clean checkout: SIGNOFF PASS for tmo tmo-eco and tmo-1g2 and every own check passed on all three; release 1.2's databases unchanged; 1.2 GHz grade at 833 ps with drop VDD 2.61% VSS 2.35% within its share of 2.67%
 026,2026-12-25,feb9929,sign-off (release),19.8,0,0.2,0,0,9932,make signoff RELEASE=1 from a clean checkout: SIGNOFF PASS for tmo tmo-eco and tmo-1g2 under the release bars with the record of run 025 reproduced (same databases); every own check passed on all three; release 1.3
+027,2026-12-25,358cec0,placement global route and detailed route (compact outline),9.8,0,2.5,4,0,14194,release 1.2 at 909 ps on a 174.8 x 118.2 um die: 64.3% at synthesis and 68.5% of the rows at the start of placement; placed -22.4 ps; global route +9.8 ps with an overflow of 4 on M6 over the east edge of u_curve (12 um channel to u_stage1); routed clean with drop VDD 2.61% VSS 2.18%; 7 AXI read pins east of the middle
