@@ -6,7 +6,7 @@
 # The U of release 1.2: every SRAM on the same edge, in the same order and
 # orientation. The compact core is 16.9 um narrower, so the south pair moves
 # west until the channel between u_curve and u_stage1 is as wide as the
-# narrowest channel allowed, and the PQ tables sit between a VSS and a VDD bump.
+# staging channel, and the PQ tables sit between a VSS and a VDD bump.
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -21,9 +21,11 @@ source [file dirname [info script]]/../flow/sram_place.tcl
 # Rows stop this far short of every SRAM
 set keepout [expr {max($::env(MACRO_ROWS_HALO_X), $::env(MACRO_ROWS_HALO_Y))}]
 
-# Narrowest channel of rows between two keep-outs, with room for the snap of
-# each SRAM to the M5 tracks
-set channel_min 12.0
+# Channel of rows between the keep-outs of u_curve and u_stage1, with room
+# for the snap of each SRAM to the M5 tracks. At 12 um, nets from the centre
+# to the gain lookup and matrix registers in the channel overflowed M6 over
+# the east edge of u_curve (run 027). 16 um is the staging channel's width.
+set channel_min 16.0
 set snap 0.5
 
 # Header cache in the north-west corner, facing the read logic

@@ -78,6 +78,33 @@ foreach bterm [$block getBTerms] {
 set new_width  [expr {[$die dx] / double($dbu)}]
 set new_height [expr {[$die dy] / double($dbu)}]
 
+# Each edge is laid out in two halves, split at its middle, so that no pin
+# crosses to the other half of its edge when its neighbours push it on
+proc spread_pins {pins low high first step} {
+  set centres {}
+  set last -1e9
+  foreach pin $pins {
+    set index  [expr {round(double([lindex $pin 0] - $first) / $step)}]
+    set centre [expr {max($first + $index * $step, $last + 2 * $step, $low)}]
+    lappend centres $centre
+    set last $centre
+  }
+  set next 1e18
+  for {set i [expr {[llength $centres] - 1}]} {$i >= 0} {incr i -1} {
+    set limit [expr {min($next - 2 * $step, $high)}]
+    set centre [lindex $centres $i]
+    if {$centre > $limit} {
+      set centre [expr {$first + int(floor(double($limit - $first) / $step)) * $step}]
+      lset centres $i $centre
+    }
+    set next $centre
+  }
+  if {[llength $centres] && [lindex $centres 0] < $low} {
+    return {}
+  }
+  return $centres
+}
+
 set placed 0
 foreach edge {north south west east} {
   set pins [lsort -real -index 0 [dict get $edges $edge]]
@@ -95,31 +122,23 @@ foreach edge {north south west east} {
 
   # Release 1.2 keeps its pins this far from the corners
   set margin [expr {round(min([lindex $pins 0 0], $old_length - [lindex $pins end 0]) * $dbu)}]
-  set low  [expr {$margin}]
-  set high [expr {round($new_length * $dbu) - $margin}]
+  set middle [expr {round($new_length * $dbu / 2.0)}]
 
-  # Scaled and snapped, then pushed on to keep two tracks between pins
-  set centres {}
-  set last -1e9
+  # Positions scaled to the new edge, in database units
+  set lower {}
+  set upper {}
   foreach pin $pins {
     set scaled [expr {round([lindex $pin 0] * $new_length / $old_length * $dbu)}]
-    set index  [expr {round(double($scaled - $first) / $step)}]
-    set centre [expr {max($first + $index * $step, $last + 2 * $step, $low)}]
-    lappend centres $centre
-    set last $centre
-  }
-  # A pin pushed past the far end pushes the ones before it back
-  set next 1e9
-  for {set i [expr {[llength $centres] - 1}]} {$i >= 0} {incr i -1} {
-    set limit [expr {min($next - 2 * $step, $high)}]
-    set centre [lindex $centres $i]
-    if {$centre > $limit} {
-      set centre [expr {$first + floor(double($limit - $first) / $step) * $step}]
-      lset centres $i $centre
+    if {[lindex $pin 0] < $old_length / 2.0} {
+      lappend lower [lreplace $pin 0 0 $scaled]
+    } else {
+      lappend upper [lreplace $pin 0 0 $scaled]
     }
-    set next $centre
   }
-  if {[lindex $centres 0] < $low} {
+  set centres [concat \
+    [spread_pins $lower $margin [expr {$middle - 1}] $first $step] \
+    [spread_pins $upper [expr {$middle + 1}] [expr {round($new_length * $dbu) - $margin}] $first $step]]
+  if {[llength $centres] != [llength $pins]} {
     utl::error FLW 933 "The [llength $pins] pins of the $edge edge do not fit on it."
   }
 
