@@ -154,11 +154,37 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FINAL_FILES)
 	rm -f $(FLOW_RESULTS)/6_*
 	$(FLOW) do-finish do-gds
 
-$(LAYOUT)/final.def: $(FLOW_RESULTS)/6_final.gds
-	mkdir -p $(LAYOUT)
-	cp $(FLOW_RESULTS)/6_final.def $@
+# A layout whose settings name a hold repair on the routed database takes its
+# final database from that repair, as a variant of the flow's last stage
+FINAL_HOLD_TCL ?=
 
-$(LAYOUT)/final.gds: $(FLOW_RESULTS)/6_final.gds
+ifneq ($(FINAL_HOLD_TCL),)
+FINAL_RESULTS := $(FLOW_WORK)/results/asap7/tmo/hold
+
+$(FINAL_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds $(FINAL_HOLD_TCL) $(FINAL_FILES)
+	rm -rf $(FINAL_RESULTS) && mkdir -p $(FINAL_RESULTS)
+	BASE_DB=$(FLOW_RESULTS)/6_final.odb ECO_DB=$@.new SDC=$(FLOW_RESULTS)/6_final.sdc SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  SLOW_LIBS="$(call corner_libs,SS) $(SRAM_LIBS)" FAST_LIBS="$(call corner_libs,FF) $(SRAM_LIBS)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FINAL_PRE_TCL=flow/final_pre.tcl HOLD_MARGIN=$(FINAL_HOLD_MARGIN) \
+	  DRC_REPORT=$(FINAL_RESULTS)/route_drc.rpt $(ROUTER_RUN) $(FINAL_HOLD_TCL) 2>&1 | tee $(FINAL_RESULTS)/hold.log
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/
+	mv $@.new $@
+
+$(FINAL_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_1_fill.odb
+	rm -f $(FINAL_RESULTS)/6_*final*
+	$(FLOW) FLOW_VARIANT=hold do-6_final.sdc do-6_report do-gds
+
+$(FINAL_RESULTS)/6_final.odb: $(FINAL_RESULTS)/6_final.gds
+	test -f $@
+else
+FINAL_RESULTS := $(FLOW_RESULTS)
+endif
+
+$(LAYOUT)/final.def: $(FINAL_RESULTS)/6_final.gds
+	mkdir -p $(LAYOUT)
+	cp $(FINAL_RESULTS)/6_final.def $@
+
+$(LAYOUT)/final.gds: $(FINAL_RESULTS)/6_final.gds
 	mkdir -p $(LAYOUT)
 	cp $< $@
 
@@ -629,7 +655,7 @@ power-grades: $(GRADE_SOURCES)/design.json
 # outline at 65% starting utilization with release 1.2's pin order
 COMPACT         := $(BUILD)/compact
 COMPACT_CONFIG  := signoff/tmo_compact.toml
-COMPACT_RESULTS := $(COMPACT)/tmo/results/asap7/tmo/base
+COMPACT_RESULTS := $(COMPACT)/tmo/results/asap7/tmo/hold
 
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) RTL_DIR=$(ECO_SOURCES)/rtl TB_DIR=$(ECO_SOURCES)/tb \
   FLOW_CONFIG=compact/config.mk \

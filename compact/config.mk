@@ -37,3 +37,13 @@ export PDN_TCL = $(abspath $(COMPACT_DIR)/../grade_1g2/pdn.tcl)
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY = 0.78
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+# Hold repair on the routed database at the flow's extraction. Its margin is
+# the flow's 5 ps and the 2.4 ps by which sign-off read the worst descriptor
+# input lower than the flow's extraction (run 028), rounded up.
+export FINAL_HOLD_TCL    = $(COMPACT_DIR)/hold_eco.tcl
+export FINAL_HOLD_MARGIN = 8
