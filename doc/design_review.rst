@@ -265,3 +265,73 @@ grade's sign-off settings.
        equivalence check against that copy.
      - Equivalence of the grade's netlist against the patched copy and the
        bench on the copy, in the release 1.3 record run
+
+4. Review of the Compact Outline
+================================
+
+The plan of the compact outline was reviewed in the same way. The cases
+below are fixed in the Zugspitze-TMO Specification, section 14, or in the
+compact's layout and sign-off settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The block's shared sign-off settings listed the M9 feed points of the
+       191.7 x 129.1 um die. On the compact die 20 of the 108 VDD points and
+       9 of the 81 VSS points lie on no strap, and a configuration that
+       included those settings could not override the list.
+     - high
+     - The feed points move into one file per outline. The released list is
+       unchanged for ``tmo``, ``tmo-eco`` and ``tmo-1g2``. The compact's is
+       written by the same rule centred on its die, and ``make
+       compact-feeds`` writes it again from the final layout and fails on
+       any difference. The Zugspitze-TMO Integration, section 13, gives the
+       compact's bump map, and the drop was estimated at the PQ tables
+       before layout (run 027).
+     - The ir check of ``tmo-compact``, its drop per rail held to 2.70% by
+       ``make power-grades``, and the databases of release 1.1, release 1.2 and the 1.2 GHz
+       grade rebuilt with the same sha256 (bc24bab2213d721c,
+       ebf8289ff02e6321, 72a151a261320439) in the release 1.4 record and
+       release runs
+   * - C2
+     - Standard cells fill about 53% of the rows at the start of placement
+       in release 1.2's floorplan and about 68% in the compact's, and about
+       72% after repair. The placement density of 0.62 taken over from
+       release 1.2 is below the lowest feasible density and stops global
+       placement.
+     - medium
+     - The Specification gives the compact's stage table beside release
+       1.2's. The compact has a placement density of its own, 0.78, against
+       a lowest feasible density of 0.701. An overflow of 0 at the first
+       global route is the gate.
+     - First global route of run 027 (overflow 4 on M6 over the east edge of
+       ``u_curve``, at a 12 um channel) and of run 028 (overflow 0)
+   * - C3
+     - With release 1.2's macro script on the compact core, ``u_curve`` and
+       ``u_stage1`` stand 3.7 um apart and their keep-outs join from the
+       south edge to the north edge. The east arm of the U is cut off, and
+       the rows split into 11,052 and 2,905 um2.
+     - medium
+     - The compact's macro script derives the places from the data flow,
+       with channels of at least 12 um between keep-outs and one region of
+       rows. After run 027 the channel between ``u_curve`` and ``u_stage1``
+       is 16 um.
+     - Floorplan check of the compact (``make compact-floorplan``), seen to
+       fail on release 1.2's macro places on the compact core (channel
+       -0.4 um, rows of 11,031.7 and 2,908.1 um2), and the layout picture
+   * - C4
+     - ``CORE_UTILIZATION = 65`` sizes the die from the netlist. On release
+       1.1's netlist it leaves the die 5.5 um2 under the goal of 20,670 um2,
+       so a new synthesis could fail on sizing alone.
+     - low
+     - Die and core are set explicitly, ``DIE_AREA`` 0 0 174.8 118.2 and
+       ``CORE_AREA`` 2 2 172.8 116.2 (die 20,661.4 um2).
+     - Goals check (``die_area_um2`` at most 20,670) and the floorplan
+       check of the compact

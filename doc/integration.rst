@@ -19,6 +19,7 @@ floorplan and supply grid in the Zugspitze-TMO Specification. Every figure
 below names the run that measured it. The figures of run 018 hold for the
 shipped layout of release 1.2 as well, since its sign-off in run 020 gave the
 same slack, area, wire length, clock report, drop and power.
+The compact outline of section 13 has views and a bump map of its own.
 
 2. Hand-off Views
 =================
@@ -449,3 +450,98 @@ SoC's path to the bumps carries 9% more current. It is the same resistance
 of about 19 mohm per rail from the supply to the bump points, so a grid that
 holds 2.1 mV for the 1.1 GHz grade holds 2.3 mV for the 1.2 GHz grade. The
 load is an estimate, derived in the Specification, section 13.5.
+
+13. Compact Outline
+===================
+
+The compact outline (``tmo-compact``) is the 1.1 GHz block of release 1.2 on
+a die of 174.8 x 118.2 um, for a set-top SoC with one display output that
+places one ``tmo`` in a smaller slot beside its NoC. It has the function,
+register map, clocks, port budgets (section 5), AXI attributes, resets and
+scan ports of release 1.2, and every signal pin stands on the same edge and in
+the same order along it. The outline, the pin positions, the supply straps
+and the bump points differ, so the compact is not a drop-in for release 1.2,
+and the SoC must read its own views and feed it by its own bump map. The
+compact is specified in the Zugspitze-TMO Specification, section 14.
+
+The views of the compact are given below. They are made as those of section
+2, from the compact's own final database, and the compact's sign-off holds
+the committed LEF, Liberty and SDC equal to those that each run builds.
+
+=====================  ==================================================
+View                   Compact outline
+=====================  ==================================================
+LEF                    ``handoff/compact/tmo.lef``, committed
+Liberty, SS, TT, FF    ``handoff/compact/tmo_SS.lib``, ``tmo_TT.lib``,
+                       ``tmo_FF.lib``, committed
+SDC, ``func`` and      ``handoff/compact/tmo_func.sdc``,
+``shift``              ``tmo_shift.sdc``, committed
+GDS, netlists, SPEF    built by ``make compact-handoff`` from the
+                       compact's layout, not committed
+=====================  ==================================================
+
+The slot of the compact is given below (run 028).
+
+=========================  ==================================================
+Item                       Value
+=========================  ==================================================
+Die                        174.8 x 118.2 um
+Core                       170.8 x 114.2 um, 2 um inside the die edge
+Signal pins                614, at the die edge, on M4 on the west edge and
+                           on M5 on the north and south edges. The east edge
+                           has no pins.
+Supply pins                31 VDD and 32 VSS straps on M9, 1.6 um wide
+Routing layers             signals on M2 to M7, supply on M1, M2 and M5 to M9
+=========================  ==================================================
+
+The orientations and the use of the layers over the block are those of
+section 3. The clock insertion delays of section 4 belong to release 1.2's
+layout. The scan chains keep their ports and lengths, 2,297 on chains 0 to 5,
+2,296 on chain 6 and 80 on chain 7 (run 028).
+
+The bump map of section 9 does not fit the compact die, since 20 of its 108
+VDD points and 9 of its 81 VSS points lie on no strap there. The compact's
+drop holds for the feed below, which is therefore a requirement on the SoC.
+Each net must have a bump every 50 um in both directions, the VSS bumps 25 um
+east of the VDD bumps and the pattern centred on the die, at the centres
+below in um from the die origin in R0. The pad of each bump must join each of
+the three M9 straps of its net nearest its centre at three points, in the
+bump's row and 6 um above and below it.
+
+=====  ======================  ==========================================  ======================
+Net    Bump centres, x         Straps joined, x                            Bump centres, y
+=====  ======================  ==========================================  ======================
+VDD    12.4                    7.502, 12.902, 18.302                       9.1, 59.1, 109.1
+VDD    62.4                    56.102, 61.502, 66.902                      9.1, 59.1, 109.1
+VDD    112.4                   104.702, 110.102, 115.502                   9.1, 59.1, 109.1
+VDD    162.4                   158.702, 164.102, 169.502                   9.1, 59.1, 109.1
+VSS    37.4                    31.802, 37.202, 42.602                      9.1, 59.1, 109.1
+VSS    87.4                    80.402, 85.802, 91.202                      9.1, 59.1, 109.1
+VSS    137.4                   134.402, 139.802, 145.202                   9.1, 59.1, 109.1
+=====  ======================  ==========================================  ======================
+
+That gives 12 VDD bumps with 108 points and 9 VSS bumps with 81 points, as
+listed in the compact's sign-off configuration. The block takes 2.70% of the
+3% per rail from its bump points to its cells, as at 1.1 GHz in section 9.
+The SoC must deliver the supply to the bump points of the compact with at
+most 0.3% (2.1 mV) of static drop per rail.
+
+Every signal pin keeps its edge, its layer and its place in the order along
+the edge, so the NoC and the neighbouring wiring keep their topology. The
+positions along each edge differ, because the edges are shorter, so the wire
+lengths to the pins are not those of release 1.2, and the SoC must time the
+block's nets again with the compact's views. The AXI read pins stay in the
+west half of the north edge and the write pins in the east half. The pins of
+each edge are given below against release 1.2 (run 028).
+
+=====  =====  ====  ========================  ========================
+Edge   Layer  Pins  Release 1.2 (um)          Compact (um)
+=====  =====  ====  ========================  ========================
+North  M5     384   28.620 to 171.564         26.124 to 154.668
+South  M5     97    0.780 to 190.764          0.780 to 173.964
+West   M4     133   0.780 to 128.268          0.780 to 117.420
+=====  =====  ====  ========================  ========================
+
+On the north edge the 183 read-channel pins lie between 26.124 and 87.372 um,
+west of the middle at 87.4 um, and the 201 write-channel pins east of it.
+Adjacent pins are at least 0.096 um (two tracks) apart on every edge.

@@ -17,7 +17,8 @@ tone-maps them with a curve built from the previous frame, and writes SDR
 raster (BT.709, RGB 10:10:10:2) back over the same master. The block runs at
 one pixel per ``clk_core`` cycle at 1.1 GHz. Two instances serve the two
 display outputs of the SoC. A speed grade at 1.2 GHz with the same function,
-outline and pins is specified in section 13.
+outline and pins is specified in section 13, and a compact outline of the
+1.1 GHz block for a set-top SoC in section 14.
 
 The main figures are listed below. Cell and area figures are estimates until
 synthesis gives counts.
@@ -1353,3 +1354,278 @@ VSS    2.35% (16.4 mV)    2.67% (18.7 mV)   +2.3 mV
 
 ``make power-grades`` holds each rail of each grade to its share, 2.70% for
 the 1.1 GHz grade and 2.67% for the 1.2 GHz grade.
+
+14. Compact Outline
+===================
+
+14.1 Outline
+------------
+
+The compact outline (configuration ``tmo-compact``) is a second layout of the
+1.1 GHz block of release 1.2 on a smaller die. A set-top SoC with one display
+output places one ``tmo`` in a smaller slot beside its NoC, so the block is
+laid out at 65% starting utilization instead of the 54% of section 9.7 to
+recover area. The function, clocks, port budgets and pin sides are those of
+release 1.2, and so is the order of the pins along every edge, so the NoC and
+the neighbouring wiring keep their topology. The compact is built from a copy
+of release 1.2's patched sources in a build folder of its own, and neither
+release 1.2 nor the 1.2 GHz grade is changed by it. What the compact shares
+with release 1.2 and what differs is given below.
+
+============================================  ============================================
+Same as release 1.2                           Own to the compact outline
+============================================  ============================================
+Function and RTL of release 1.2, including    Die and core, set explicitly
+the stage 1 gate ECO                          (section 14.2)
+Testbench and reference model                 Places of the SRAMs along their edges
+                                              (section 14.3)
+``clk_core`` at 909 ps, ``clk_reg``, modes,   Pin positions along each edge
+uncertainties and port budgets                (section 14.4)
+Limits of the 1.1 GHz block, and the block's  Supply pins (31 VDD and 32 VSS straps on
+share of 2.70% of the 3% drop                 M9) and the bump map (section 14.5)
+Edge, layer, shape and order along the edge   Placement density of 0.78
+of every signal pin
+Eight SRAM macros, each on the same edge, in  Placement, clock tree, hold buffers and
+the same order and orientation                chain order of its own layout
+Scan (eight chains, modes), clock gates       M5 straps over the PQ tables twice as
+                                              dense, as in the 1.2 GHz grade
+                                              (section 14.6)
+Register map and reset values
+Pitches and offsets of the supply grid
+from the die origin (section 11.2)
+============================================  ============================================
+
+14.2 Sizes
+----------
+
+The compact is sized as section 9.7 sizes release 1.2, from the netlist of
+run 008 with 8,275.7 um2 of standard cells and 4,406.6 um2 of SRAMs, 12,682.3
+um2 together. At 65% that needs a core of 19,511 um2, or 171.1 x 114.0 um at
+3:2. The die is set at 174.8 x 118.2 um, and the core at (2, 2) to (172.8,
+116.2) um keeps release 1.2's margin of 2 um on every side. The core of
+170.8 x 114.2 um (19,505.4 um2) holds that netlist at 65.0%. The die of
+20,661.4 um2 is 16.5% smaller than release 1.2's 24,745.3 um2.
+
+Die and core are set in the layout settings instead of being sized from the
+utilization. The configuration's goal limits the die to 20,670 um2, and a
+die sized at 65% from a netlist a few um2 larger would exceed it. The compact
+is synthesized from release 1.2's patched sources, which gives the netlist of
+the ECO's own synthesis, 48,334 cells and 12,547.7 um2 with the SRAMs. That is
+64.3% of the core at synthesis (run 027). The main figures of both outlines
+are given below.
+
+============================  ============================  ============================
+Figure                        Release 1.2                   Compact
+============================  ============================  ============================
+Die                           191.658 x 129.112 um          174.8 x 118.2 um
+                              (24,745.3 um2)                (20,661.4 um2)
+Core                          187.6 x 124.7 um              170.8 x 114.2 um
+                              (23,400.7 um2)                (19,505.4 um2)
+Rows                          17,866.6 um2 (run 027)        13,919.8 um2 (run 027)
+Utilization at synthesis      54.2% (run 008)               64.3% (run 027)
+Supply straps on M9           34 VDD, 35 VSS                31 VDD, 32 VSS
+Placement density             0.62                          0.78
+============================  ============================  ============================
+
+Utilization is counted as in section 9.7. The table below gives the
+standard-cell area at each stage of run 027 over the core (SRAMs included)
+and over the rows, both on the compact and on release 1.2's floorplan for the
+same cells.
+
+===================================  ========  ========  ========  ========  ========
+Stage of run 027                     Cells     Release   Release   Compact   Compact
+                                     (um2)     1.2       1.2       core      rows
+                                               core      rows
+===================================  ========  ========  ========  ========  ========
+Synthesized netlist                  8,141.1   53.5%     45.6%     64.3%     58.5%
+Floorplan after the scan swap        9,449.4   59.1%     52.9%     71.0%     67.9%
+Start of placement, with tap cells   9,529.4   59.5%     53.5%     71.4%     68.5%
+Detailed placement                   9,787.4   60.6%     54.9%     72.8%     70.3%
+Clock tree and repair after it       9,927.4   61.2%     55.7%     73.5%     71.3%
+Global route and repair              10,020.4  61.6%     56.2%     74.0%     72.0%
+===================================  ========  ========  ========  ========  ========
+
+The cells fill 68.5% of the compact's rows at the start of placement, against
+53.5% of release 1.2's, and 72.0% after the repair at global route. Global
+placement of run 027 found a lowest feasible density of 0.701, against 0.547
+in release 1.2, so release 1.2's placement density of 0.62 would stop global
+placement. Release 1.2 was placed 0.07 above its lowest feasible density,
+and the same margin over 0.701, rounded up, gives the compact's placement
+density of 0.78. The gate
+of the compact's floorplan is an overflow of 0 at the first global route,
+made after the clock tree and its repair. Run 027 had an overflow of 4 there,
+on M6 over the east edge of ``u_curve`` (section 14.3), and run 028 has 0.
+
+14.3 Macro Placement
+--------------------
+
+The SRAMs keep the U of section 10. Each stands on the same edge as in
+release 1.2, in the same order and orientation, and faces its logic. The die
+is 16.9 um narrower and 10.9 um lower, so the places are derived again from
+the data flow:
+
+* ``u_hdr_cache`` stands in the north-west corner, facing the read logic.
+* The staging buffers stand in the north-east, 20 um apart, facing each other
+  across the write channel as in release 1.2.
+* ``u_curve`` stands on the south edge, as far east as a channel of 16 um
+  between its keep-out and that of ``u_stage1`` allows. It is 42 um tall and
+  ``u_stage1`` comes down to 32.1 um, so the two overlap by 12.1 um in height
+  and their keep-outs face each other across that channel.
+* The PQ tables are centred at x = 49.9 um, midway between the VSS bump at
+  37.4 um and the VDD bump at 62.4 um (section 14.5), and stack from the south
+  edge against the west side of ``u_hist``, as in release 1.2.
+
+The places of run 028 are given below, as the lower-left and upper-right
+corners in um from the die origin.
+
+=================  ==============================  ===========  ==========
+Macro              Place (um)                      Orientation  Pins face
+=================  ==============================  ===========  ==========
+``u_hdr_cache``    (2.096, 74.064) to              MY           east
+                   (18.816, 116.064)
+``u_pq_lut0``      (42.594, 2.160) to              R0           west
+                   (57.224, 8.160)
+``u_pq_lut1``      (42.594, 8.640) to              R0           west
+                   (57.224, 14.640)
+``u_pq_lut2``      (42.594, 15.120) to             R0           west
+                   (57.224, 21.120)
+``u_hist``         (57.256, 2.160) to              MY           east
+                   (65.616, 35.760)
+``u_curve``        (90.504, 2.160) to              R0           west
+                   (98.864, 44.160)
+``u_stage1``       (119.360, 32.064) to            MY           east
+                   (136.080, 116.064)
+``u_stage0``       (156.072, 32.064) to            R0           west
+                   (172.792, 116.064)
+=================  ==============================  ===========  ==========
+
+The rows stop 2 um short of every SRAM, and the PQ tables and ``u_hist``
+abut, so their keep-outs count as one. The channels of rows between
+keep-outs in run 028 are given below.
+
+========================================  ==============  ==============
+Channel                                   Between         Between
+                                          keep-outs       macros
+========================================  ==============  ==============
+``u_stage1`` to ``u_stage0`` (staging)    16.0 um         20.0 um
+``u_curve`` to ``u_stage1``               16.5 um         20.5 um
+``u_hist`` to ``u_curve``                 20.9 um         24.9 um
+========================================  ==============  ==============
+
+Every channel must be at least 12 um wide, and the rows must form one
+region. With the macro places of release 1.2's script on the compact core,
+``u_curve`` and ``u_stage1`` stand 3.7 um apart. ``u_curve`` reaches from the
+south edge to 44.2 um and ``u_stage1`` from 32.1 um to the north edge, so
+their joined keep-outs cut the east arm of the U from the rest of the rows.
+The floorplan check fails on those places with a channel of -0.4 um and two
+row regions of 11,031.7 and 2,908.1 um2.
+
+In run 027 the channel between ``u_curve`` and ``u_stage1`` was 12.5 um.
+Over an SRAM only M6 runs horizontally, and beside that channel ``u_curve``
+and ``u_stage1`` block M2 and M4 on both sides. Nets from the statistics and
+register decode west of ``u_curve`` to the gain lookup and matrix
+coefficient registers placed in the channel therefore drop into it at the
+east edge of ``u_curve``, where the first global route left an overflow of 4
+on M6. The channel was widened to the staging channel's 16 um, which moved
+``u_curve`` 4 um west and narrowed the gap to ``u_hist`` from 28.9 to 24.9 um.
+
+14.4 Pins
+---------
+
+Every signal pin keeps the edge, layer and shape that it has in release
+1.2's abstract, and the pins keep their order along every edge. A pin is
+moved along its edge in proportion to the edge's length, by 174.8/191.658 =
+0.9120 on the north and south edges and 118.2/129.112 = 0.9155 on the west
+edge, onto the nearest track of its layer. Release 1.2 packs its bus pins
+two tracks (0.096 um) apart on M4 and M5, which scaled would be 0.088 um,
+less than two tracks. Every pin is therefore placed at least two tracks
+after the one before it, and no nearer to either corner than release 1.2's
+pin nearest a corner of that edge. A group spread by that rule grows along the edge, so each half of
+an edge is laid out on its own and no pin crosses the middle. Laid out whole,
+the north edge of run 027 had seven AXI read-data pins pushed 0.6 um east,
+past the middle. The pins of run 028 are given below.
+
+=====  =====  ====  ========================  ========================  ======  ========
+Edge   Layer  Pins  Span, release 1.2 (um)    Span, compact (um)        Scale   Narrowest
+                                                                                pitch
+=====  =====  ====  ========================  ========================  ======  ========
+North  M5     384   28.620 to 171.564         26.124 to 154.668         0.9120  0.096 um
+South  M5     97    0.780 to 190.764          0.780 to 173.964          0.9120  0.096 um
+West   M4     133   0.780 to 128.268          0.780 to 117.420          0.9155  0.096 um
+East   none   0
+=====  =====  ====  ========================  ========================  ======  ========
+
+On the north edge the 183 pins of the AXI read channels stand west of the
+middle (87.4 um) and the 201 pins of the write channels east of it, as in
+release 1.2. The sign-off of the compact compares its ports, and the edge and
+order of every signal pin, with the final layout of release 1.2.
+
+14.5 Supply Feed and Drop Share
+-------------------------------
+
+The M8 and M9 straps keep the pitches and offsets of section 11.2 from the
+die origin, so the narrower die has 31 VDD straps on M9 at x = 7.502 + 5.4k um
+and 32 VSS straps at x = 4.802 + 5.4k um. The bump rule of section 11.2 is
+applied to the compact die. Each net has a bump every 50 um in both
+directions, the VSS bumps 25 um east of the VDD bumps, and the pattern is
+centred on the die. The 16 um pad of a bump feeds the three M9 straps of its
+net nearest its centre at three points 6 um apart. The bumps are given below
+in um from the die origin.
+
+=====  =====  =======================  ==================================  ======
+Net    Bumps  Bump centres, x          Straps fed, x                       Points
+=====  =====  =======================  ==================================  ======
+VDD    12     12.4, 62.4, 112.4,       7.502 to 18.302, 56.102 to 66.902,  108
+              162.4                    104.702 to 115.502,
+                                       158.702 to 169.502
+VSS    9      37.4, 87.4, 137.4        31.802 to 42.602,                   81
+                                       80.402 to 91.202,
+                                       134.402 to 145.202
+=====  =====  =======================  ==================================  ======
+
+The bump rows of both nets stand at y = 9.1, 59.1 and 109.1 um, and the points
+of a bump at its row and 6 um above and below it. The points of release 1.2
+cannot be used on the compact die, because 20 of its 108 VDD points and 9 of
+its 81 VSS points lie on no strap there. Each outline therefore has a list
+of its own in its sign-off configuration. The compact's is written from the
+M9 straps of its layout, and ``make compact-feeds`` writes it again from the
+final layout and fails on any difference.
+
+The compact is the 1.1 GHz block with the same SRAM load, so it keeps the
+share of section 11.2. The block takes 2.70% (18.9 mV) per rail from its bump
+points and leaves 0.3% (2.1 mV) to the SoC.
+
+The drop was estimated at the PQ tables before layout, from release 1.2's
+measured drop (run 020). The tables stand at x = 42.6 to 57.2 um, between the
+VSS straps fed at 42.602 um and the VDD straps fed at 56.102 um. Their worst
+distance to a feed point is 9.2 um on VDD and 10.3 um on VSS, against 10.2
+and 10.1 um in release 1.2. The 8.6 mV of M8 and M9 at the tables (section
+11.2) was scaled with that distance, 0.8 mV was added for the denser logic,
+and the denser grid of the PQ tables (section 14.6) was taken at the gain
+measured in the 1.2 GHz grade, about 1.6 mV on VDD and 1.3 mV on VSS at this
+load. The estimate and the measurement are given below against the share.
+
+=====  ===========  ================  ================  ===========  ========
+Rail   Release 1.2  Estimate,         Estimate, denser  Run 027      Share
+       (run 020)    release 1.2's     PQ grid
+                    grid
+=====  ===========  ================  ================  ===========  ========
+VDD    2.63%        2.63%             2.40%             2.61%        2.70%
+VSS    2.33%        2.47% to 2.60%    2.29% to 2.41%    2.18%        2.70%
+=====  ===========  ================  ================  ===========  ========
+
+The worst point of run 027 on both rails is at the PQ tables (``u_pq_lut0``
+on VDD). The VDD figure lies at the upper end of the estimate.
+
+14.6 Power Grid
+---------------
+
+The grid of the compact is that of release 1.2 (section 11.2), with the M5
+straps over the three PQ tables of the 1.2 GHz grade (section 13.5), every
+0.54 um instead of every 1.08 um. The supply pins of the PQ tables are the
+worst VDD point of release 1.2 and of the 1.2 GHz grade. On the compact the denser
+logic around them adds to their drop, and with release 1.2's grid the
+estimate leaves 0.07% (0.5 mV) to the share on VDD. The denser straps double
+the M4 to M5 and M5 to M6 cuts over the tables, and they change nothing above
+M6. ``make power-grades`` holds each rail of the compact to the share of
+2.70%.

@@ -20,9 +20,9 @@ channel of 12 um between its keep-out and that of ``u_stage1`` allows, and
 the PQ tables are centred between the VSS bump 50 um and the VDD bump 25 um
 west of the die's centre. ``compact/pins.tcl`` keeps every signal pin on the
 edge and in the order of release 1.2's abstract and moves it in proportion to
-the edge's length. The placement density is 0.78, release 1.2's ratio of
-density to the lowest feasible one (0.62 to 0.547) applied to the compact's
-0.701.
+the edge's length. The placement density is 0.78. Release 1.2 was placed
+at 0.62, 0.07 above its lowest feasible density of 0.547, and the same margin
+over the compact's 0.701, rounded up, gives 0.78.
 
 1. Stage table
 ==============
