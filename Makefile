@@ -412,12 +412,13 @@ eco-checks: $(ECO_SOURCES)/design.json
 # compact outline, every sign-off check of the four layouts in both modes and
 # at every corner, then the project's own checks, which run beside sign-off,
 # and the power and drop of every layout. The three layouts that don't depend
-# on each other are built side by side, and so are the four sign-off runs,
-# each on a fixed number of cores. A failed sign-off still runs the checks.
+# on each other are built side by side, and the four sign-off runs go two at
+# a time, each on a fixed number of cores. A failed sign-off still runs the
+# checks.
 # RECORD=1 writes the run's figures to runs/signoff.csv, and RELEASE=1 holds
 # the run to the release bars.
 SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
-SIGNOFF_CORES = 3
+SIGNOFF_CORES = 5
 
 # Run the make targets in $(1) side by side, each with its log in $(BUILD)/
 side_by_side = status=0; pids=""; \
@@ -429,7 +430,7 @@ side_by_side = status=0; pids=""; \
   exit $$status
 
 .PHONY: signoff-layouts signoff-views signoff-runs release-layout release-views signoff-tmo signoff-eco signoff-grade \
-        signoff-compact own-checks
+        signoff-compact own-checks signoff-release-pair signoff-layout-pair signoff-pairs
 
 signoff:
 	$(MAKE) clean
@@ -472,9 +473,23 @@ own-checks:
 	$(MAKE) compact-checks || status=1; \
 	exit $$status
 
+# Two sign-off runs at a time: each holds about 7 GB besides its tools, and
+# four side by side with the own checks ran out of memory (run 030)
+signoff-release-pair:
+	$(call side_by_side,signoff-tmo signoff-eco)
+
+signoff-layout-pair:
+	$(call side_by_side,signoff-grade signoff-compact)
+
+signoff-pairs:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-release-pair || status=1; \
+	$(MAKE) --no-print-directory signoff-layout-pair || status=1; \
+	exit $$status
+
 signoff-runs:
 	status=0; \
-	( $(call side_by_side,signoff-tmo signoff-eco signoff-grade signoff-compact own-checks) ) || status=1; \
+	( $(call side_by_side,signoff-pairs own-checks) ) || status=1; \
 	$(MAKE) power-grades || status=1; \
 	exit $$status
 
