@@ -33,6 +33,23 @@ tmo-1g2,setup_slack_ns,0.019776
 tmo-1g2,synth_cells,48762
 tmo-1g2,timed_endpoints,66501
 tmo-1g2,wire_length_um,303760
+tmo-compact,bench_cycles,24163
+tmo-compact,bench_pixels_per_kcycle,1000
+tmo-compact,bench_power_end_ns,31679
+tmo-compact,bench_power_start_ns,9715
+tmo-compact,cell_area_um2,9960.82
+tmo-compact,core_area_um2,19455
+tmo-compact,die_area_um2,20661.4
+tmo-compact,excepted_endpoints,5190
+tmo-compact,exceptions,20
+tmo-compact,hold_slack_ns,0.01117
+tmo-compact,max_delays_ns,5.909
+tmo-compact,period_ns,0.909
+tmo-compact,power_mw,77.8265
+tmo-compact,setup_slack_ns,0.016025
+tmo-compact,synth_cells,48326
+tmo-compact,timed_endpoints,66501
+tmo-compact,wire_length_um,288830
 tmo-eco,bench_cycles,24163
 tmo-eco,bench_pixels_per_kcycle,1000
 tmo-eco,bench_power_end_ns,31679
