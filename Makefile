@@ -738,7 +738,8 @@ compact-floorplan: $(ECO_SOURCES)/design.json
 # Savings of the compact outline against release 1.2
 # ------------------------------------------------------------------------------
 
-# Release 1.2's router total is that of the ECO's own reroute in eco.log.
+# The router totals are those of the last detailed route of each layout, the
+# ECO's reroute in eco.log and the compact's hold repair in hold.log.
 # SAVINGS_FLAGS="--without-power compact" leaves out a power figure on purpose,
 # where that layout's reports are not written yet.
 SAVINGS_RELEASE_DEF       ?= $(ECO_LAYOUT)/final.def
@@ -747,7 +748,7 @@ SAVINGS_RELEASE_ROUTE     ?= $(ECO_LAYOUT)/eco.log
 SAVINGS_RELEASE_POWER     ?= $(ECO)/power/6_final
 SAVINGS_COMPACT_DEF       ?= $(COMPACT)/layout/final.def
 SAVINGS_COMPACT_FLOORPLAN ?= $(COMPACT)/tmo/logs/asap7/tmo/base/2_1_floorplan.log
-SAVINGS_COMPACT_ROUTE     ?= $(COMPACT)/tmo/logs/asap7/tmo/base/5_2_route.log
+SAVINGS_COMPACT_ROUTE     ?= $(COMPACT_RESULTS)/hold.log
 SAVINGS_COMPACT_POWER     ?= $(COMPACT)/power/6_final
 SAVINGS_FLAGS             ?=
 

@@ -1629,3 +1629,28 @@ estimate leaves 0.07% (0.5 mV) to the share on VDD. The denser straps double
 the M4 to M5 and M5 to M6 cuts over the tables, and they change nothing above
 M6. ``make power-grades`` holds each rail of the compact to the share of
 2.70%.
+
+14.7 Results
+------------
+
+The compact meets the limits of the 1.1 GHz block. After routing, the last
+hold misses at FF (10 descriptor inputs, 3.7 ps short in run 028) are
+mended by a hold repair on the routed database, which reads the flow's own
+extraction and routes again only the nets of the cells it adds, moves or
+resizes (run 029). The figures of the record run, run 030, are given below
+beside release 1.2's.
+
+====================================  ==============  ==============
+Figure                                Release 1.2     Compact
+====================================  ==============  ==============
+Setup slack at SS                     +23.9 ps        +16.0 ps
+Hold slack at FF                      +2.6 ps         +11.2 ps
+Port registers from the mean arrival  17.5 ps         18.6 ps
+Drop, VDD                             2.63%           2.62%
+Drop, VSS                             2.33%           2.18%
+Signal wire                           298,724 um      288,830 um
+Buffers (hold buffers)                3,639 (894)     4,246 (1,781)
+Standard-cell power, full load, TT    10.528 mW       10.389 mW
+Idle and half load of full, TT        12.6%, 46.9%    12.5%, 46.9%
+====================================  ==============  ==============
+

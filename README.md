@@ -8,9 +8,12 @@ writes SDR raster (BT.709, RGB 10:10:10:2) back over the same master at one
 pixel per cycle of the core clock. It is one flat ASAP7 block with eight SRAM
 macros, and the SoC places two instances of it, one per display output. It
 comes in two speed grades with the same function, outline and pins: 1.1 GHz
-for 4K120, and 1.2 GHz (`tmo-1g2`) for the premium part's 4K144 panels.
+for 4K120, and 1.2 GHz (`tmo-1g2`) for the premium part's 4K144 panels. A
+compact outline of the 1.1 GHz block (`tmo-compact`), 16.5% smaller, serves
+a set-top SoC with one display output, with the same pins in the same order
+on every edge.
 
-![Routed tmo block, 1.2 GHz grade, run 025](runs/025-grade-layout.png)
+![Routed tmo block, compact outline, run 030](runs/030-compact-layout.png)
 
 ## Targets and results
 
@@ -22,38 +25,49 @@ The 1.2 GHz grade is a second layout of the same function, and its figures
 come from run 025, `make signoff RECORD=1` from a clean checkout of commit
 5d713c4, which rebuilt all three layouts from the RTL to the GDS, signed off
 `tmo`, `tmo-eco` and `tmo-1g2` and ran the project's own checks on all
-three. A cell that names another run takes its figure from that run. The
-records are in `runs/`.
+three. The compact outline's figures come from run 030, `make signoff
+RECORD=1` from a clean checkout of commit bce4e4b, which rebuilt all four
+layouts with release 1.2's and the 1.2 GHz grade's databases unchanged. Its
+limits are those of the 1.1 GHz grade, with 65% starting utilization and a
+die of at most 20,670 um2. A cell that names another run takes its figure
+from that run. The records are in `runs/`.
 
-| Target | Limit, 1.1 GHz / 1.2 GHz | 1.1 GHz grade (run 020, 94b4c52) | 1.2 GHz grade (run 025, 5d713c4) |
-| --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C, 5% OCV, both modes | slack at least 0 at 909 / 833 ps | +23.9 ps | +19.8 ps |
-| Hold at FF, both modes | slack at least 0 | +2.6 ps | +0.2 ps |
-| Throughput, workload run of the bench | at least 990 / 997 pixels per 1000 cycles | 1000 | 1000 |
-| Standard cells | about 50,000 | 48,496 at synthesis (3 lanes) | 48,762 at synthesis |
-| Outline | 3:2 at 54% starting utilization, die at most 24,760 um2 | die 191.7 x 129.1 um (24,745 um2), 61.8% after repair | the same die, core and pins, 61.7% after repair |
-| SLVT share | at most 28% of cells | 4.9% | 8.0% |
-| Flip-flops behind clock gates | at least 90% | 98.7% | 98.7% |
-| Clock-path transition at SS | at most 80 ps (specification, section 9.8) | 67.3 ps, at every pin of the tree in both modes | 60.2 ps, at every pin of the tree in both modes |
-| Port registers against the mean clock arrival | within 30 ps | 17.5 ps at SS | 8.3 ps at SS |
-| Static IR drop, per rail | at most 3%, and the block's share: 2.70% / 2.67% | 2.63% VDD, 2.33% VSS | 2.61% VDD, 2.35% VSS |
-| Idle power, TT | at most 15% of full load | 12.6% (1.33 of 10.53 mW) | 12.6% (1.45 of 11.49 mW) |
-| Half-load power, TT | at most 60% of full load | 46.9% (4.93 of 10.53 mW) | 46.9% (5.39 of 11.49 mW) |
-| Router and DRC markers, LVS | none | 0, 0, LVS pass | 0, 0, LVS pass |
-| Hand-off views against the flat block | within 10 ps at every port | all 612 ports within 3.7 ps at SS, 3.3 ps at TT, 2.8 ps at FF | all 612 ports within 2.4 ps at SS, 2.6 ps at TT, 2.2 ps at FF |
-| Drop-in: ports, pins, pin order, outline of release 1.2 | unchanged | | 0 changes; all 616 pins of the abstract equal, supply pins included |
-| Frame budget at 4K144 (specification, section 13.4) | 8,294,400 pixels, the build and the first segment in 8,333,333 cycles | | about 4,250 cycles to spare at 997 |
-| ECO: stage 1 edges of `tmo_pq` in the wait for a table update, tables run | 0 | 0 in 15,903 cycles of waiting (15,903 before) | 0 in 15,903 cycles of waiting |
-| ECO: cells added, removed, resized, moved; nets rerouted | none needed; the 2 nets whose pins change | 0, 0, 0, 0; 2 | (laid out anew) |
-| ECO: standard-cell power of the wait, TT | no limit, given before and after | 3.269 mW (3.329 before, -1.8%; `make power-eco-table` on the databases of 020, 1dbffae) | |
-| Block sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars for `tmo` and `tmo-eco` (run 021, 389e4b4), and in runs 025 and 026 | SIGNOFF PASS for `tmo-1g2` (29 passed) and every own check passed; under the release bars in run 026 (feb9929) |
+| Target | Limit, 1.1 GHz / 1.2 GHz | 1.1 GHz grade (run 020, 94b4c52) | 1.2 GHz grade (run 025, 5d713c4) | Compact (run 030, bce4e4b) |
+| --- | --- | --- | --- | --- |
+| Setup at SS 0.63 V 100 C, 5% OCV, both modes | slack at least 0 at 909 / 833 ps | +23.9 ps | +19.8 ps | +16.0 ps at 909 ps |
+| Hold at FF, both modes | slack at least 0 | +2.6 ps | +0.2 ps | +11.2 ps, after a hold repair on the routed database (run 029) |
+| Throughput, workload run of the bench | at least 990 / 997 pixels per 1000 cycles | 1000 | 1000 | 1000 |
+| Standard cells | about 50,000 | 48,496 at synthesis (3 lanes) | 48,762 at synthesis | 48,326 at synthesis (release 1.2's netlist) |
+| Outline | 3:2 at 54% starting utilization, die at most 24,760 um2 | die 191.7 x 129.1 um (24,745 um2), 61.8% after repair | the same die, core and pins, 61.7% after repair | 3:2 at 65% (64.3% at synthesis), die 174.8 x 118.2 um (20,661 um2, at most 20,670), 74.1% after repair |
+| SLVT share | at most 28% of cells | 4.9% | 8.0% | 4.8% |
+| Flip-flops behind clock gates | at least 90% | 98.7% | 98.7% | 98.7% |
+| Clock-path transition at SS | at most 80 ps (specification, section 9.8) | 67.3 ps, at every pin of the tree in both modes | 60.2 ps, at every pin of the tree in both modes | 42.1 ps in sign-off, and within 80 ps at every pin of the tree in the clock report |
+| Port registers against the mean clock arrival | within 30 ps | 17.5 ps at SS | 8.3 ps at SS | 18.6 ps at SS |
+| Static IR drop, per rail | at most 3%, and the block's share: 2.70% / 2.67% | 2.63% VDD, 2.33% VSS | 2.61% VDD, 2.35% VSS | 2.62% VDD, 2.18% VSS (share 2.70%) |
+| Idle power, TT | at most 15% of full load | 12.6% (1.33 of 10.53 mW) | 12.6% (1.45 of 11.49 mW) | 12.5% (1.30 of 10.39 mW) |
+| Half-load power, TT | at most 60% of full load | 46.9% (4.93 of 10.53 mW) | 46.9% (5.39 of 11.49 mW) | 46.9% (4.87 of 10.39 mW) |
+| Router and DRC markers, LVS | none | 0, 0, LVS pass | 0, 0, LVS pass | 0, 0, LVS pass |
+| Hand-off views against the flat block | within 10 ps at every port | all 612 ports within 3.7 ps at SS, 3.3 ps at TT, 2.8 ps at FF | all 612 ports within 2.4 ps at SS, 2.6 ps at TT, 2.2 ps at FF | all 612 ports within 2.5 ps at SS, 2.1 ps at TT, 1.9 ps at FF |
+| Drop-in: ports, pins, pin order, outline of release 1.2 | unchanged | | 0 changes; all 616 pins of the abstract equal, supply pins included | ports and pin order of release 1.2 kept (frozen check); pins on the same edges, 384 north, 97 south, 133 west |
+| Frame budget at 4K144 (specification, section 13.4) | 8,294,400 pixels, the build and the first segment in 8,333,333 cycles | | about 4,250 cycles to spare at 997 | |
+| ECO: stage 1 edges of `tmo_pq` in the wait for a table update, tables run | 0 | 0 in 15,903 cycles of waiting (15,903 before) | 0 in 15,903 cycles of waiting | 0 in 15,903 cycles of waiting |
+| ECO: cells added, removed, resized, moved; nets rerouted | none needed; the 2 nets whose pins change | 0, 0, 0, 0; 2 | (laid out anew) | (laid out anew) |
+| ECO: standard-cell power of the wait, TT | no limit, given before and after | 3.269 mW (3.329 before, -1.8%; `make power-eco-table` on the databases of 020, 1dbffae) | | |
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars for `tmo` and `tmo-eco` (run 021, 389e4b4), and in runs 025 and 026 | SIGNOFF PASS for `tmo-1g2` (29 passed) and every own check passed; under the release bars in run 026 (feb9929) | SIGNOFF PASS for `tmo-compact` (30 passed) and every own check passed |
 
 Power ratios are standard-cell power from gate-level activity of the bench
 runs on the routed netlist with extracted parasitics, each grade at its own
 clock. SRAM power rests on typical-only views and 5 mW per macro (5.5 mW at
 1.2 GHz), so it and the drop are estimates. The block's share of the drop is
 what the SoC grid leaves of 3% at each grade's load (specification, section
-13.5), and `make power-grades` holds both grades to it.
+13.5), and `make power-grades` holds both grades and the compact to it.
+
+Against release 1.2, the compact saves 16.5% of the die (20,661.4 against
+24,745.3 um2), 3.3% of the routed signal wire (288,830 against 298,724 um)
+and 1.3% of the standard cells' power at full load (10.389 against
+10.528 mW). It has 16.7% more buffers (4,246 against 3,639): 1,781 hold
+buffers against 894, of which 945 come from its hold repair, while its data
+path has 19.1% fewer (`make compact-savings` on the build of run 030).
 
 ## Status
 
@@ -90,6 +104,24 @@ held the committed views of both grades equal to those it built, and passed
 every own check on all three layouts (run 026). The README of commit feb9929
 was written before that run and calls it not made.
 
+Release 1.4 adds the compact outline (`compact/`), the function and
+constraints of release 1.2 on a 174.8 x 118.2 um die with release 1.2's pin
+order on every edge. Each outline now has its own supply feed points in
+`signoff/`, the released list unchanged, and the floorplan check holds each
+outline to its own targets. The first layout met timing at global route but
+left an overflow of 4 on M6 at the 12 um channel between `u_curve` and
+`u_stage1` (run 027). A 16 um channel took it to 0, and sign-off then found
+hold at FF 3.7 ps short on 10 descriptor inputs (run 028). A hold repair on
+the routed database mended them (run 029). The record run, `make signoff
+RECORD=1` from a clean checkout of commit bce4e4b, rebuilt all four layouts,
+release 1.1 (bc24bab2213d721c), release 1.2 (ebf8289ff02e6321) and the
+1.2 GHz grade (72a151a261320439) with the same sha256, gave SIGNOFF PASS for
+`tmo`, `tmo-eco` and `tmo-compact` and passed every own check on all four
+layouts (run 030). The kernel stopped the grade's sign-off run there for
+lack of memory, with four sign-off runs side by side, so `make signoff` now
+runs them two at a time. Release 1.4 is commit f54137a, whose release run is
+run 031.
+
 `signoff/pending` is empty, and no sign-off item is open.
 
 What the checks leave out, and the weaknesses that are known, are listed
@@ -116,6 +148,13 @@ below.
 - The hand-off timing models were written with the router's joint-input
   setting off, which was compared with the flat block but not with the
   cells' own behaviour.
+- The compact's hold repair gives every endpoint within 8 ps of hold at FF
+  a buffer. It added 945 hold buffers at 140 endpoints where sign-off found
+  10 short, so the compact has 1,781 hold buffers against release 1.2's 894
+  (run 029). Its port registers are 18.6 ps from the mean clock arrival,
+  and its descriptor entry registers 24 ps after it (run 028).
+- The compact's VDD drop is within its share by 0.6 mV, at the PQ tables,
+  on the same assumed bump rule, centred on its own die.
 - The frame budget at 4K144 takes the descriptor and first-segment overhead
   from the specification, since the bench prints neither it nor the build
   gap. The bench measures 1000 pixels per 1000 cycles on short frames.
@@ -137,7 +176,7 @@ sign-off command on the lock, the design description, the bench (twelve runs
 against the reference model's cases), coverage and the mutants, the clock
 gate checks over every bench run, the ECO's patch with the bench and the
 clock gate checks on the patched copy, the lock, design and bench of the
-1.2 GHz grade, then the flow through global placement with its checks: unconstrained endpoints, constraints that match nothing, macro
+1.2 GHz grade, the lock of the compact outline, then the flow through global placement with its checks: unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, equivalence of the placed netlist with the RTL,
 the early sign-off of constraints and taps, and the floorplan and scan
 targets.
@@ -147,17 +186,25 @@ targets.
 GDS, netlist and picture under `build/eco/`, with the patched RTL
 synthesized alone as the reference of its equivalence check.
 `make grade-final` builds the 1.2 GHz grade to the GDS in `build/1g2/`,
+and `make compact-final` the compact outline in `build/compact/`, with its
+hold repair; `make compact-place`, `make compact-classes`, `make
+compact-floorplan`, `make compact-handoff`, `make compact-checks` and `make
+compact-savings` stop at placement, give the path classes, check the
+floorplan, write its views, run the own checks on it and compare it with
+release 1.2.
 `make grade-place` and `make grade-classes` stop at placement and give the
 worst path of each path class, and `make grade-handoff` writes its views.
 `make signoff` rebuilds the block from a clean build to the GDS, applies the
-ECO, builds the 1.2 GHz grade and the hand-off views of both grades, and
-runs the whole sign-off of the three layouts (`signoff/tmo.toml`,
-`signoff/tmo_eco.toml` and `signoff/tmo_1g2.toml`) beside the project's own
-checks on all three: the clock report, the four-state check, the clock gate
+ECO, builds the 1.2 GHz grade and the compact outline beside it, writes the
+hand-off views of all three, and runs the whole sign-off of the four layouts
+(`signoff/tmo.toml`, `signoff/tmo_eco.toml`, `signoff/tmo_1g2.toml` and
+`signoff/tmo_compact.toml`), two at a time, beside the project's own checks
+on all four: the clock report, the four-state check, the clock gate
 checks, the scan flush, the gated flip-flop and SLVT shares, the power ratios
 and the check of the hand-off views, and for the grade the comparison of its
-abstract's pins with release 1.2's. It ends with `make power-grades`, the
-power table of both grades with each drop per rail held to its share. `RECORD=1` writes the run's figures to
+abstract's pins with release 1.2's, and for the compact its floorplan check
+and feed points. It ends with `make power-grades`, the power table of the
+three shipped layouts with each drop per rail held to its share. `RECORD=1` writes the run's figures to
 `runs/signoff.csv`, and `RELEASE=1` holds the run to the release bars. `make
 handoff` alone builds the views of the ECO layout into `build/handoff/`, `make
 power` the three power results, `make power-eco-table` the power of both
@@ -183,7 +230,9 @@ port delays. The LEF, Liberty and SDC are committed in `handoff/`, and the
 rebuilt check of `signoff/tmo_eco.toml` holds them equal to the views of each
 run. `make grade-handoff` writes the same views of the 1.2 GHz grade, whose
 LEF, Liberty and SDC are committed in `handoff/1g2/` and held by
-`signoff/tmo_1g2.toml`. The GDS, netlists and SPEF are
+`signoff/tmo_1g2.toml`, and `make compact-handoff` those of the compact
+outline in `handoff/compact/`, held by `signoff/tmo_compact.toml`. The GDS,
+netlists and SPEF are
 built, never committed. [doc/integration.rst](doc/integration.rst) says how
 each view is made and what the SoC must provide.
 
@@ -196,13 +245,14 @@ each view is made and what the SoC must provide.
 | `tb/` | The self-checking top-level testbench and the clock gate checks |
 | `eco/` | The ECO's RTL and testbench patch, its layout script and its timing report |
 | `grade_1g2/` | Layout settings, pin placement and power grid of the 1.2 GHz grade |
+| `compact/` | Layout settings, macro and pin placement, floorplan targets and hold repair of the compact outline |
 | `model/` | The bit-exact reference model and the case generator |
 | `tests/cases/` | Generated test frames and expected raster |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Floorplan, pins, macros, power grid, scan, clock tree and layout scripts |
 | `tools/` | Everything specific to the team's tools |
 | `scripts/` | The project's own checks and the hand-off scripts |
-| `handoff/` | LEF, Liberty and SDC views generated by `make handoff`, and by `make grade-handoff` in `handoff/1g2/` |
-| `signoff/` | Sign-off configurations of the three layouts, settings of each grade, locked limits and open items |
+| `handoff/` | LEF, Liberty and SDC views generated by `make handoff`, by `make grade-handoff` in `handoff/1g2/` and by `make compact-handoff` in `handoff/compact/` |
+| `signoff/` | Sign-off configurations of the four layouts, settings of each grade, feed points of each outline, locked limits and open items |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Run table, figures record and run records |
