@@ -119,8 +119,9 @@ release 1.1 (bc24bab2213d721c), release 1.2 (ebf8289ff02e6321) and the
 `tmo`, `tmo-eco` and `tmo-compact` and passed every own check on all four
 layouts (run 030). The kernel stopped the grade's sign-off run there for
 lack of memory, with four sign-off runs side by side, so `make signoff` now
-runs them two at a time. Release 1.4 is commit f54137a, whose release run is
-run 031.
+runs them two at a time. Release 1.4 is the commit from which its release
+run, run 031, is made, and the commit after it names it with the run's
+record.
 
 `signoff/pending` is empty, and no sign-off item is open.
 
