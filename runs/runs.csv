@@ -31,3 +31,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 028,2026-12-25,6a5ad60,detailed route and sign-off checks (compact outline),-5.1,-5.1,-3.7,0,0,14191,16 um channel at u_curve and pins by half edge: overflow 0; placed -2.3 ps; global route -5.1 ps at one AXI input; routed +13.2 ps in the flow; sign-off hold misses at FF by 3.7 ps on 10 descriptor inputs (registers 24 ps after the mean); every own check passed
 029,2026-12-25,2fb8068,hold repair on the routed layout and sign-off checks (compact outline),14.8,0,,0,0,14448,hold repair at the flow extraction with 8 ps of margin: 945 hold buffers at 140 endpoints and 2581 nets routed again with no violation; sign-off passed every check that ran (slack clocks drc lvs power mutants and the rest) until the kernel stopped it for memory before ir; every own check passed (idle 12.5% half 46.9% of 10.389 mW)
 030,2026-12-25,bce4e4b,sign-off (record),16.0,0,11.2,0,0,14448,make signoff RECORD=1 from a clean checkout: SIGNOFF PASS for tmo tmo-eco and tmo-compact and every own check passed on all four layouts; released databases unchanged; the grade sign-off was stopped by the kernel for memory and power-grades failed on its missing drop log; compact figures: setup +16.0 ps hold +11.2 ps drop VDD 2.62% VSS 2.18%
+031,2026-12-25,ad10bbb,sign-off (release),16.0,0,11.2,0,0,14448,make signoff RELEASE=1 from a clean checkout: SIGNOFF PASS for tmo tmo-eco tmo-1g2 and tmo-compact under the release bars with the records of runs 025 and 030; every own check passed on all four; same four databases; power-grades passed for the three shipped layouts; release 1.4

@@ -53,7 +53,7 @@ from that run. The records are in `runs/`.
 | ECO: stage 1 edges of `tmo_pq` in the wait for a table update, tables run | 0 | 0 in 15,903 cycles of waiting (15,903 before) | 0 in 15,903 cycles of waiting | 0 in 15,903 cycles of waiting |
 | ECO: cells added, removed, resized, moved; nets rerouted | none needed; the 2 nets whose pins change | 0, 0, 0, 0; 2 | (laid out anew) | (laid out anew) |
 | ECO: standard-cell power of the wait, TT | no limit, given before and after | 3.269 mW (3.329 before, -1.8%; `make power-eco-table` on the databases of 020, 1dbffae) | | |
-| Block sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars for `tmo` and `tmo-eco` (run 021, 389e4b4), and in runs 025 and 026 | SIGNOFF PASS for `tmo-1g2` (29 passed) and every own check passed; under the release bars in run 026 (feb9929) | SIGNOFF PASS for `tmo-compact` (30 passed) and every own check passed |
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars for `tmo` and `tmo-eco` (run 021, 389e4b4), and in runs 025 and 026 | SIGNOFF PASS for `tmo-1g2` (29 passed) and every own check passed; under the release bars in run 026 (feb9929) | SIGNOFF PASS for `tmo-compact` (30 passed) and every own check passed; under the release bars in run 031 (ad10bbb) |
 
 Power ratios are standard-cell power from gate-level activity of the bench
 runs on the routed netlist with extracted parasitics, each grade at its own
@@ -119,9 +119,13 @@ release 1.1 (bc24bab2213d721c), release 1.2 (ebf8289ff02e6321) and the
 `tmo`, `tmo-eco` and `tmo-compact` and passed every own check on all four
 layouts (run 030). The kernel stopped the grade's sign-off run there for
 lack of memory, with four sign-off runs side by side, so `make signoff` now
-runs them two at a time. Release 1.4 is the commit from which its release
-run, run 031, is made, and the commit after it names it with the run's
-record.
+runs them two at a time. Release 1.4 is commit ad10bbb. Its release run,
+`make signoff RELEASE=1` from a clean checkout with an empty build folder,
+gave SIGNOFF PASS for all four configurations under the release bars, found
+the records of runs 025 and 030 again on the same four databases, held the
+committed views of the three shipped layouts equal to those it built,
+passed every own check on all four layouts and held each drop to its share
+(run 031). The README of commit ad10bbb was written before that run.
 
 `signoff/pending` is empty, and no sign-off item is open.
 
