@@ -38,6 +38,6 @@ own check passed on all four layouts, and the power table of
    1g2       11.486   1.448   12.6%   5.391   46.9%    2.61    2.35    2.67
    compact   10.389   1.302   12.5%   4.869   46.9%    2.62    2.18    2.70
 
-The run ended with exit status 0. Two sign-off runs at a time held the
-machine's memory use under 30 GB, where four side by side had run out in
-run 030.
+The run ended with exit status 0. Memory use, sampled every ten minutes
+during the sign-off runs, stayed at or under 26 GB of 47 GB with two runs at
+a time, where four side by side had run out in run 030.
