@@ -88,7 +88,7 @@ gate-checks: $(RTL) $(MACRO_MODELS) $(GATE_BENCH) design.json
 	test -s $(GATES)/runs.txt
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -s ' +=' '_'); \
-	  $(SIMULATE) -f $(GATES)/files.f --top tmo_tb $$args > $(GATES)/$$name.log 2>&1; \
+	  $(SIMULATE) -f $(GATES)/files.f --top tmo_tb $$args > $(GATES)/$$name.log 2>&1 || true; \
 	  if grep -q 'BENCH FAIL' $(GATES)/$$name.log || ! grep -q '^BENCH PASS' $(GATES)/$$name.log; then \
 	    echo "GATES FAIL $$args"; exit 1; \
 	  fi; \

@@ -48,6 +48,7 @@ power_test_half   := +test=halfload +case=workload
 power_test_full   := +test=workload +case=workload
 power_test_tables := +test=tables +case=tables +next_case=matrix,booth_1,booth_2,booth_3,booth_4,booth_5
 power_test_wait   := $(power_test_tables)
+power_test_parked := +test=parked +case=workload
 power_plusargs     = $(power_test_$(1)) +period_ns=$(POWER_PERIOD_NS)
 
 # The tables run prints no window, so it is taken whole, from the first step
