@@ -91,7 +91,7 @@ ci-place: $(LAYOUT)/global.def
 
 clean:
 	rm -rf $(SYNTH) $(FLOW_WORK) $(LAYOUT) $(EQ) $(BUILD)/signoff-early $(BUILD)/handoff $(BUILD)/power $(BUILD)/scan \
-	  $(BUILD)/eco $(BUILD)/1g2 $(BUILD)/compact $(BUILD)/own_checks.log $(BUILD)/power-grades.txt
+	  $(BUILD)/eco $(BUILD)/1g2 $(BUILD)/compact $(BUILD)/lp $(BUILD)/own_checks.log $(BUILD)/power-grades.txt
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -758,3 +758,139 @@ compact-savings:
 	python3 scripts/outline_savings.py $(addprefix --lef ,$(STD_LEFS) $(SRAM_LEFS)) $(SAVINGS_FLAGS) \
 	  --layout 1.2 $(SAVINGS_RELEASE_DEF) $(SAVINGS_RELEASE_FLOORPLAN) $(SAVINGS_RELEASE_ROUTE) $(SAVINGS_RELEASE_POWER) \
 	  --layout compact $(SAVINGS_COMPACT_DEF) $(SAVINGS_COMPACT_FLOORPLAN) $(SAVINGS_COMPACT_ROUTE) $(SAVINGS_COMPACT_POWER)
+
+# ------------------------------------------------------------------------------
+# Gated SRAM clocks on the 1.1 GHz block
+# ------------------------------------------------------------------------------
+
+# The function of release 1.2 with a clock gate on every SRAM clock pin, from a
+# copy of its patched sources with the patches in lp/, laid out in a build
+# folder of its own on the outline and pins of release 1.2
+LP         := $(BUILD)/lp
+LP_SOURCES := $(LP)/src
+LP_PATCHES := $(sort $(wildcard lp/*.patch))
+LP_CONFIG  := signoff/tmo_lp.toml
+
+.PHONY: lp-sources lp-bench lp-gate-checks
+
+lp-sources: $(LP_SOURCES)/design.json
+
+# The design file names the copies and the gate wrapper
+$(LP_SOURCES)/design.json: $(ECO_SOURCES)/design.json $(LP_PATCHES)
+	rm -rf $(LP_SOURCES) && mkdir -p $(LP_SOURCES)
+	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(LP_SOURCES)/
+	for patch in $(LP_PATCHES); do \
+	  patch -d $(LP_SOURCES) -p1 --forward --no-backup-if-mismatch < $$patch; \
+	done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  move = lambda files: [f.replace(sys.argv[2] + "/", sys.argv[3] + "/", 1) for f in files]; \
+	  d["files"] = move(d["files"]); d["bench"]["files"] = move(d["bench"]["files"]); \
+	  gate = sys.argv[3] + "/rtl/tmo_sram_clkgate.v"; \
+	  d["files"].insert(d["files"].index(sys.argv[3] + "/rtl/tmo_clkgate.v") + 1, gate); \
+	  json.dump(d, open(sys.argv[3] + "/design.json", "w"), indent=4)' \
+	  $(ECO_SOURCES)/design.json $(ECO_SOURCES) $(LP_SOURCES)
+	test -f $(LP_SOURCES)/rtl/tmo_sram_clkgate.v
+
+# The bench on the copy, as CI runs it
+lp-bench: $(LP_SOURCES)/design.json
+	signoff run $(LP_CONFIG) --only lock,design,bench --out $(LP)/signoff-bench
+
+# Clock gate checks of the patched testbench, the SRAM pins' included
+LP_GATES := $(LP)/gates
+
+lp-gate-checks: $(LP_SOURCES)/design.json
+	$(MAKE) --no-print-directory gate-checks RTL_DIR=$(LP_SOURCES)/rtl TB_DIR=$(LP_SOURCES)/tb GATES=$(LP_GATES)
+
+# Layout on the outline and pins of release 1.2. The tree stage depends on the
+# layout's own tree hooks in place of the flow's, so a change to them builds
+# the tree again and keeps the placement.
+LP_RESULTS   := $(LP)/tmo/results/asap7/tmo/base
+LP_CTS_FILES := lp/cts_pre.tcl lp/cts_post.tcl
+
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP) RTL_DIR=$(LP_SOURCES)/rtl TB_DIR=$(LP_SOURCES)/tb \
+  FLOW_CONFIG=lp/config.mk FLOW_EXTRA_FILES="grade_1g2/pins.tcl handoff/tmo.lef" CTS_FILES="$(LP_CTS_FILES)"
+
+.PHONY: lp-place lp-grt lp-classes lp-clocks lp-final lp-handoff lp-pins lp-checks lp-lock
+
+lp-place: $(LP_SOURCES)/design.json
+	$(LP_MAKE) place picture timing
+
+lp-grt: $(LP_SOURCES)/design.json
+	$(LP_MAKE) grt
+
+lp-classes: $(LP_SOURCES)/design.json
+	$(LP_MAKE) $(LP)/layout/classes_placement.txt $(LP)/layout/classes_grt.txt
+
+lp-final: $(LP_SOURCES)/design.json
+	$(LP_MAKE) final $(LP)/layout/final.png
+
+# SRAM clocks of the globally routed tree against the register leaves, hold
+# into the SRAMs, port registers and routing overflow
+LP_CLOCKS := $(LP)/layout/sram_clocks.txt
+
+lp-clocks: lp-grt
+	$(MAKE) --no-print-directory $(LP_CLOCKS)
+
+$(LP_CLOCKS): $(LP_RESULTS)/5_1_grt.odb lp/sram_clocks.tcl flow/tmo_flow.sdc
+	mkdir -p $(@D)
+	DB=$< SDC=flow/tmo_flow.sdc SLOW_LIBS="$(call corner_libs,SS) $(SRAM_LIBS)" \
+	  FAST_LIBS="$(call corner_libs,FF) $(SRAM_LIBS)" $(ROUTER_RUN) lp/sram_clocks.tcl > $@.log 2>&1
+	sed -n '/^SRAM clocks/,$$p' $@.log > $@.new
+	grep -q '^port registers' $@.new
+	{ echo; echo "global route overflow, last congestion report of the stage"; \
+	  grep -E '^(M[0-9]|Total) ' $(LP)/tmo/logs/asap7/tmo/base/5_1_grt.log | tail -8; } >> $@.new
+	mv $@.new $@
+	cat $@
+
+# Hand-off views, built as those of release 1.2 are
+LP_HANDOFF := $(LP)/handoff
+LP_VIEWS    = HANDOFF=$(LP_HANDOFF) HANDOFF_DB=$(LP_RESULTS)/6_final.odb HANDOFF_GDS=$(LP_RESULTS)/6_final.gds
+
+lp-handoff: $(LP_SOURCES)/design.json
+	$(LP_MAKE) -j2 handoff $(LP_VIEWS)
+
+# The abstract has every pin of release 1.2's, with the same shapes on the
+# same layers
+lp-pins: handoff/tmo.lef
+	test -f $(LP_HANDOFF)/tmo.lef
+	diff <($(call lef_pins,handoff/tmo.lef)) <($(call lef_pins,$(LP_HANDOFF)/tmo.lef))
+	echo "lp pins: $$($(call lef_pins,handoff/tmo.lef) | grep -c '^  PIN ') pins equal to those of handoff/tmo.lef"
+
+# The project's own checks on the layout, in its build folder, with the clock
+# gate checks of the patched testbench
+LP_CHECKS = SCAN_DB=$(LP_RESULTS)/6_final.odb NETLIST_DEF=$(LP)/layout/final.def \
+  POWER_DB=$(LP_RESULTS)/6_final.odb POWER_PARASITICS=extraction $(LP_VIEWS)
+
+lp-checks: $(LP_SOURCES)/design.json
+	status=0; \
+	$(LP_MAKE) -k -j4 -o $(LP)/layout/final.def $(filter-out gate-checks,$(OWN_CHECKS)) $(LP_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory lp-gate-checks || status=1; \
+	$(MAKE) --no-print-directory lp-pins || status=1; \
+	exit $$status
+
+lp-lock:
+	signoff run $(LP_CONFIG) --only lock --out $(LP)/signoff-lock
+
+# ------------------------------------------------------------------------------
+# Power with gated SRAM clocks
+# ------------------------------------------------------------------------------
+
+# Standard cells and SRAM views of release 1.2 and of the gated layout over the
+# three load runs and a run held in core reset, with each SRAM pin's edges and
+# power in the full-load run. Release 1.2 runs the patched testbench, whose
+# parked run it lacks, in a power folder of its own.
+LP_POWER        := $(LP)/power/6_final
+LP_POWER_BEFORE := $(LP)/power-before/6_final
+LP_REFERENCE_MW := 10.528
+
+.PHONY: lp-power
+
+lp-power: $(LP_SOURCES)/design.json
+	status=0; \
+	$(LP_MAKE) -k -j4 power $(LP_POWER)/parked.rpt $(LP_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k -j4 power $(LP_POWER_BEFORE)/parked.rpt $(ECO_CHECKS) \
+	  TB_DIR=$(LP_SOURCES)/tb POWER_DIR=$(LP)/power-before || status=1; \
+	python3 scripts/sram_power.py --masters "$(SRAMS)" --period-ps $(CORE_PERIOD_PS) \
+	  --reference-mw $(LP_REFERENCE_MW) --gated lp 1.2=$(LP_POWER_BEFORE) lp=$(LP_POWER) \
+	  | tee $(LP)/power-table.txt || status=1; \
+	exit $$status
