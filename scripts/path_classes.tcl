@@ -41,6 +41,53 @@ set classes {
   other          {1}
 }
 
+# Enables of the clock gates that drive SRAM clock pins, found back from each
+# pin through the buffers after the gate, make the first class where a layout
+# has such gates, so that every path to them counts there.
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set sram_enables {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {![get_property $pin is_clock]} {
+      continue
+    }
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    while {$net ne "NULL"} {
+      set source NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source [$iterm getInst]
+        }
+      }
+      if {$source eq "NULL"} {
+        break
+      }
+      if {[[$source getMaster] findMTerm ENA] ne "NULL"} {
+        dict set sram_enables [get_full_name [get_pins -of_objects [get_cells [$source getName]] -filter "lib_pin_name == ENA"]] 1
+        break
+      }
+      if {![regexp {^(BUF|INV)} [[$source getMaster] getName]]} {
+        break
+      }
+      set net [input_net $source]
+    }
+  }
+}
+if {[dict size $sram_enables]} {
+  set classes [linsert $classes 0 sram_enable {[dict exists $sram_enables $to]}]
+}
+
 set worst {}
 set failing {}
 set examples {}
