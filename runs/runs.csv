@@ -32,3 +32,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 029,2026-12-25,2fb8068,hold repair on the routed layout and sign-off checks (compact outline),14.8,0,,0,0,14448,hold repair at the flow extraction with 8 ps of margin: 945 hold buffers at 140 endpoints and 2581 nets routed again with no violation; sign-off passed every check that ran (slack clocks drc lvs power mutants and the rest) until the kernel stopped it for memory before ir; every own check passed (idle 12.5% half 46.9% of 10.389 mW)
 030,2026-12-25,bce4e4b,sign-off (record),16.0,0,11.2,0,0,14448,make signoff RECORD=1 from a clean checkout: SIGNOFF PASS for tmo tmo-eco and tmo-compact and every own check passed on all four layouts; released databases unchanged; the grade sign-off was stopped by the kernel for memory and power-grades failed on its missing drop log; compact figures: setup +16.0 ps hold +11.2 ps drop VDD 2.62% VSS 2.18%
 031,2026-12-25,ad10bbb,sign-off (release),16.0,0,11.2,0,0,14448,make signoff RELEASE=1 from a clean checkout: SIGNOFF PASS for tmo tmo-eco tmo-1g2 and tmo-compact under the release bars with the records of runs 025 and 030; every own check passed on all four; same four databases; power-grades passed for the three shipped layouts; release 1.4
+032,2026-12-25,9d5be53,clock gate checks on RTL (gated SRAM clocks),,,,,,,nine SRAM pins held both ways in all 12 bench runs: edges equal accesses on every pin (PQ 12288 per table in the workload window against 23386 without the read-once rule); idle window 0 SRAM edges; failed on a widened header cache enable and on a dropped staging read access (11 of 12 runs each) and on release 1.2 ungated (12 of 12)
+033,2026-12-25,9467f79,placement global route and detailed route (gated SRAM clocks),15.0,0,3.9,2,0,14433,release 1.2's die core and pins at 909 ps with a gate ahead of each SRAM clock buffer: placed -16.3 ps; global route +15.0 ps with the SRAM gate enables at +183.7 ps and SRAM pins 0.86 to 1.29 levels ahead at SS; hold into the SRAMs at least +6.9 ps at FF; routed clean with +19.0 ps setup and +3.9 ps hold in the flow
