@@ -1,0 +1,188 @@
+# ==============================================================================
+# tmo_func.sdc
+# Functional mode constraints of the tmo block
+# ==============================================================================
+
+# Written by make handoff from constraints/tmo_func.sdc and 6_final.odb, sha256 5bb12d3dd74aa72a.
+# It needs no helper: the port delays are plain values, derived below.
+
+# Times in ps, capacitances in fF
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# The functional core period in ps comes from the grade's make and sign-off
+# settings. The AXI4 budget is 65% of it, and the descriptor, interrupt and
+# functional scan budgets 45%, as each grade's specification rounds them.
+set core_period 909
+set axi_budget  590
+set side_budget 410
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_reg  -period 5000 [get_ports clk_reg]
+
+set_clock_uncertainty -setup 27  [get_clocks clk_core]
+set_clock_uncertainty -setup 150 [get_clocks clk_reg]
+set_clock_uncertainty -hold  8   [get_clocks {clk_core clk_reg}]
+
+# The clock tree is built
+set_propagated_clock [all_clocks]
+
+# A 3% supply drop moves an 80 ps clock edge by 3 ps, the share of the hold
+# uncertainty that is left for supply noise
+set_max_transition 80 -clock_path [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Functional mode: no scan shift, reset synchronizers in use
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM views are typical only, so their arcs carry twice the margin
+set sram_cells [get_lib_cells {*/fakeram_* */fakeram7_* */fakeregfile_*}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ------------------------------------------------------------------------------
+# Ports by interface
+# ------------------------------------------------------------------------------
+
+set clock_ports     [get_ports {clk_core clk_reg}]
+set reset_ports     [get_ports {rst_core_n rst_reg_n}]
+set axi_read_in     [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata[*] m_axi_rresp[*] m_axi_rlast}]
+set axi_read_out    [get_ports {m_axi_arvalid m_axi_araddr[*] m_axi_arlen[*] m_axi_rready}]
+set axi_write_in    [get_ports {m_axi_awready m_axi_wready m_axi_bvalid m_axi_bresp[*]}]
+set axi_write_out   [get_ports {m_axi_awvalid m_axi_awaddr[*] m_axi_awlen[*] m_axi_wvalid m_axi_wdata[*] m_axi_wstrb[*] m_axi_wlast m_axi_bready}]
+set desc_in         [get_ports {desc_valid desc_data[*]}]
+set desc_out        [get_ports desc_ready]
+set irq_out         [get_ports irq_frame_done]
+set reg_in          [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_out         [get_ports {reg_ack reg_rdata[*]}]
+set scan_core_in    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_out   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set scan_reg_in     [get_ports {scan_in[7]}]
+set scan_reg_out    [get_ports {scan_out[7]}]
+set test_ports      [get_ports {scan_en test_mode}]
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+
+# Clock roots come from the SoC tree's last buffer
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y $clock_ports
+
+# AXI4: the NoC bridge's repeater and about 50 um of wire on the far side
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $axi_read_in $axi_write_in]
+set_load 10 [concat $axi_read_out $axi_write_out]
+
+# Descriptor, interrupt and register port: neighbours next to the block
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $desc_in $reg_in]
+set_load 5 [concat $desc_out $irq_out $reg_out]
+
+# Resets and test access
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $reset_ports $test_ports $scan_core_in $scan_reg_in]
+set_load 5 [concat $scan_core_out $scan_reg_out]
+
+# ------------------------------------------------------------------------------
+# Port budgets against the mean clock arrival
+# ------------------------------------------------------------------------------
+
+# Port delays count from the clock's arrival at the register nearest its mean
+# arrival, which sign-off chose at each corner. The arrivals were read on the
+# routed block with its extracted parasitics, one corner at a time, in ps.
+# Each -max value adds the late arrival at SS to the budget and each -min
+# value the early arrival at FF, and output delays subtract them, so that
+# setup at SS and hold at FF are timed as at sign-off. Elsewhere (setup at
+# FF and TT, hold at SS and TT) input delays are pessimistic and output
+# delays optimistic by the difference between the arrivals, at most
+# 189.6 ps. The block's own constraints time those exactly. A path
+# under set_max_delay -ignore_clock_latency that ends at an output (from
+# rst_core_n) loses the reference arrival at sign-off and keeps it here, so
+# it gets the late arrival at SS more.
+#
+#   Clock     Corner    Mean   Early    Late  Reference register
+#   clk_core  SS       326.7   298.6   354.8  u_fetch.gen_slot[3].beat[10]$_DFF_P_/CLK
+#   clk_reg   SS        90.9    81.0   101.0  u_regport.rdata_hold[3]$_DFF_P_/CLK
+#   clk_core  TT       232.8   213.5   252.1  u_fetch.gen_slot[22].beat[99]$_DFF_P_/CLK
+#   clk_reg   TT        63.5    57.2    70.5  u_regport.xfer_wdata[1]$_DFF_P_/CLK
+#   clk_core  FF       179.6   165.2   194.0  u_fetch.gen_slot[2].beat[69]$_DFF_P_/CLK
+#   clk_reg   FF        48.5    43.4    53.1  u_regport.rdata_hold[31]$_DFF_P_/CLK
+
+# AXI4 read and write
+set_input_delay  -clock clk_core -max 944.8   [concat $axi_read_in $axi_write_in]
+set_input_delay  -clock clk_core -min 165.2   [concat $axi_read_in $axi_write_in]
+set_output_delay -clock clk_core -max 235.2   [concat $axi_read_out $axi_write_out]
+set_output_delay -clock clk_core -min -165.2  [concat $axi_read_out $axi_write_out]
+
+# Descriptor and interrupt
+set_input_delay  -clock clk_core -max 764.8   $desc_in
+set_input_delay  -clock clk_core -min 165.2   $desc_in
+set_output_delay -clock clk_core -max 55.2    [concat $desc_out $irq_out]
+set_output_delay -clock clk_core -min -165.2  [concat $desc_out $irq_out]
+
+# Register port
+set_input_delay  -clock clk_reg  -max 2601.0  $reg_in
+set_input_delay  -clock clk_reg  -min 43.4    $reg_in
+set_output_delay -clock clk_reg  -max 2399.0  $reg_out
+set_output_delay -clock clk_reg  -min -43.4   $reg_out
+
+# Scan ports, by the clock of each chain
+set_input_delay  -clock clk_core -max 764.8   $scan_core_in
+set_input_delay  -clock clk_core -min 165.2   $scan_core_in
+set_output_delay -clock clk_core -max 55.2    $scan_core_out
+set_output_delay -clock clk_core -min -165.2  $scan_core_out
+set_input_delay  -clock clk_reg  -max 2101.0  $scan_reg_in
+set_input_delay  -clock clk_reg  -min 43.4    $scan_reg_in
+set_output_delay -clock clk_reg  -max 1899.0  $scan_reg_out
+set_output_delay -clock clk_reg  -min -43.4   $scan_reg_out
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# The register request enters the core through a two-flop synchronizer, and the
+# handshake holds address and write data until it has crossed: one core period bounds them.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+
+# Acknowledge and busy return through two-flop synchronizers, with the read data
+# held until the request falls: one core period bounds them too.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# The clocks are asynchronous, so a hold check between them has no meaning
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+
+# The same holds in the other direction
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# ------------------------------------------------------------------------------
+# Asynchronous resets
+# ------------------------------------------------------------------------------
+
+# The core reset asserts at any time, clears its synchronizer at once and gates
+# the port handshakes, so it must reach them within one core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+
+# An asynchronous assertion has no hold relation to the core clock
+set_false_path -hold -from [get_ports rst_core_n]
+
+# The register reset does the same within one register period
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_reg_n]
+
+# Nor has the register reset a hold relation to its clock
+set_false_path -hold -from [get_ports rst_reg_n]
