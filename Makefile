@@ -78,9 +78,9 @@ picture: $(LAYOUT)/placed.png
 timing: $(LAYOUT)/timing.txt
 
 # Continuous integration: the model, the reset check, the bench and its clock
-# gate checks, the lock of the compact, then the flow through global placement
-# and its checks
-test: model-check xcheck bench gate-checks eco-bench eco-gate-checks grade-bench compact-lock ci
+# gate checks, the lock of the compact, the bench and gate checks of the gated
+# SRAM clocks, then the flow through global placement and its checks
+test: model-check xcheck bench gate-checks eco-bench eco-gate-checks grade-bench compact-lock lp-bench lp-gate-checks ci
 
 model-check:
 	python3 model/check_model.py
@@ -408,13 +408,13 @@ eco-checks: $(ECO_SOURCES)/design.json
 	$(ECO_WAIT) || status=1; \
 	exit $$status
 
-# From a clean build to the GDS, the ECO on it, the 1.2 GHz grade and the
-# compact outline, every sign-off check of the four layouts in both modes and
-# at every corner, then the project's own checks, which run beside sign-off,
-# and the power and drop of every layout. The three layouts that don't depend
-# on each other are built side by side, and the four sign-off runs go two at
-# a time, each on a fixed number of cores. A failed sign-off still runs the
-# checks.
+# From a clean build to the GDS, the ECO on it, the 1.2 GHz grade, the
+# compact outline and the gated SRAM clocks, every sign-off check of the five
+# layouts in both modes and at every corner, then the project's own checks,
+# which run beside sign-off, and the power and drop of every layout. The four
+# layouts that don't depend on each other are built side by side, and the
+# five sign-off runs go two at a time, each on a fixed number of cores. A
+# failed sign-off still runs the checks.
 # RECORD=1 writes the run's figures to runs/signoff.csv, and RELEASE=1 holds
 # the run to the release bars.
 SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
@@ -430,7 +430,7 @@ side_by_side = status=0; pids=""; \
   exit $$status
 
 .PHONY: signoff-layouts signoff-views signoff-runs release-layout release-views signoff-tmo signoff-eco signoff-grade \
-        signoff-compact own-checks signoff-release-pair signoff-layout-pair signoff-pairs
+        signoff-compact signoff-lp own-checks signoff-release-pair signoff-layout-pair signoff-pairs
 
 signoff:
 	$(MAKE) clean
@@ -445,13 +445,13 @@ release-layout:
 	$(MAKE) --no-print-directory eco
 
 signoff-layouts:
-	$(call side_by_side,release-layout grade-final compact-final)
+	$(call side_by_side,release-layout grade-final compact-final lp-final)
 
 release-views:
 	$(MAKE) --no-print-directory -j2 handoff
 
 signoff-views:
-	$(call side_by_side,release-views grade-handoff compact-handoff)
+	$(call side_by_side,release-views grade-handoff compact-handoff lp-handoff)
 
 signoff-tmo:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff $(SIGNOFF_FLAGS)
@@ -465,12 +465,16 @@ signoff-grade:
 signoff-compact:
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --out $(COMPACT)/signoff $(SIGNOFF_FLAGS)
 
+signoff-lp:
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_CORES) --out $(LP)/signoff $(SIGNOFF_FLAGS)
+
 own-checks:
 	status=0; \
 	$(MAKE) -k -j4 $(filter-out check-handoff,$(OWN_CHECKS)) $(FINAL_CHECKS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) grade-checks || status=1; \
 	$(MAKE) compact-checks || status=1; \
+	$(MAKE) lp-checks || status=1; \
 	exit $$status
 
 # Two sign-off runs at a time: each holds about 7 GB besides its tools, and
@@ -485,12 +489,14 @@ signoff-pairs:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-release-pair || status=1; \
 	$(MAKE) --no-print-directory signoff-layout-pair || status=1; \
+	$(MAKE) --no-print-directory signoff-lp || status=1; \
 	exit $$status
 
 signoff-runs:
 	status=0; \
 	( $(call side_by_side,signoff-pairs own-checks) ) || status=1; \
 	$(MAKE) power-grades || status=1; \
+	$(MAKE) lp-power || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -644,10 +650,11 @@ grade-checks: $(GRADE_SOURCES)/design.json
 	$(MAKE) --no-print-directory grade-pins || status=1; \
 	exit $$status
 
-# Standard-cell power at TT of the ECO's layout, the 1.2 GHz grade and the
-# compact over the three load runs, with each layout's drop per rail from its
-# sign-off run, held to the block's share of the 3% that the specification
-# gives each
+# Standard-cell power at TT of the ECO's layout, the 1.2 GHz grade, the
+# compact and the gated SRAM clocks over the three load runs, with each
+# layout's drop per rail from its sign-off run, held to the block's share of
+# the 3% that the specification gives each, and then each SRAM pin's edges
+# and power in the full-load run
 DROP_SHARE_1G1 := 2.70
 DROP_SHARE_1G2 := 2.67
 
@@ -656,9 +663,14 @@ power-grades: $(GRADE_SOURCES)/design.json
 	$(MAKE) --no-print-directory -k -j4 power $(ECO_CHECKS) || status=1; \
 	$(GRADE_MAKE) -k -j4 power $(GRADE_CHECKS) || status=1; \
 	$(COMPACT_MAKE) -k -j4 power $(COMPACT_CHECKS) || status=1; \
+	$(LP_MAKE) -k -j4 power $(LP_CHECKS) || status=1; \
 	python3 scripts/power_grades.py 1g1 $(ECO)/power/6_final $(ECO)/signoff/ir $(DROP_SHARE_1G1) \
 	  1g2 $(GRADE)/power/6_final $(GRADE)/signoff/ir $(DROP_SHARE_1G2) \
-	  compact $(COMPACT)/power/6_final $(COMPACT)/signoff/ir $(DROP_SHARE_1G1) | tee $(BUILD)/power-grades.txt || status=1; \
+	  compact $(COMPACT)/power/6_final $(COMPACT)/signoff/ir $(DROP_SHARE_1G1) \
+	  lp $(LP)/power/6_final $(LP)/signoff/ir $(DROP_SHARE_1G1) | tee $(BUILD)/power-grades.txt || status=1; \
+	python3 scripts/sram_power.py --masters "$(SRAMS)" --loads full half idle --reference-mw $(LP_REFERENCE_MW) \
+	  --gated lp 1g1=$(ECO)/power/6_final 1g2=$(GRADE)/power/6_final compact=$(COMPACT)/power/6_final \
+	  lp=$(LP)/power/6_final | tee -a $(BUILD)/power-grades.txt || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -800,6 +812,8 @@ LP_GATES := $(LP)/gates
 
 lp-gate-checks: $(LP_SOURCES)/design.json
 	$(MAKE) --no-print-directory gate-checks RTL_DIR=$(LP_SOURCES)/rtl TB_DIR=$(LP_SOURCES)/tb GATES=$(LP_GATES)
+	grep -H '^FIGURE sram_.*_window_edges' $(LP_GATES)/_test_workload_case_workload.log
+	grep -q '^FIGURE sram_idle_edges 0$$' $(LP_GATES)/_test_idle_case_workload.log
 
 # Layout on the outline and pins of release 1.2. The tree stage depends on the
 # layout's own tree hooks in place of the flow's, so a change to them builds
@@ -890,7 +904,7 @@ lp-power: $(LP_SOURCES)/design.json
 	$(LP_MAKE) -k -j4 power $(LP_POWER)/parked.rpt $(LP_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k -j4 power $(LP_POWER_BEFORE)/parked.rpt $(ECO_CHECKS) \
 	  TB_DIR=$(LP_SOURCES)/tb POWER_DIR=$(LP)/power-before || status=1; \
-	python3 scripts/sram_power.py --masters "$(SRAMS)" --period-ps $(CORE_PERIOD_PS) \
-	  --reference-mw $(LP_REFERENCE_MW) --gated lp 1.2=$(LP_POWER_BEFORE) lp=$(LP_POWER) \
+	python3 scripts/sram_power.py --masters "$(SRAMS)" --reference-mw $(LP_REFERENCE_MW) --gated lp \
+	  1.2=$(LP_POWER_BEFORE) lp=$(LP_POWER) \
 	  | tee $(LP)/power-table.txt || status=1; \
 	exit $$status
