@@ -335,3 +335,91 @@ compact's layout and sign-off settings.
        ``CORE_AREA`` 2 2 172.8 116.2 (die 20,661.4 um2).
      - Goals check (``die_area_um2`` at most 20,670) and the floorplan
        check of the compact
+
+5. Review of the Gated SRAM Clocks
+==================================
+
+The plan of the layout with gated SRAM clocks (``tmo-lp``) was reviewed in
+the same way. The cases below are fixed in the Zugspitze-TMO Specification,
+section 15, or in the layout's patches, scripts and sign-off settings. Their
+IDs are those of this review and are distinct from the later findings L1 to
+L5 of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - ``tmo_pq`` and ``tmo_gain`` read a stalled pixel's table words again
+       at every edge (``pixel_read = advance ? enter : valid_1``,
+       ``lookup_ce = advance ? main_valid : valid_1``). In the workload the
+       first pixels of frames 1 and 2 wait through the curve builds, and
+       each PQ table is accessed in 23,386 of the 24,163 cycles of the power
+       window. Gated per access, the three tables would save 0.3 mW instead
+       of 4.4 mW, and the block would come to about 65.5 mW.
+     - high
+     - Each word is read once, at the edge that loads the pixel into stage
+       1, and the macro's read data holds until stage 2 takes it. No other
+       access can fall in between, so no second read is needed. Each PQ
+       table is then clocked 12,288 times in the window, and the goal is
+       ``power_mw`` at most 63.0 mW against an estimate of 61.4 mW.
+     - ``test=stalls``, ``test=tables`` and ``test=workload`` against the
+       model, the per-pin edge counts of the clock gate checks, and
+       sign-off's ``power_mw`` goal on ``tmo-lp``
+   * - L2
+     - The project's gate wrapper, an ICGx2, gives about 167 ps of
+       transition at SS into the 23 to 25 fF of an SRAM clock pin, against
+       the 80 ps limit, and about 60 ps more delay than the ``BUFx16f``
+       beside each SRAM, more than the one tree level of lead on which the
+       SRAM inputs' 50 ps hold rests.
+     - medium
+     - The SRAM gates have their own wrapper, an ICGx4 that stands ahead of
+       the large SRAM clock buffer. A repeater feeds each gate from the
+       tree net whose arrival puts the SRAM pin one level ahead of the mean
+       register arrival. The enables are a path class of their own.
+     - The clock report's transition at every tree pin at SS, hold at FF on
+       the SRAM inputs, and the enable class in the first placed record
+       (run 033: +331.7 ps placed, +183.7 ps at global route, SRAM clock
+       paths at most 35.5 ps of transition)
+   * - L3
+     - A check that each enable covers its access passes a gate written as
+       "unit busy", for example a header cache gate held open while a frame
+       is in flight. The bench's compares pass, the mutant check proves
+       such a widened enable equivalent, and only ``power_mw`` in a full
+       layout would show it.
+     - medium
+     - The clock gate checks hold each SRAM pin both ways, no access
+       without an edge and no edge without an access, and print edges and
+       accesses per pin in every run.
+     - The clock gate checks over every bench run, seen to fail on a copy
+       whose header cache gate is enabled by ``ce`` or busy and on one
+       whose staging gates lost the read access, 11 of 12 runs each (run
+       032). Both copies pass release 1.2's checks.
+   * - L4
+     - A fresh layout of the same function (the compact outline) moved
+       ``power_mw`` by 0.13 mW, 1.2% of the standard cells. ``tmo-lp`` is a
+       fresh layout too and adds nine gates whose clock pins toggle every
+       cycle, so a bound of no rise at all would pass or fail by chance.
+     - low
+     - The standard cells' full-load power stays within 2% of release
+       1.2's, and the SRAM gates and buffers are given on their own from
+       the per-instance power.
+     - The power table of ``make lp-power``, standard cells within 2% of
+       10.528 mW, SRAM gates and buffers on their own
+   * - L5
+     - The reset rule forces every clock gate of a domain open while its
+       reset is asserted, and the gate checks test every gate so. Applied
+       to the SRAM gates, an instance parked in reset clocks all nine SRAM
+       pins (26.6 mW).
+     - low
+     - The SRAM gates open only for an access, in reset as well. The
+       Specification (sections 8.2 and 15.3) and the reset group of the
+       gate checks state the exception and its reason.
+     - ``test=resets_core`` and ``test=resets_both`` under the clock gate
+       checks, and the parked run, with no SRAM edge in 30,032 cycles of
+       reset

@@ -19,7 +19,9 @@ floorplan and supply grid in the Zugspitze-TMO Specification. Every figure
 below names the run that measured it. The figures of run 018 hold for the
 shipped layout of release 1.2 as well, since its sign-off in run 020 gave the
 same slack, area, wire length, clock report, drop and power.
-The compact outline of section 13 has views and a bump map of its own.
+The compact outline of section 13 has views and a bump map of its own. The
+layout with gated SRAM clocks of section 14 has views of its own and the
+bump map of release 1.2.
 
 2. Hand-off Views
 =================
@@ -545,3 +547,80 @@ West   M4     133   0.780 to 128.268          0.780 to 117.420
 On the north edge the 183 read-channel pins lie between 26.124 and 87.372 um,
 west of the middle at 87.4 um, and the 201 write-channel pins east of it.
 Adjacent pins are at least 0.096 um (two tracks) apart on every edge.
+
+14. Gated SRAM Clocks
+=====================
+
+The layout with gated SRAM clocks (``tmo-lp``) is the 1.1 GHz block of
+release 1.2 with a clock gate on every SRAM clock pin, which passes an edge
+only in a cycle in which its macro is accessed. It replaces release 1.2 in
+the same slot. The die (191.658 x 129.112 um), core, signal pins, pin order
+and supply pins are those of release 1.2, and so are the function, register
+map, clocks, constraints, port budgets (section 5), AXI attributes, resets
+and scan ports. ``make lp-pins`` compares every pin of its abstract with
+release 1.2's abstract (``handoff/tmo.lef``), and they are equal. The bump
+map of section 9 and the orientations of section 3 therefore hold
+unchanged. The layout is specified in the Zugspitze-TMO Specification,
+section 15.
+
+The views of the layout are given below. They are made as those of section
+2, from the layout's own final database (sha256 5bb12d3dd74aa72a), and the
+LEF, Liberty and SDC views are committed in ``handoff/lp/``.
+
+=====================  ==================================================
+View                   Gated SRAM clocks
+=====================  ==================================================
+LEF                    ``handoff/lp/tmo.lef``, committed
+Liberty, SS, TT, FF    ``handoff/lp/tmo_SS.lib``, ``tmo_TT.lib``,
+                       ``tmo_FF.lib``, committed
+SDC, ``func`` and      ``handoff/lp/tmo_func.sdc``, ``tmo_shift.sdc``,
+``shift``              committed
+GDS, netlists, SPEF    built by ``make lp-handoff`` from the layout, not
+                       committed
+=====================  ==================================================
+
+The SoC sees the changes below.
+
+* The block draws less power at every load and in reset, because each SRAM
+  clock pin is clocked only for its accesses. In release 1.2 the nine SRAM
+  clock pins draw 26.6 mW at any load, reset included (estimate). The
+  power of both layouts at each load is given in the table below.
+* An instance parked in core reset clocks no SRAM pin. Only in the first
+  cycles of a reset, before the synchronized reset reaches the access
+  registers, can an access already under way still clock its SRAM pin.
+* The ports behave in reset as in section 7. The SRAM contents remain
+  undefined after a core reset, and software follows the same sequence
+  after it (``READY``, then the PQ tables, then ``ENABLE``).
+* The clock tree is the layout's own, so its insertion delays differ from
+  those of section 4. They are given with the layout's results, together
+  with its scan chain lengths.
+* The supply load of the drop analysis falls with the SRAM clock power
+  (about 61.4 mW against 78.0 mW, estimate), so the SoC's share of section
+  9, 0.3% (2.1 mV) per rail, holds.
+
+The block's power at TT is given below for each load, from gate-level
+activity of the bench runs on each routed netlist with its extracted
+parasitics (``make lp-power``). It counts the standard cells and the SRAM
+views, and leaves out the 5 mW per SRAM that the drop analysis adds. The
+parked run configures and enables the block and then holds it in core reset
+for 30,000 cycles. SRAM power rests on typical-only views, so the block
+figures are estimates.
+
+========================  =================  =================  =================  =================
+Load                      Release 1.2,       Release 1.2,       Gated SRAM         Gated SRAM
+                          standard cells     block              clocks, standard   clocks, block
+                                                                cells
+========================  =================  =================  =================  =================
+Full (back-to-back)       10.53 mW           38.20 mW           10.40 mW           21.56 mW
+Half (4K60)               4.93 mW            32.60 mW           4.78 mW            10.08 mW
+Idle (enabled, no frame)  1.33 mW            28.99 mW           1.15 mW            2.18 mW
+Parked in core reset      32.63 mW           60.30 mW           32.95 mW           33.98 mW
+========================  =================  =================  =================  =================
+
+An instance held in core reset draws far more than an idle one, because a
+synchronized core reset forces every register clock gate open (Zugspitze-TMO
+Specification, section 8.2), so that all 16,000 flip-flops of the core
+domain are clocked at every edge. An SoC that parks an instance for long
+should therefore leave it enabled and idle, or stop its clock, rather than
+hold it in reset. The SRAM gates keep the SRAM clock pins still in all three
+cases.

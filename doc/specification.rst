@@ -18,7 +18,9 @@ raster (BT.709, RGB 10:10:10:2) back over the same master. The block runs at
 one pixel per ``clk_core`` cycle at 1.1 GHz. Two instances serve the two
 display outputs of the SoC. A speed grade at 1.2 GHz with the same function,
 outline and pins is specified in section 13, and a compact outline of the
-1.1 GHz block for a set-top SoC in section 14.
+1.1 GHz block for a set-top SoC in section 14. A layout of the 1.1 GHz block
+with a clock gate on every SRAM clock pin (``tmo-lp``), for the slot of
+release 1.2, is specified in section 15.
 
 The main figures are listed below. Cell and area figures are estimates until
 synthesis gives counts.
@@ -596,7 +598,8 @@ domain asserts asynchronously and releases synchronously, and it gates only
 the handshake outputs of the ports. While a synchronized reset is asserted,
 every clock gate of its domain is forced open, so that the synchronous reset
 reaches every flip-flop. The only exception is the gate of the read-data hold
-in ``tmo_regs``, which stays closed in reset.
+in ``tmo_regs``, which stays closed in reset. In ``tmo-lp`` the SRAM clock
+gates are a second exception, described in section 15.3.
 
 The minimum reset lengths are given below. Each covers the two synchronizer
 stages of the domain copy, one cycle for the forced gate enables to pass the gate latches, one
@@ -867,7 +870,9 @@ Every register stage has a clock gate whose enable is its registered valid,
 so that at least 90% of the flip-flops are gated. Above these fine gates each
 unit without an SRAM has a coarse gate near the root of its branch, enabled
 one cycle ahead of work from a registered look-ahead. Units with an SRAM take
-the ungated clock, which their macros need. The multipliers stay quiet because
+the ungated clock, which their macros need. In ``tmo-lp`` each macro has a
+gate of its own that passes only the edges of its accesses (section 15). The
+multipliers stay quiet because
 their input and pipeline registers hold while gated. No operand is isolated by
 logic in the data path, so the critical paths do not grow.
 
@@ -1654,3 +1659,375 @@ Standard-cell power, full load, TT    10.528 mW       10.389 mW
 Idle and half load of full, TT        12.6%, 46.9%    12.5%, 46.9%
 ====================================  ==============  ==============
 
+
+15. SRAM Clock Gating
+=====================
+
+15.1 Gates
+----------
+
+In release 1.2 the SRAM macros take the ungated clock (section 11.1). The
+kit's views charge 1.345 pJ at each rising and each falling edge of an SRAM
+clock pin whether or not the macro is accessed, which is 2.96 mW per pin at
+1.1 GHz. The nine clock pins (the histogram register file has a read and a
+write clock) draw 26.6 mW, more than twice the standard cells' full-load
+power, and they draw it at idle and in reset as well. A TV SoC with one
+display output in use parks the other instance, which then burns that power
+for nothing.
+
+The layout ``tmo-lp`` is the function of release 1.2 with every SRAM clock
+pin behind a clock gate of its own, which passes an edge only in a cycle in
+which its macro is accessed. It keeps the die, core, signal pins, pin order
+and supply pins of release 1.2 at 1.1 GHz, so it replaces release 1.2 in the
+same slot. The change is a set of patches that ``make lp-sources`` applies
+to a copy of release 1.2's patched sources, with a design file of its own
+that adds the gate wrapper, so the frozen RTL and the released databases
+rebuild unchanged. Its sign-off configuration keeps the limits of the
+1.1 GHz block and adds a goal on the whole-block power, ``power_mw`` at most
+63.0 mW.
+
+The gate wrapper ``tmo_sram_clkgate`` holds one ``ICGx4_ASAP7_75t_R``
+(instance ``u_icg``) and has the ports ``clk``, ``en``, ``test_en`` and
+``gclk``. Each SRAM wrapper contains one such gate per clock pin, enabled by
+the macro's own access input (``ce``, or ``ren`` and ``wen`` for the register
+file), and ``scan_en`` reaches its ``test_en`` through the unit. The nine
+gates and their enables are given below. The depth counts gates from the
+registers that the enable depends on.
+
+==================================  ====  ======================================  =========================
+Gate instance                       Pin   Access, the gate's enable               Depends on
+==================================  ====  ======================================  =========================
+``u_hdr.u_hdr_cache.u_clock_gate``  clk   ``read_now`` or ``write_now``           registers of ``tmo_hdr``,
+                                                                                  about 3 levels
+``u_pq.u_pq_lut0..2.u_clock_gate``  clk   (``access_go`` and ``pq_sel`` = n) or   registers and the
+                                          ``enter``, for table n                  registered ``in_ready``
+                                                                                  of ``tmo_stats``, about
+                                                                                  4 levels, the longest
+``u_stats.u_hist.u_read_gate``      rclk  ``curve_busy`` ? ``hist_ren`` :         registers, one mux
+                                          ``valid_1``
+``u_stats.u_hist.u_write_gate``     wclk  ``curve_busy`` ? ``hist_wen`` :         registers, one mux
+                                          ``sum_1_valid``
+``u_gain.u_curve.u_clock_gate``     clk   ``curve_busy`` ? ``curve_ce`` :         registers and the
+                                          (``advance`` and ``main_valid``)        registered ``in_ready``
+                                                                                  of ``tmo_gamut``, about
+                                                                                  3 levels
+``u_axi_wr.u_stage0.u_clock_gate``  clk   (``stage_we`` and not                   registers, 2 levels
+                                          ``stage_buffer``) or (``read_issue``
+                                          and not ``read_buffer``)
+``u_axi_wr.u_stage1.u_clock_gate``  clk   (``stage_we`` and ``stage_buffer``) or  registers, 2 levels
+                                          (``read_issue`` and ``read_buffer``)
+==================================  ====  ======================================  =========================
+
+In ``tmo_hdr``, ``read_now`` is ``words_available`` and not ``word_valid``
+and not ``read_pending``, and ``write_now`` is a filled landing entry and not
+``read_now``. In ``tmo_pq`` and ``tmo_gain``, ``advance`` is ``out_valid``
+low or ``out_ready`` high. In ``tmo_pq``, ``enter`` is ``main_valid`` and
+``advance`` unless a first pixel is held for a table update or a register
+access (``main_sof`` and ``table_update`` or ``pq_req``).
+
+No access condition depends on a port input in the same cycle. The ready
+inputs behind them are the registered ``in_ready`` outputs of ``tmo_stats``
+and ``tmo_gamut``, and ``stage_we`` is a register in ``tmo_pack``. Every
+enable therefore settles early in its cycle, no gate needs a look-ahead, and
+no gate passes an edge without an access. A closed gate leaves the macro as
+with the clock running and the access input low, so the macro performs no
+operation and its read data holds.
+
+15.2 One Table Read per Pixel
+-----------------------------
+
+In release 1.2 a pixel held in stage 1 of ``tmo_pq`` or ``tmo_gain`` reads
+its table words again at every edge of a stall (``pixel_read = advance ?
+enter : valid_1`` in ``tmo_pq``, ``lookup_ce = advance ? main_valid :
+valid_1`` in ``tmo_gain``). In the workload the first pixel of frames 1 and
+2 waits at ``tmo_stats`` through each curve build with the output of
+``tmo_pq`` full, so a gate on the access would stay open through the builds
+(finding L1 in the Zugspitze-TMO Design Review, section 5). A macro holds
+its read data until its next access, so ``tmo-lp`` reads each word once, at
+the edge that loads the pixel into stage 1, and stage 2 takes the held word
+whenever the pixel moves on. The changes are the following:
+
+* ``tmo_pq``: ``pixel_read`` is ``enter``, and the table addresses are
+  ``main_r[9:4]``, ``main_g[9:4]`` and ``main_b[9:4]`` only. Stage 1 keeps
+  only the 4 fraction bits of each code (``fraction_r_1``, ``fraction_g_1``
+  and ``fraction_b_1``) in place of the codes ``r_1``, ``g_1`` and ``b_1``.
+* ``tmo_gain``: ``lookup_ce`` is ``advance`` and ``main_valid``, the address
+  is ``point``, and ``point_1`` is removed.
+
+A second read would be needed only if another access to the same macro fell
+between a pixel's read and its move into stage 2. Neither unit lets that
+happen. In ``tmo_pq`` a register access starts (``access_start``) only while
+no frame is inside the unit, which includes ``valid_1``. A first pixel is
+blocked while ``pq_req`` is high, and ``pq_req`` stays high through
+``access_go``, ``access_capture`` and ``pq_ack``, so the access has taken its
+read data before the next pixel reads. In ``tmo_gain`` the curve build owns
+the macro while ``curve_busy`` is high. The build starts only after
+``lookup_eof``, when the last pixel of the frame has left stage 1, and the
+barrier in ``tmo_stats`` holds the next frame until ``build_done``, which
+falls in the same cycle as ``curve_busy``. No pixel is in stage 1 or in
+front of it while the build accesses the curve. Both claims were also checked
+in simulation by assertions bound into all 12 bench runs, which are not part
+of the project, and neither failed.
+
+The accesses and clocked cycles of each PQ table in the power window of the
+workload run (24,163 cycles, 12,288 pixels) are given below, as the clock gate
+checks count them.
+
+================================  ===============  ================  ==============
+Design                            Accesses         Rereads in        Clocked cycles
+                                                   stalls
+================================  ===============  ================  ==============
+Release 1.2, ungated              23,386           11,098            24,163
+Gates only, reads of release 1.2  23,386           11,098            23,386
+``tmo-lp``, one read per pixel    12,288           0                 12,288
+================================  ===============  ================  ==============
+
+Stage 1 of ``tmo_gain`` never stalls in the workload, so the change to the
+curve saves nothing in the power run. In the stalls run it removes the reads
+of 13,341 stall cycles.
+
+The other SRAM accesses were examined and are unchanged. ``tmo_stats`` reads
+and writes its bin once per pixel, and its pipeline never stalls.
+``tmo_curve`` accesses each bin or point once per pass, and its two read
+passes over the bins are the algorithm (section 9.6). ``tmo_hdr`` reads each
+64-bit word (two headers) once and writes each drained word once, and
+``word_valid`` stops its reads while the header stream is stalled.
+
+The staging buffers keep one kind of reread. ``tmo_axi_wr`` reads staging
+words ahead into its two W registers, and a word that finds no free register
+is read again, while the up to two reads behind it are discarded (section
+9.4). In the stalls run that gives 2,500 staging reads for 1,024 beats (495
+drops), and the workload and the other runs have none. The replay stays
+because it keeps ``m_axi_wready`` off the read issue (section 9.5). Removing
+it needs a credit count and more W registers, which is an architecture
+change. Each reread is an access, and its gate passes its edge.
+
+15.3 Reset and Scan
+-------------------
+
+Section 8.2 forces every clock gate of a domain open while its synchronized
+reset is asserted. The SRAM gates are the exception. They open only for an
+access, in reset as well, because the macros have no reset to apply and an
+instance parked in reset would otherwise clock all nine SRAM pins. No SRAM
+gate enable has a reset term. In reset every access condition is held low
+by registers that the reset clears. ``curve_busy`` resets to 1 with
+``curve_ce``, ``hist_ren`` and ``hist_wen`` at 0, which holds both histogram
+pins and the curve, and the registers behind the other conditions reset to
+values that hold them low.
+
+An access in flight when the reset asserts still gets its edge, until the
+synchronous reset reaches its registers a few cycles later. In the
+``resets_core`` and ``resets_both`` runs, each with 1,792 cycles in core
+reset, 124 and 121 SRAM edges fall in reset, every one with its access. The
+parked run holds an enabled, idle block in core reset for 30,032 cycles, and
+no SRAM pin is clocked. After a core reset ``tmo_curve`` writes the unity
+curve and clears the bins (section 7.3) through the gates like any other
+access. The minimum reset lengths of section 8.2 are unchanged.
+
+In mode ``shift`` ``scan_en`` opens every SRAM gate through its test enable,
+as it opens every other gate (section 8.3), so the macros see the shift
+clock as in release 1.2.
+
+15.4 SRAM Clocks and Enable Timing
+----------------------------------
+
+Each SRAM clock pin leads the mean register arrival by one tree level, which
+the 50 ps hold of the SRAM inputs needs (section 9.8). In release 1.2 a large
+buffer beside the macro drives its clock pins, fed by a large repeater from
+the tree. The project's gate wrapper (``tmo_clkgate``, an ICGx2) would give
+about 167 ps of transition at SS into the 23 to 25 fF of an SRAM clock pin,
+over the limit of 80 ps, and about 60 ps more delay than the buffer, which is
+more than the level of lead (finding L2 in the Zugspitze-TMO Design Review,
+section 5). The SRAM gate therefore stands ahead of the large buffer and
+drives only the buffer's input over a few um.
+The clock path from the tree to each SRAM pin is given below in its order,
+with the transition at SS at the output of each stage at global route (run
+033).
+
+================  ==================  ===================================  ==================
+Stage             Cell                Place                                Transition at SS
+================  ==================  ===================================  ==================
+Tap               net of the          chosen by arrival, within 60 um of   18 to 27 ps at the
+                  register tree       the SRAM clock pin                   repeater's input
+Repeater          ``BUFx12f``         2 um from the driver of the tap      13 to 23 ps
+                                      net, toward the SRAM
+Gate              ``ICGx4``           beside the buffer, on its far side   16 to 19 ps
+                                      from the macro
+Buffer            ``BUFx16f``         3 um outside the macro's pin edge    35.5 ps at most
+SRAM clock pin    macro                                                    26 to 28 ps
+================  ==================  ===================================  ==================
+
+The histogram register file has one repeater, which feeds both of its gates,
+and one buffer per pin, so the layout holds nine gates, nine buffers and
+eight repeaters. Before the tree is built, the clock input of each SRAM gate
+is taken off the root net, so that the tree does not balance it as a sink.
+The gates are found as the drivers of the SRAM clock pins, and those pins by
+their clock attribute on the macros. After the tree each gate is hung on the
+tree through its repeater. The worst transition of the whole tree at SS is
+71.0 ps at global route.
+
+Each SRAM pin aims at the mean register arrival less one tree level, a level
+being a leaf buffer and its wire as measured on the built tree (46.2 ps at
+SS after the tree). The first form of the layout chose the tap by counting
+levels, two above the nearest leaf driver. The levels of the tree differ by
+up to about 80 ps, so six of the nine pins landed about 2.1 levels ahead
+(100 to 107 ps at SS), and six repeaters hung on one net and saw 85 to 89 ps
+of input transition, over the limit. The tap is now chosen by arrival. For
+each SRAM, the layout takes the tree net within 60 um of the pin whose
+arrival, plus the measured delay from the repeater's input to the pin, lands
+nearest the aim, and repeats the choice up to four times with the new
+delays. After the tree every pin lands within 7.7 ps of the aim. The taps
+are four ``clknet_4_*`` nets and ``clknet_leaf_7``, 27 to 47 um from the
+pins.
+
+At global route the mean register arrival is 346.0 ps at SS and 191.9 ps at
+FF, and one level takes 47.0 and 24.0 ps. The lead of each SRAM pin and the
+worst slack into its macro's inputs are given below (run 033).
+
+==================  ================  ========  =============  =============
+SRAM clock pin      Lead at SS        Lead at   Hold at FF,    Setup at SS,
+                    (levels)          FF        inputs         inputs
+==================  ================  ========  =============  =============
+``u_hdr_cache``     48.4 ps (1.03)    24.2 ps   +21.0 ps       +150.5 ps
+``u_pq_lut0``       40.5 ps (0.86)    17.2 ps   +12.6 ps       +310.8 ps
+``u_pq_lut1``       41.8 ps (0.89)    16.5 ps   +10.6 ps       +287.2 ps
+``u_pq_lut2``       44.2 ps (0.94)    17.8 ps   +6.9 ps        +291.3 ps
+``u_hist`` rclk     42.5 ps (0.90)    16.9 ps   +18.7 ps       +373.0 ps
+``u_hist`` wclk     42.9 ps (0.91)    17.3 ps
+``u_curve``         45.9 ps (0.98)    23.3 ps   +17.7 ps       +122.8 ps
+``u_stage0``        60.7 ps (1.29)    33.3 ps   +24.1 ps       +337.9 ps
+``u_stage1``        60.5 ps (1.29)    33.2 ps   +24.5 ps       +360.0 ps
+==================  ================  ========  =============  =============
+
+An SRAM input must stay stable for 50 ps after the edge at its clock pin,
+and hold is checked with 8 ps of uncertainty. For an input launched by a
+register at the mean arrival, with the SRAM pin 17 to 33 ps ahead at FF,
+the register's clock-to-output and the path must therefore take 25 to 41 ps,
+and the hold repair pads the paths that fall short. The repair
+placed 798 hold buffers in the whole block, against 894 in release 1.2.
+
+The gate enables are a path class of their own (``sram_enable``). An enable
+is launched by a register near the mean arrival, 346.0 ps at SS, and
+captured at the gate's clock input, which the pin's lead and the delay of
+the gate and buffer (about 70 ps) put at 217 to 236 ps, 110 to 129 ps
+(about 2.5 levels) ahead of the mean. With about 60 ps of enable setup for
+the ICGx4 at SS, 27 ps of setup uncertainty and about 12 ps of OCV on the
+capture clock, the enable is required at about 909 + 230 - 60 - 27 - 12 =
+1,040 ps, and the report gives 1,026 to 1,038 ps. That leaves about 690 ps
+after the launch for the clock-to-output, the enable logic (at most about
+four gates, at the PQ tables) and the wire. At global route the enables
+arrive at 671 to 851 ps, with slack of +183.7 to +365.7 ps, the worst from
+``u_regs.table_update`` to the gate of ``u_pq_lut1``. Placed with ideal
+clocks the class had +331.7 ps, and most of the difference is the lead of
+the gate's clock over the mean.
+
+The other path classes at global route meet with +15.0 ps at worst, and the
+port registers lie within 14.5 ps of the mean arrival of ``clk_core`` and
+6.6 ps of that of ``clk_reg`` at SS and FF.
+
+15.5 Power per Pin
+------------------
+
+The power of each SRAM clock pin before layout is estimated from the
+per-instance power of release 1.2's sign-off run (run 031), scaled by the
+pin's clocked cycles in the power window of the workload run as the clock gate
+checks count them (section 15.6). The window has 24,163 cycles, and every
+pin of release 1.2 is clocked in each of them. The estimate is given below.
+
+======================  ==========  ==========  ========  ========  ========
+SRAM clock pin          Clocked     Clocked     Before    After     Saving
+                        cycles,     cycles,     (mW)      (mW)      (mW)
+                        release     ``tmo-lp``
+                        1.2
+======================  ==========  ==========  ========  ========  ========
+``u_hdr_cache``         24,163      384         2.960     0.047     2.913
+``u_pq_lut0..2``, each  24,163      12,288      2.959     1.505     1.454
+``u_hist`` rclk, wclk   24,163      13,313,     5.919     3.167     2.752
+                        each        12,545
+``u_curve``             24,163      13,312      2.961     1.631     1.330
+``u_stage0..1``, each   24,163      3,072       2.963     0.377     2.586
+All nine pins                                   26.643    10.114    16.529
+======================  ==========  ==========  ========  ========  ========
+
+The sign-off figure ``power_mw`` holds the standard cells, the SRAMs' own
+power in the kit's views (26.64 mW of clock pins and 1.03 mW of leakage in
+release 1.2) and the 40 mW that the drop analysis adds at 5 mW per SRAM.
+It was 77.95 mW for release 1.2. Less the saving of 16.53 mW, the estimate
+for ``tmo-lp`` is 61.4 mW, against the goal of at most 63.0 mW. The 1.6 mW
+left to the goal must hold the nine gates, whose clock inputs toggle every
+cycle, and the change that a fresh layout makes in the standard cells, which
+must stay within 2% of release 1.2's 10.528 mW at full load. The figures
+rest on the kit's typical-only SRAM views, so they are estimates.
+
+In the idle run, configured and enabled with no descriptor, no SRAM pin is
+clocked once the initialisation after reset and the setup of the run are
+done. Over the whole run the PQ tables are clocked 64 times each for their
+table writes, the histogram's write clock 128 times for the clear and the
+curve 256 times for the unity curve, and the other pins not at all.
+
+In steady 4K streaming every pixel reads its PQ words, its bin and its curve
+word, so those pins save nothing, and their saving in the table comes from
+the builds of the short test frames. The header cache and the staging
+buffers still save power. At one pixel a cycle the header cache is accessed
+4 times in 128 cycles (two drained words and two lookups), which saves
+2.87 mW, and each staging buffer 512 times in 2,048 cycles (256 writes and
+256 reads), which saves 2.22 mW. Together that is about 7.3 mW of the
+78 mW. The window of the table gives 8.1 mW for the same three pins, because
+the stream stops in the builds.
+
+15.6 Testbench
+--------------
+
+The clock gate checks of the testbench hold every SRAM pin to its accesses.
+The bench's part of the change is one patch with the hunks below.
+
+#. ``tmo_gate_checks.sv``, reset group: the comment states the exception of
+   the SRAM gates and its reason.
+#. ``tmo_gate_checks.sv``, a new SRAM section with the checks and counts
+   described below.
+#. ``tmo_tb.sv``: declares ``power_start_time`` and ``power_end_time``.
+#. ``tmo_tb.sv``, workload, halfload and idle runs (four small hunks): set
+   those variables beside the existing ``power_start_ns`` and
+   ``power_end_ns`` prints.
+
+The SRAM section judges each of the nine pins at every ``clk_core`` edge,
+in reset too. An access must come with an edge, and an edge with an access.
+It also fails an edge away from a ``clk_core`` edge, two rises in one cycle,
+and an unknown clock or access level. Each pin has a look-ahead slot, 0 for
+all nine, and the checks are waived while ``scan_en`` is high. In the idle
+run any SRAM edge fails from the opening of the power window on, when the
+block is configured and enabled. Each miss is an error that names the run,
+the pin and the time and counts toward the bench's failure, and the counts
+are printed at the end of every run. In the four-state simulator the access
+inputs are unknown at the first three edges of the initial reset, and those
+edges are neither judged nor counted.
+
+No existing check, case or comparison is removed or loosened. The checks
+were seen to fail on a copy whose header cache gate was enabled by ``ce`` or
+busy and on one whose staging gates lost the read access (11 of 12 runs
+each), and on release 1.2 ungated (all 12 runs, all nine pins in the
+initial reset). With release 1.2's checks both bad copies pass every run
+(run 032). All 12 runs pass on ``tmo-lp`` under ``make lp-gate-checks``.
+
+A second patch adds the parked run (``test=parked``), which is used only for
+the power in reset. It configures and enables the block and then holds it
+in core reset. Once the reset has reached every register it prints the
+window of the next 30,000 cycles as ``power_start_ns`` and
+``power_end_ns``. The run is not in the bench's run list.
+
+The figures that the checks print are given below, with ``<pin>`` one of
+``header_cache``, ``pq_table_0`` to ``pq_table_2``, ``histogram_read``,
+``histogram_write``, ``curve``, ``staging_0`` and ``staging_1``.
+
+====================================  =============================  ===========================
+FIGURE                                Runs                           Count
+====================================  =============================  ===========================
+``sram_<pin>_edges``,                 every run                      clocked cycles and
+``sram_<pin>_accesses``                                              accesses of the pin
+``sram_reset_cycles``,                every run                      core cycles in reset, and
+``sram_reset_edges``                                                 SRAM edges in them
+``sram_<pin>_window_edges``,          workload, halfload, idle       the same in the power
+``sram_<pin>_window_accesses``                                       window
+``sram_idle_edges``                   idle                           SRAM edges from the idle
+                                                                     power window on
+====================================  =============================  ===========================
