@@ -11,9 +11,12 @@ comes in two speed grades with the same function, outline and pins: 1.1 GHz
 for 4K120, and 1.2 GHz (`tmo-1g2`) for the premium part's 4K144 panels. A
 compact outline of the 1.1 GHz block (`tmo-compact`), 16.5% smaller, serves
 a set-top SoC with one display output, with the same pins in the same order
-on every edge.
+on every edge. A fourth layout (`tmo-lp`) puts a clock gate on every SRAM
+clock pin of the 1.1 GHz block, so that each SRAM is clocked only for its
+accesses, and replaces release 1.2 in the same slot with 21% less block
+power.
 
-![Routed tmo block, compact outline, run 030](runs/030-compact-layout.png)
+![Routed tmo block with gated SRAM clocks, run 034](runs/034-lp-layout.png)
 
 ## Targets and results
 
@@ -29,31 +32,38 @@ three. The compact outline's figures come from run 030, `make signoff
 RECORD=1` from a clean checkout of commit bce4e4b, which rebuilt all four
 layouts with release 1.2's and the 1.2 GHz grade's databases unchanged. Its
 limits are those of the 1.1 GHz grade, with 65% starting utilization and a
-die of at most 20,670 um2. A cell that names another run takes its figure
-from that run. The records are in `runs/`.
+die of at most 20,670 um2. The gated SRAM clocks' figures come from run 034,
+the layout built by `make lp-final` from commit 9467f79's scripts and
+9d5be53's patches (database 5bb12d3dd74aa72a), its own checks, `make
+lp-power` and its sign-off run on commit a3f4169. A cell that names another
+run takes its figure from that run. The records are in `runs/`.
 
-| Target | Limit, 1.1 GHz / 1.2 GHz | 1.1 GHz grade (run 020, 94b4c52) | 1.2 GHz grade (run 025, 5d713c4) | Compact (run 030, bce4e4b) |
-| --- | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C, 5% OCV, both modes | slack at least 0 at 909 / 833 ps | +23.9 ps | +19.8 ps | +16.0 ps at 909 ps |
-| Hold at FF, both modes | slack at least 0 | +2.6 ps | +0.2 ps | +11.2 ps, after a hold repair on the routed database (run 029) |
-| Throughput, workload run of the bench | at least 990 / 997 pixels per 1000 cycles | 1000 | 1000 | 1000 |
-| Standard cells | about 50,000 | 48,496 at synthesis (3 lanes) | 48,762 at synthesis | 48,326 at synthesis (release 1.2's netlist) |
-| Outline | 3:2 at 54% starting utilization, die at most 24,760 um2 | die 191.7 x 129.1 um (24,745 um2), 61.8% after repair | the same die, core and pins, 61.7% after repair | 3:2 at 65% (64.3% at synthesis), die 174.8 x 118.2 um (20,661 um2, at most 20,670), 74.1% after repair |
-| SLVT share | at most 28% of cells | 4.9% | 8.0% | 4.8% |
-| Flip-flops behind clock gates | at least 90% | 98.7% | 98.7% | 98.7% |
-| Clock-path transition at SS | at most 80 ps (specification, section 9.8) | 67.3 ps, at every pin of the tree in both modes | 60.2 ps, at every pin of the tree in both modes | 42.1 ps in sign-off, and within 80 ps at every pin of the tree in the clock report |
-| Port registers against the mean clock arrival | within 30 ps | 17.5 ps at SS | 8.3 ps at SS | 18.6 ps at SS |
-| Static IR drop, per rail | at most 3%, and the block's share: 2.70% / 2.67% | 2.63% VDD, 2.33% VSS | 2.61% VDD, 2.35% VSS | 2.62% VDD, 2.18% VSS (share 2.70%) |
-| Idle power, TT | at most 15% of full load | 12.6% (1.33 of 10.53 mW) | 12.6% (1.45 of 11.49 mW) | 12.5% (1.30 of 10.39 mW) |
-| Half-load power, TT | at most 60% of full load | 46.9% (4.93 of 10.53 mW) | 46.9% (5.39 of 11.49 mW) | 46.9% (4.87 of 10.39 mW) |
-| Router and DRC markers, LVS | none | 0, 0, LVS pass | 0, 0, LVS pass | 0, 0, LVS pass |
-| Hand-off views against the flat block | within 10 ps at every port | all 612 ports within 3.7 ps at SS, 3.3 ps at TT, 2.8 ps at FF | all 612 ports within 2.4 ps at SS, 2.6 ps at TT, 2.2 ps at FF | all 612 ports within 2.5 ps at SS, 2.1 ps at TT, 1.9 ps at FF |
-| Drop-in: ports, pins, pin order, outline of release 1.2 | unchanged | | 0 changes; all 616 pins of the abstract equal, supply pins included | ports and pin order of release 1.2 kept (frozen check); pins on the same edges, 384 north, 97 south, 133 west |
-| Frame budget at 4K144 (specification, section 13.4) | 8,294,400 pixels, the build and the first segment in 8,333,333 cycles | | about 4,250 cycles to spare at 997 | |
-| ECO: stage 1 edges of `tmo_pq` in the wait for a table update, tables run | 0 | 0 in 15,903 cycles of waiting (15,903 before) | 0 in 15,903 cycles of waiting | 0 in 15,903 cycles of waiting |
-| ECO: cells added, removed, resized, moved; nets rerouted | none needed; the 2 nets whose pins change | 0, 0, 0, 0; 2 | (laid out anew) | (laid out anew) |
-| ECO: standard-cell power of the wait, TT | no limit, given before and after | 3.269 mW (3.329 before, -1.8%; `make power-eco-table` on the databases of 020, 1dbffae) | | |
-| Block sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars for `tmo` and `tmo-eco` (run 021, 389e4b4), and in runs 025 and 026 | SIGNOFF PASS for `tmo-1g2` (29 passed) and every own check passed; under the release bars in run 026 (feb9929) | SIGNOFF PASS for `tmo-compact` (30 passed) and every own check passed; under the release bars in run 031 (ad10bbb) |
+| Target | Limit, 1.1 GHz / 1.2 GHz | 1.1 GHz grade (run 020, 94b4c52) | 1.2 GHz grade (run 025, 5d713c4) | Compact (run 030, bce4e4b) | Gated SRAM clocks (run 034, a3f4169) |
+| --- | --- | --- | --- | --- | --- |
+| Setup at SS 0.63 V 100 C, 5% OCV, both modes | slack at least 0 at 909 / 833 ps | +23.9 ps | +19.8 ps | +16.0 ps at 909 ps | +23.8 ps at 909 ps |
+| Hold at FF, both modes | slack at least 0 | +2.6 ps | +0.2 ps | +11.2 ps, after a hold repair on the routed database (run 029) | +3.4 ps |
+| Throughput, workload run of the bench | at least 990 / 997 pixels per 1000 cycles | 1000 | 1000 | 1000 | 1000 |
+| Standard cells | about 50,000 | 48,496 at synthesis (3 lanes) | 48,762 at synthesis | 48,326 at synthesis (release 1.2's netlist) | 48,364 at synthesis (release 1.2's with nine SRAM gates) |
+| Outline | 3:2 at 54% starting utilization, die at most 24,760 um2 | die 191.7 x 129.1 um (24,745 um2), 61.8% after repair | the same die, core and pins, 61.7% after repair | 3:2 at 65% (64.3% at synthesis), die 174.8 x 118.2 um (20,661 um2, at most 20,670), 74.1% after repair | release 1.2's die, core and pins, 61.7% after repair |
+| SLVT share | at most 28% of cells | 4.9% | 8.0% | 4.8% | 5.0% |
+| Flip-flops behind clock gates | at least 90% | 98.7% | 98.7% | 98.7% | 98.7% |
+| Clock-path transition at SS | at most 80 ps (specification, section 9.8) | 67.3 ps, at every pin of the tree in both modes | 60.2 ps, at every pin of the tree in both modes | 42.1 ps in sign-off, and within 80 ps at every pin of the tree in the clock report | 41.4 ps in sign-off, and 61.4 ps at every pin of the tree in both modes, SRAM gates and pins included |
+| Port registers against the mean clock arrival | within 30 ps | 17.5 ps at SS | 8.3 ps at SS | 18.6 ps at SS | 10.4 ps at SS |
+| Static IR drop, per rail | at most 3%, and the block's share: 2.70% / 2.67% | 2.63% VDD, 2.33% VSS | 2.61% VDD, 2.35% VSS | 2.62% VDD, 2.18% VSS (share 2.70%) | 2.15% VDD, 1.90% VSS (share 2.70%) |
+| Idle power, TT | at most 15% of full load | 12.6% (1.33 of 10.53 mW) | 12.6% (1.45 of 11.49 mW) | 12.5% (1.30 of 10.39 mW) | 11.1% (1.15 of 10.40 mW) |
+| Half-load power, TT | at most 60% of full load | 46.9% (4.93 of 10.53 mW) | 46.9% (5.39 of 11.49 mW) | 46.9% (4.87 of 10.39 mW) | 46.0% (4.78 of 10.40 mW) |
+| Router and DRC markers, LVS | none | 0, 0, LVS pass | 0, 0, LVS pass | 0, 0, LVS pass | 0, 0, LVS pass |
+| Hand-off views against the flat block | within 10 ps at every port | all 612 ports within 3.7 ps at SS, 3.3 ps at TT, 2.8 ps at FF | all 612 ports within 2.4 ps at SS, 2.6 ps at TT, 2.2 ps at FF | all 612 ports within 2.5 ps at SS, 2.1 ps at TT, 1.9 ps at FF | all 612 ports within 5.4 ps at SS, 4.6 ps at TT, 3.7 ps at FF |
+| Drop-in: ports, pins, pin order, outline of release 1.2 | unchanged | | 0 changes; all 616 pins of the abstract equal, supply pins included | ports and pin order of release 1.2 kept (frozen check); pins on the same edges, 384 north, 97 south, 133 west | 0 changes; all 616 pins of the abstract equal, supply pins included |
+| Frame budget at 4K144 (specification, section 13.4) | 8,294,400 pixels, the build and the first segment in 8,333,333 cycles | | about 4,250 cycles to spare at 997 | | |
+| ECO: stage 1 edges of `tmo_pq` in the wait for a table update, tables run | 0 | 0 in 15,903 cycles of waiting (15,903 before) | 0 in 15,903 cycles of waiting | 0 in 15,903 cycles of waiting | (release 1.2's patched sources) |
+| ECO: cells added, removed, resized, moved; nets rerouted | none needed; the 2 nets whose pins change | 0, 0, 0, 0; 2 | (laid out anew) | (laid out anew) | (laid out anew) |
+| ECO: standard-cell power of the wait, TT | no limit, given before and after | 3.269 mW (3.329 before, -1.8%; `make power-eco-table` on the databases of 020, 1dbffae) | | | |
+| Whole-block power of the workload, TT (sign-off `power_mw`: standard cells, SRAM views, 5 mW a SRAM of drop load) | at most 63.0 mW for the gated SRAM clocks | 77.95 mW | 85.45 mW | 77.83 mW | 61.32 mW |
+| Standard-cell power at full load against release 1.2 | within 2% of 10.528 mW for the gated SRAM clocks | 10.528 mW | | 10.389 mW (-1.3%) | 10.403 mW (-1.2%); SRAM gates and buffers 0.169 mW (0.254 for release 1.2's buffers) |
+| SRAM clock edges in the idle run after the reset initialisation | none for the gated SRAM clocks | every cycle on all nine pins | every cycle | every cycle | 0 |
+| Block power, standard cells and SRAM views, at full, half and idle load and in core reset, TT | given before and after | 38.20, 32.60, 28.99, 60.30 mW | | | 21.56, 10.08, 2.18, 33.98 mW |
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars for `tmo` and `tmo-eco` (run 021, 389e4b4), and in runs 025 and 026 | SIGNOFF PASS for `tmo-1g2` (29 passed) and every own check passed; under the release bars in run 026 (feb9929) | SIGNOFF PASS for `tmo-compact` (30 passed) and every own check passed; under the release bars in run 031 (ad10bbb) | every check passed (30) but the record, which the record run writes |
 
 Power ratios are standard-cell power from gate-level activity of the bench
 runs on the routed netlist with extracted parasitics, each grade at its own
@@ -127,6 +137,27 @@ committed views of the three shipped layouts equal to those it built,
 passed every own check on all four layouts and held each drop to its share
 (run 031). The README of commit ad10bbb was written before that run.
 
+Release 1.5 is in progress: the layout with gated SRAM clocks (`lp/`,
+`signoff/tmo_lp.toml`). It is the function of release 1.2 from a copy of
+its patched sources with three patches. `lp/sram_gate.patch` gives each
+SRAM wrapper a clock gate per clock pin, enabled by the macro's own access,
+and reads each PQ and curve word once per pixel, since a held pixel read
+its words again at every edge of a stall. `lp/gate_checks.patch` holds each
+of the nine SRAM clock pins to its accesses both ways in every bench run and
+prints the counts, and `lp/parked_run.patch` adds a run held in core reset
+for the power in reset. The clock gate checks failed on a widened enable, a
+dropped access and release 1.2's ungated clocks (run 032). The layout keeps
+release 1.2's die, core, pins and grid at 1.1 GHz, and each SRAM gate
+stands ahead of its SRAM's large clock buffer, fed from the tree net whose
+arrival puts the SRAM pin one tree level ahead of the registers. Every path
+class met at global route, the gate enables with +183.7 ps (run 033). The
+routed layout passed every own check and every sign-off check but the
+record, with `power_mw` at 61.32 mW against the goal of 63.0 and 77.95 mW
+for release 1.2, and the standard cells 1.2% under release 1.2's at full
+load (run 034). The record run (`make signoff RECORD=1` over all five
+layouts) and the release run have not been made, so release 1.5 is not
+released and `tmo-lp` is not signed off until they pass.
+
 `signoff/pending` is empty, and no sign-off item is open.
 
 What the checks leave out, and the weaknesses that are known, are listed
@@ -160,6 +191,22 @@ below.
   and its descriptor entry registers 24 ps after it (run 028).
 - The compact's VDD drop is within its share by 0.6 mV, at the PQ tables,
   on the same assumed bump rule, centred on its own die.
+- In the gated SRAM clocks' draw, control mutants 92 (the `~rst_n` term of a
+  header landing gate) and 95 (`fetch_busy` held at 1 in `front_busy`)
+  survive the sign-off bench, which does not run the clock gate checks.
+- The four-state bench's AXI data compare (`!=`) lets unknown write data
+  through. A bad copy whose staging buffers were never read wrote all-X
+  beats and passed release 1.2's bench (run 032). The two-state bench of
+  sign-off can't see unknown values either.
+- The SRAM clock gate checks run on RTL with the kit's clock gate model, not
+  on a netlist, and the bench never raises `scan_en`, so the scan waiver of
+  the checks has not run.
+- The gated SRAM clocks' layout aims each SRAM pin with placement
+  estimates, so the staging buffers lead by 1.29 tree levels at global
+  route instead of one (run 033). Hold at FF is +3.4 ps on that layout.
+- An instance held in core reset draws 34 mW even with gated SRAM clocks,
+  because the reset forces every register clock gate open, against 2.2 mW
+  enabled and idle (integration notes, section 14).
 - The frame budget at 4K144 takes the descriptor and first-segment overhead
   from the specification, since the bench prints neither it nor the build
   gap. The bench measures 1000 pixels per 1000 cycles on short frames.
@@ -181,7 +228,8 @@ sign-off command on the lock, the design description, the bench (twelve runs
 against the reference model's cases), coverage and the mutants, the clock
 gate checks over every bench run, the ECO's patch with the bench and the
 clock gate checks on the patched copy, the lock, design and bench of the
-1.2 GHz grade, the lock of the compact outline, then the flow through global placement with its checks: unconstrained endpoints, constraints that match nothing, macro
+1.2 GHz grade, the lock of the compact outline, the lock, design, bench and
+SRAM clock gate checks of the gated SRAM clocks, then the flow through global placement with its checks: unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, equivalence of the placed netlist with the RTL,
 the early sign-off of constraints and taps, and the floorplan and scan
 targets.
@@ -197,19 +245,28 @@ compact-floorplan`, `make compact-handoff`, `make compact-checks` and `make
 compact-savings` stop at placement, give the path classes, check the
 floorplan, write its views, run the own checks on it and compare it with
 release 1.2.
+`make lp-final` builds the gated SRAM clocks to the GDS in `build/lp/`;
+`make lp-place`, `make lp-classes`, `make lp-clocks`, `make lp-handoff`,
+`make lp-checks`, `make lp-gate-checks` and `make lp-power` stop at
+placement, give the path classes, report the SRAM clocks at global route,
+write its views, run the own checks and the SRAM clock gate checks, and
+give the block power and each SRAM pin's edges against release 1.2.
 `make grade-place` and `make grade-classes` stop at placement and give the
 worst path of each path class, and `make grade-handoff` writes its views.
 `make signoff` rebuilds the block from a clean build to the GDS, applies the
-ECO, builds the 1.2 GHz grade and the compact outline beside it, writes the
-hand-off views of all three, and runs the whole sign-off of the four layouts
-(`signoff/tmo.toml`, `signoff/tmo_eco.toml`, `signoff/tmo_1g2.toml` and
-`signoff/tmo_compact.toml`), two at a time, beside the project's own checks
-on all four: the clock report, the four-state check, the clock gate
+ECO, builds the 1.2 GHz grade, the compact outline and the gated SRAM clocks
+beside it, writes the hand-off views of all four, and runs the whole
+sign-off of the five layouts (`signoff/tmo.toml`, `signoff/tmo_eco.toml`,
+`signoff/tmo_1g2.toml`, `signoff/tmo_compact.toml` and
+`signoff/tmo_lp.toml`), two at a time, beside the project's own checks on
+all five: the clock report, the four-state check, the clock gate
 checks, the scan flush, the gated flip-flop and SLVT shares, the power ratios
 and the check of the hand-off views, and for the grade the comparison of its
 abstract's pins with release 1.2's, and for the compact its floorplan check
-and feed points. It ends with `make power-grades`, the power table of the
-three shipped layouts with each drop per rail held to its share. `RECORD=1` writes the run's figures to
+and feed points, and for the gated SRAM clocks its gate checks and pins. It
+ends with `make power-grades`, the power table of the four shipped layouts
+with each drop per rail held to its share and each SRAM pin's edges and
+power, and `make lp-power`. `RECORD=1` writes the run's figures to
 `runs/signoff.csv`, and `RELEASE=1` holds the run to the release bars. `make
 handoff` alone builds the views of the ECO layout into `build/handoff/`, `make
 power` the three power results, `make power-eco-table` the power of both
@@ -236,7 +293,9 @@ rebuilt check of `signoff/tmo_eco.toml` holds them equal to the views of each
 run. `make grade-handoff` writes the same views of the 1.2 GHz grade, whose
 LEF, Liberty and SDC are committed in `handoff/1g2/` and held by
 `signoff/tmo_1g2.toml`, and `make compact-handoff` those of the compact
-outline in `handoff/compact/`, held by `signoff/tmo_compact.toml`. The GDS,
+outline in `handoff/compact/`, held by `signoff/tmo_compact.toml`, and
+`make lp-handoff` those of the gated SRAM clocks in `handoff/lp/`, held by
+`signoff/tmo_lp.toml`. The GDS,
 netlists and SPEF are
 built, never committed. [doc/integration.rst](doc/integration.rst) says how
 each view is made and what the SoC must provide.
@@ -251,13 +310,14 @@ each view is made and what the SoC must provide.
 | `eco/` | The ECO's RTL and testbench patch, its layout script and its timing report |
 | `grade_1g2/` | Layout settings, pin placement and power grid of the 1.2 GHz grade |
 | `compact/` | Layout settings, macro and pin placement, floorplan targets and hold repair of the compact outline |
+| `lp/` | Patches of the gated SRAM clocks (RTL, clock gate checks, parked run), layout settings, clock tree hooks and SRAM clock report |
 | `model/` | The bit-exact reference model and the case generator |
 | `tests/cases/` | Generated test frames and expected raster |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Floorplan, pins, macros, power grid, scan, clock tree and layout scripts |
 | `tools/` | Everything specific to the team's tools |
 | `scripts/` | The project's own checks and the hand-off scripts |
-| `handoff/` | LEF, Liberty and SDC views generated by `make handoff`, by `make grade-handoff` in `handoff/1g2/` and by `make compact-handoff` in `handoff/compact/` |
-| `signoff/` | Sign-off configurations of the four layouts, settings of each grade, feed points of each outline, locked limits and open items |
+| `handoff/` | LEF, Liberty and SDC views generated by `make handoff`, by `make grade-handoff` in `handoff/1g2/`, by `make compact-handoff` in `handoff/compact/` and by `make lp-handoff` in `handoff/lp/` |
+| `signoff/` | Sign-off configurations of the five layouts, settings of each grade, feed points of each outline, locked limits and open items |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Run table, figures record and run records |
