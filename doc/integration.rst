@@ -592,8 +592,10 @@ The SoC sees the changes below.
   undefined after a core reset, and software follows the same sequence
   after it (``READY``, then the PQ tables, then ``ENABLE``).
 * The clock tree is the layout's own, so its insertion delays differ from
-  those of section 4. They are given with the layout's results, together
-  with its scan chain lengths.
+  those of section 4. The mean register arrival of ``clk_core`` is
+  326.9 ps at SS, 232.9 ps at TT and 179.7 ps at FF, and that of
+  ``clk_reg`` 89.9, 62.6 and 47.7 ps, in mode ``func`` (run 034). Scan
+  chains 0 to 6 hold 2,294 or 2,293 flip-flops each and chain 7 holds 80.
 * The supply load of the drop analysis falls with the SRAM clock power
   (about 61.4 mW against 78.0 mW, estimate), so the SoC's share of section
   9, 0.3% (2.1 mV) per rail, holds.

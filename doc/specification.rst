@@ -2031,3 +2031,34 @@ FIGURE                                Runs                           Count
 ``sram_idle_edges``                   idle                           SRAM edges from the idle
                                                                      power window on
 ====================================  =============================  ===========================
+
+15.7 Results
+------------
+
+The layout met every limit and goal of ``tmo-lp`` with the structure of
+section 15.4 and no repair after routing. Sign-off passed every check but
+the record, which the record run writes (run 034). The figures of that run
+are given below beside release 1.2's.
+
+====================================  ==============  ==============
+Figure                                Release 1.2     ``tmo-lp``
+====================================  ==============  ==============
+Setup slack at SS                     +23.9 ps        +23.8 ps
+Hold slack at FF                      +2.6 ps         +3.4 ps
+Port registers from the mean arrival  17.5 ps         10.4 ps
+Clock-path transition at SS           67.3 ps         61.4 ps
+Drop, VDD                             2.63%           2.15%
+Drop, VSS                             2.33%           1.90%
+``power_mw``, sign-off                77.95 mW        61.32 mW
+Standard cells, full load, TT         10.528 mW       10.403 mW
+SRAM macros, full load, TT            27.68 mW        11.15 mW
+SRAM gates and clock buffers          0.254 mW        0.169 mW
+Idle and half load of full, TT        12.6%, 46.9%    11.1%, 46.0%
+====================================  ==============  ==============
+
+The SRAM macros' power at full load is within 0.01 mW of the estimate of
+section 15.5 once their leakage (1.03 mW) is added, and every pin's edges in
+the gate-level activity equal the counts of the clock gate checks. The
+standard cells draw 1.2% less than release 1.2's, within the 2% that a
+fresh layout of the same function allows. The block's power at each load
+and in core reset is given in the integration notes, section 14.
