@@ -193,7 +193,10 @@ below.
   on the same assumed bump rule, centred on its own die.
 - In the gated SRAM clocks' draw, control mutants 92 (the `~rst_n` term of a
   header landing gate) and 95 (`fetch_busy` held at 1 in `front_busy`)
-  survive the sign-off bench, which does not run the clock gate checks.
+  survive the sign-off bench, which does not run the clock gate checks. A
+  trial with the clock gate checks in the sign-off bench's file list failed
+  sign-off's design check, which allows a bench no reference inside the
+  design (516 places), so they stay in `make lp-gate-checks`.
 - The four-state bench's AXI data compare (`!=`) lets unknown write data
   through. A bad copy whose staging buffers were never read wrote all-X
   beats and passed release 1.2's bench (run 032). The two-state bench of
