@@ -67,3 +67,20 @@ tmo-eco,setup_slack_ns,0.023926
 tmo-eco,synth_cells,48326
 tmo-eco,timed_endpoints,66501
 tmo-eco,wire_length_um,298724
+tmo-lp,bench_cycles,24163
+tmo-lp,bench_pixels_per_kcycle,1000
+tmo-lp,bench_power_end_ns,31679
+tmo-lp,bench_power_start_ns,9715
+tmo-lp,cell_area_um2,9932.92
+tmo-lp,core_area_um2,23400.7
+tmo-lp,die_area_um2,24745.3
+tmo-lp,excepted_endpoints,5190
+tmo-lp,exceptions,20
+tmo-lp,hold_slack_ns,0.003384
+tmo-lp,max_delays_ns,5.909
+tmo-lp,period_ns,0.909
+tmo-lp,power_mw,61.3171
+tmo-lp,setup_slack_ns,0.023835
+tmo-lp,synth_cells,48356
+tmo-lp,timed_endpoints,66415
+tmo-lp,wire_length_um,312314
