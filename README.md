@@ -35,10 +35,12 @@ limits are those of the 1.1 GHz grade, with 65% starting utilization and a
 die of at most 20,670 um2. The gated SRAM clocks' figures come from run 034,
 the layout built by `make lp-final` from commit 9467f79's scripts and
 9d5be53's patches (database 5bb12d3dd74aa72a), its own checks, `make
-lp-power` and its sign-off run on commit a3f4169. A cell that names another
+lp-power` and its sign-off run on commit a3f4169. Run 035, `make signoff
+RECORD=1` from a clean checkout of commit 0ec6356, rebuilt the same five
+databases and gave the same figures. A cell that names another
 run takes its figure from that run. The records are in `runs/`.
 
-| Target | Limit, 1.1 GHz / 1.2 GHz | 1.1 GHz grade (run 020, 94b4c52) | 1.2 GHz grade (run 025, 5d713c4) | Compact (run 030, bce4e4b) | Gated SRAM clocks (run 034, a3f4169) |
+| Target | Limit, 1.1 GHz / 1.2 GHz | 1.1 GHz grade (run 020, 94b4c52) | 1.2 GHz grade (run 025, 5d713c4) | Compact (run 030, bce4e4b) | Gated SRAM clocks (runs 034 and 035, 0ec6356) |
 | --- | --- | --- | --- | --- | --- |
 | Setup at SS 0.63 V 100 C, 5% OCV, both modes | slack at least 0 at 909 / 833 ps | +23.9 ps | +19.8 ps | +16.0 ps at 909 ps | +23.8 ps at 909 ps |
 | Hold at FF, both modes | slack at least 0 | +2.6 ps | +0.2 ps | +11.2 ps, after a hold repair on the routed database (run 029) | +3.4 ps |
@@ -63,7 +65,7 @@ run takes its figure from that run. The records are in `runs/`.
 | Standard-cell power at full load against release 1.2 | within 2% of 10.528 mW for the gated SRAM clocks | 10.528 mW | | 10.389 mW (-1.3%) | 10.403 mW (-1.2%); SRAM gates and buffers 0.169 mW (0.254 for release 1.2's buffers) |
 | SRAM clock edges in the idle run after the reset initialisation | none for the gated SRAM clocks | every cycle on all nine pins | every cycle | every cycle | 0 |
 | Block power, standard cells and SRAM views, at full, half and idle load and in core reset, TT | given before and after | 38.20, 32.60, 28.99, 60.30 mW | | | 21.56, 10.08, 2.18, 33.98 mW |
-| Block sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars for `tmo` and `tmo-eco` (run 021, 389e4b4), and in runs 025 and 026 | SIGNOFF PASS for `tmo-1g2` (29 passed) and every own check passed; under the release bars in run 026 (feb9929) | SIGNOFF PASS for `tmo-compact` (30 passed) and every own check passed; under the release bars in run 031 (ad10bbb) | every check passed (30) but the record, which the record run writes |
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars for `tmo` and `tmo-eco` (run 021, 389e4b4), and in runs 025 and 026 | SIGNOFF PASS for `tmo-1g2` (29 passed) and every own check passed; under the release bars in run 026 (feb9929) | SIGNOFF PASS for `tmo-compact` (30 passed) and every own check passed; under the release bars in run 031 (ad10bbb) | SIGNOFF PASS for `tmo-lp` (30 passed) and every own check passed in run 035 (0ec6356); release run not made |
 
 Power ratios are standard-cell power from gate-level activity of the bench
 runs on the routed netlist with extracted parasitics, each grade at its own
@@ -154,9 +156,14 @@ class met at global route, the gate enables with +183.7 ps (run 033). The
 routed layout passed every own check and every sign-off check but the
 record, with `power_mw` at 61.32 mW against the goal of 63.0 and 77.95 mW
 for release 1.2, and the standard cells 1.2% under release 1.2's at full
-load (run 034). The record run (`make signoff RECORD=1` over all five
-layouts) and the release run have not been made, so release 1.5 is not
-released and `tmo-lp` is not signed off until they pass.
+load (run 034). The record run, `make signoff RECORD=1` from a clean
+checkout of commit 0ec6356, rebuilt all five layouts, the four released
+databases with the same sha256 and `tmo-lp`'s as in run 034
+(5bb12d3dd74aa72a), gave SIGNOFF PASS for all five configurations, passed
+every own check on all five layouts and held every drop to its share, in
+3 hours 11 minutes (run 035). The release run, `make signoff RELEASE=1`
+from a clean checkout, has not been made, so release 1.5 is not yet
+released.
 
 `signoff/pending` is empty, and no sign-off item is open.
 
