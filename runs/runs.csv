@@ -36,3 +36,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 033,2026-12-25,9467f79,placement global route and detailed route (gated SRAM clocks),15.0,0,3.9,2,0,14433,release 1.2's die core and pins at 909 ps with a gate ahead of each SRAM clock buffer: placed -16.3 ps; global route +15.0 ps with the SRAM gate enables at +183.7 ps and SRAM pins 0.86 to 1.29 levels ahead at SS; hold into the SRAMs at least +6.9 ps at FF; routed clean with +19.0 ps setup and +3.9 ps hold in the flow
 034,2026-12-25,a3f4169,detailed route and sign-off (gated SRAM clocks),23.8,0,3.4,0,0,14433,layout of run 033 to the GDS (5bb12d3dd74aa72a): sign-off passed 30 checks and failed only the record (no tmo-lp row yet); power_mw 61.32 (goal at most 63.0; release 1.2 77.95); drop VDD 2.15% VSS 1.90%; standard cells 10.403 mW at full load (-1.2% of release 1.2); block 21.56 mW full 2.18 mW idle 33.98 mW in core reset against 38.20 28.99 60.30; every own check passed
 035,2026-12-25,0ec6356,sign-off (record),23.8,0,3.4,0,0,14433,make signoff RECORD=1 from a clean checkout: SIGNOFF PASS for tmo tmo-eco tmo-1g2 tmo-compact and tmo-lp with the first record of tmo-lp; every own check passed on all five layouts; same four released databases and tmo-lp 5bb12d3dd74aa72a; power-grades and lp-power passed (tmo-lp power_mw 61.32 drop VDD 2.15% VSS 1.90%)
+036,2026-12-25,e52d18b,sign-off (release),23.8,0,3.4,0,0,14433,make signoff RELEASE=1 from a clean checkout: SIGNOFF PASS for tmo tmo-eco tmo-1g2 tmo-compact and tmo-lp under the release bars with the records of runs 025 030 and 035; every own check passed on all five layouts; same five databases; power-grades and lp-power passed; release 1.5

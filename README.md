@@ -37,7 +37,8 @@ the layout built by `make lp-final` from commit 9467f79's scripts and
 9d5be53's patches (database 5bb12d3dd74aa72a), its own checks, `make
 lp-power` and its sign-off run on commit a3f4169. Run 035, `make signoff
 RECORD=1` from a clean checkout of commit 0ec6356, rebuilt the same five
-databases and gave the same figures. A cell that names another
+databases and gave the same figures, as did run 036, the release run of
+release 1.5 from commit e52d18b. A cell that names another
 run takes its figure from that run. The records are in `runs/`.
 
 | Target | Limit, 1.1 GHz / 1.2 GHz | 1.1 GHz grade (run 020, 94b4c52) | 1.2 GHz grade (run 025, 5d713c4) | Compact (run 030, bce4e4b) | Gated SRAM clocks (runs 034 and 035, 0ec6356) |
@@ -65,7 +66,7 @@ run takes its figure from that run. The records are in `runs/`.
 | Standard-cell power at full load against release 1.2 | within 2% of 10.528 mW for the gated SRAM clocks | 10.528 mW | | 10.389 mW (-1.3%) | 10.403 mW (-1.2%); SRAM gates and buffers 0.169 mW (0.254 for release 1.2's buffers) |
 | SRAM clock edges in the idle run after the reset initialisation | none for the gated SRAM clocks | every cycle on all nine pins | every cycle | every cycle | 0 |
 | Block power, standard cells and SRAM views, at full, half and idle load and in core reset, TT | given before and after | 38.20, 32.60, 28.99, 60.30 mW | | | 21.56, 10.08, 2.18, 33.98 mW |
-| Block sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars for `tmo` and `tmo-eco` (run 021, 389e4b4), and in runs 025 and 026 | SIGNOFF PASS for `tmo-1g2` (29 passed) and every own check passed; under the release bars in run 026 (feb9929) | SIGNOFF PASS for `tmo-compact` (30 passed) and every own check passed; under the release bars in run 031 (ad10bbb) | SIGNOFF PASS for `tmo-lp` (30 passed) and every own check passed in run 035 (0ec6356); release run not made |
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars for `tmo` and `tmo-eco` (run 021, 389e4b4), and in runs 025 and 026 | SIGNOFF PASS for `tmo-1g2` (29 passed) and every own check passed; under the release bars in run 026 (feb9929) | SIGNOFF PASS for `tmo-compact` (30 passed) and every own check passed; under the release bars in run 031 (ad10bbb) | SIGNOFF PASS for `tmo-lp` (30 passed) and every own check passed in run 035 (0ec6356); under the release bars in run 036 (e52d18b) |
 
 Power ratios are standard-cell power from gate-level activity of the bench
 runs on the routed netlist with extracted parasitics, each grade at its own
@@ -139,7 +140,7 @@ committed views of the three shipped layouts equal to those it built,
 passed every own check on all four layouts and held each drop to its share
 (run 031). The README of commit ad10bbb was written before that run.
 
-Release 1.5 is in progress: the layout with gated SRAM clocks (`lp/`,
+Release 1.5 adds the layout with gated SRAM clocks (`lp/`,
 `signoff/tmo_lp.toml`). It is the function of release 1.2 from a copy of
 its patched sources with three patches. `lp/sram_gate.patch` gives each
 SRAM wrapper a clock gate per clock pin, enabled by the macro's own access,
@@ -161,9 +162,14 @@ checkout of commit 0ec6356, rebuilt all five layouts, the four released
 databases with the same sha256 and `tmo-lp`'s as in run 034
 (5bb12d3dd74aa72a), gave SIGNOFF PASS for all five configurations, passed
 every own check on all five layouts and held every drop to its share, in
-3 hours 11 minutes (run 035). The release run, `make signoff RELEASE=1`
-from a clean checkout, has not been made, so release 1.5 is not yet
-released.
+3 hours 11 minutes (run 035). Release 1.5 is commit e52d18b. Its release
+run, `make signoff RELEASE=1` from a clean checkout with an empty build
+folder, rebuilt the same five databases, gave SIGNOFF PASS for all five
+configurations under the release bars, found the records of runs 025, 030
+and 035 again, held the committed views of the four shipped layouts equal
+to those it built, passed every own check on all five layouts and held
+each drop to its share, in 2 hours 53 minutes (run 036). The README of
+commit e52d18b was written before that run and calls it not made.
 
 `signoff/pending` is empty, and no sign-off item is open.
 
