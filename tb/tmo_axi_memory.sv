@@ -91,6 +91,7 @@ module tmo_axi_memory (
     int unsigned release_edges   = 0;
     bit          reset_seen      = 1'b0;
     bit          reset_active    = 1'b1;
+    bit          outputs_armed   = 1'b0;
 
     // Read bursts waiting for their latency
     logic [39:0] read_address_queue [$];
@@ -165,6 +166,12 @@ module tmo_axi_memory (
         errors = errors + 1;
         if (errors <= 10) begin
             $display("BENCH FAIL AXI port at %0.3f ns: %s", $realtime, message);
+        end
+    endtask
+
+    task automatic expect_known(input string name, input logic [127:0] value);
+        if ($isunknown(value)) begin
+            report($sformatf("%s unknown (%0h)", name, value));
         end
     endtask
 
@@ -251,7 +258,11 @@ module tmo_axi_memory (
     // ------------------------------------------------------------------------
 
     task automatic take_read_request();
-        if (m_axi_araddr[3:0] != 4'd0) begin
+        if ($isunknown({m_axi_araddr, m_axi_arlen})) begin
+            report($sformatf("read request %0d with unknown address or length (0x%010x, %0h)", read_requests,
+                             m_axi_araddr, m_axi_arlen));
+        end
+        if (m_axi_araddr[3:0] !== 4'd0) begin
             report($sformatf("read address 0x%010x not on a beat", m_axi_araddr));
         end
         if (m_axi_arlen > 8'd3) begin
@@ -276,10 +287,14 @@ module tmo_axi_memory (
     task automatic take_write_request();
         logic [39:0] beat_address;
 
-        if (m_axi_awlen != 8'd63) begin
+        if ($isunknown({m_axi_awaddr, m_axi_awlen})) begin
+            report($sformatf("write request %0d with unknown address or length (0x%010x, %0h)", write_requests,
+                             m_axi_awaddr, m_axi_awlen));
+        end
+        if (m_axi_awlen !== 8'd63) begin
             report($sformatf("write burst of %0d beats at 0x%010x", m_axi_awlen + 1, m_axi_awaddr));
         end
-        if (m_axi_awaddr[9:0] != 10'd0) begin
+        if (m_axi_awaddr[9:0] !== 10'd0) begin
             report($sformatf("write address 0x%010x not on 1 KB", m_axi_awaddr));
         end
         if (crosses_4k(m_axi_awaddr, m_axi_awlen)) begin
@@ -295,7 +310,7 @@ module tmo_axi_memory (
                 report($sformatf("write burst at 0x%010x beyond the %0d expected beats", m_axi_awaddr, expected_total));
                 break;
             end
-            if (expected_beat[write_request_beats + i][167:128] != beat_address) begin
+            if (expected_beat[write_request_beats + i][167:128] !== beat_address) begin
                 report($sformatf("write burst %0d at 0x%010x, expected 0x%010x", write_requests,
                                  m_axi_awaddr, expected_beat[write_request_beats + i][167:128] - 40'd16 * i));
                 break;
@@ -311,16 +326,24 @@ module tmo_axi_memory (
         int unsigned segments;
         int unsigned figure;
 
-        if (m_axi_wstrb != 16'hffff) begin
+        if ($isunknown(m_axi_wstrb)) begin
+            report($sformatf("write beat %0d with unknown strobes %b", write_beats, m_axi_wstrb));
+        end else if (m_axi_wstrb !== 16'hffff) begin
             report($sformatf("write beat %0d with strobes %04x", write_beats, m_axi_wstrb));
         end
-        if (m_axi_wlast != (beat_in_burst == 63)) begin
+        if ($isunknown(m_axi_wlast)) begin
+            report($sformatf("write beat %0d, beat %0d of its burst, has wlast unknown (%b)", write_beats, beat_in_burst,
+                             m_axi_wlast));
+        end else if (m_axi_wlast !== (beat_in_burst == 63)) begin
             report($sformatf("write beat %0d, beat %0d of its burst, has wlast %0d", write_beats, beat_in_burst, m_axi_wlast));
         end
 
         if (write_beats >= expected_total) begin
             report($sformatf("write beat beyond the %0d expected", expected_total));
-        end else if (m_axi_wdata != expected_beat[write_beats][127:0]) begin
+        end else if ($isunknown(m_axi_wdata)) begin
+            report($sformatf("frame %0d beat %0d (0x%010x) data unknown (%032x)", frame_writing, write_beats,
+                             expected_beat[write_beats][167:128], m_axi_wdata));
+        end else if (m_axi_wdata !== expected_beat[write_beats][127:0]) begin
             report($sformatf("frame %0d beat %0d (0x%010x) data %032x, expected %032x", frame_writing, write_beats,
                              expected_beat[write_beats][167:128], m_axi_wdata, expected_beat[write_beats][127:0]));
         end
@@ -368,13 +391,20 @@ module tmo_axi_memory (
     // ------------------------------------------------------------------------
 
     task automatic check_stability();
-        if (read_request_held && (!m_axi_arvalid || {m_axi_araddr, m_axi_arlen} != read_request_last)) begin
+        if (read_request_held && $isunknown({m_axi_arvalid, m_axi_araddr, m_axi_arlen})) begin
+            report("read request unknown before arready");
+        end else if (read_request_held && (m_axi_arvalid !== 1'b1 || {m_axi_araddr, m_axi_arlen} !== read_request_last)) begin
             report("read address changed or withdrawn before arready");
         end
-        if (write_request_held && (!m_axi_awvalid || {m_axi_awaddr, m_axi_awlen} != write_request_last)) begin
+        if (write_request_held && $isunknown({m_axi_awvalid, m_axi_awaddr, m_axi_awlen})) begin
+            report("write request unknown before awready");
+        end else if (write_request_held && (m_axi_awvalid !== 1'b1 || {m_axi_awaddr, m_axi_awlen} !== write_request_last)) begin
             report("write address changed or withdrawn before awready");
         end
-        if (write_data_held && (!m_axi_wvalid || {m_axi_wdata, m_axi_wstrb, m_axi_wlast} != write_data_last)) begin
+        if (write_data_held && $isunknown({m_axi_wvalid, m_axi_wdata, m_axi_wstrb, m_axi_wlast})) begin
+            report("write data unknown before wready");
+        end else if (write_data_held && (m_axi_wvalid !== 1'b1
+                                         || {m_axi_wdata, m_axi_wstrb, m_axi_wlast} !== write_data_last)) begin
             report("write data changed or withdrawn before wready");
         end
 
@@ -456,16 +486,41 @@ module tmo_axi_memory (
         end
         reset_active = !rst_n || release_edges <= 2;
 
+        // Control outputs at every strobe from the end of the first reset on,
+        // through later core resets, and write data while it is offered
+        if (reset_seen && rst_n) begin
+            outputs_armed = 1'b1;
+        end
+        if (outputs_armed) begin
+            expect_known("m_axi_arvalid", m_axi_arvalid);
+            expect_known("m_axi_araddr", m_axi_araddr);
+            expect_known("m_axi_arlen", m_axi_arlen);
+            expect_known("m_axi_rready", m_axi_rready);
+            expect_known("m_axi_awvalid", m_axi_awvalid);
+            expect_known("m_axi_awaddr", m_axi_awaddr);
+            expect_known("m_axi_awlen", m_axi_awlen);
+            expect_known("m_axi_wvalid", m_axi_wvalid);
+            expect_known("m_axi_wstrb", m_axi_wstrb);
+            expect_known("m_axi_wlast", m_axi_wlast);
+            expect_known("m_axi_bready", m_axi_bready);
+            if (m_axi_wvalid === 1'b1) begin
+                expect_known("m_axi_wdata", m_axi_wdata);
+            end
+        end
+
         // Handshake outputs are gated by the core reset level
         if (reset_seen && reset_active) begin
-            if (m_axi_arvalid || m_axi_awvalid || m_axi_wvalid || m_axi_rready || m_axi_bready) begin
+            if ($isunknown({m_axi_arvalid, m_axi_awvalid, m_axi_wvalid, m_axi_rready, m_axi_bready})) begin
+                report($sformatf("handshake output unknown during core reset (ar %b aw %b w %b r %b b %b)",
+                                 m_axi_arvalid, m_axi_awvalid, m_axi_wvalid, m_axi_rready, m_axi_bready));
+            end else if ({m_axi_arvalid, m_axi_awvalid, m_axi_wvalid, m_axi_rready, m_axi_bready} !== 5'b0) begin
                 report($sformatf("handshake output during core reset (ar %0d aw %0d w %0d r %0d b %0d)",
                                  m_axi_arvalid, m_axi_awvalid, m_axi_wvalid, m_axi_rready, m_axi_bready));
             end
         end
 
         // Space is reserved before every AR, so both readies stay high out of reset
-        if (reset_seen && release_edges >= 6 && (!m_axi_rready || !m_axi_bready)) begin
+        if (reset_seen && release_edges >= 6 && (m_axi_rready !== 1'b1 || m_axi_bready !== 1'b1)) begin
             report($sformatf("m_axi_rready %0d, m_axi_bready %0d out of reset", m_axi_rready, m_axi_bready));
         end
 
