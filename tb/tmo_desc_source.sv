@@ -20,6 +20,7 @@ module tmo_desc_source (
     int unsigned  release_edges = 0;
     bit           reset_seen    = 1'b0;
     bit           reset_active  = 1'b1;
+    bit           outputs_armed = 1'b0;
     logic         next_valid    = 1'b0;
     logic [127:0] next_data     = '0;
     logic [127:0] waiting [$];
@@ -57,8 +58,18 @@ module tmo_desc_source (
         end
         reset_active = !rst_n || release_edges <= 2;
 
+        // Known at every strobe from the end of the first reset on
+        if (reset_seen && rst_n) begin
+            outputs_armed = 1'b1;
+        end
+        if (outputs_armed && $isunknown(desc_ready)) begin
+            report($sformatf("desc_ready unknown (%b)", desc_ready));
+        end
+
         // Handshake outputs are gated by the core reset level
-        if (reset_seen && reset_active && desc_ready) begin
+        if (reset_seen && reset_active && $isunknown(desc_ready)) begin
+            report($sformatf("desc_ready unknown during core reset (%b)", desc_ready));
+        end else if (reset_seen && reset_active && desc_ready !== 1'b0) begin
             report("desc_ready during core reset");
         end
 

@@ -29,6 +29,7 @@ module tmo_reg_master (
     int unsigned reset_pulses   = 0;
     bit          reset_seen     = 1'b0;
     bit          reset_active   = 1'b1;
+    bit          outputs_armed  = 1'b0;
     longint      cycle          = 0;
     longint      request_cycle  = 0;
     longint      last_length    = 0;
@@ -68,7 +69,21 @@ module tmo_reg_master (
         end
         reset_active = !rst_n || release_edges <= 2;
 
-        if (reset_seen && reset_active && reg_ack) begin
+        // The acknowledge at every strobe from the end of the first reset on,
+        // and the read data with every acknowledge
+        if (reset_seen && rst_n) begin
+            outputs_armed = 1'b1;
+        end
+        if (outputs_armed && $isunknown(reg_ack)) begin
+            report($sformatf("reg_ack unknown (%b)", reg_ack));
+        end
+        if (outputs_armed && reg_ack === 1'b1 && $isunknown(reg_rdata)) begin
+            report($sformatf("reg_rdata unknown with reg_ack (%h) for address 0x%03x", reg_rdata, reg_addr));
+        end
+
+        if (reset_seen && reset_active && $isunknown(reg_ack)) begin
+            report($sformatf("reg_ack unknown during register reset (%b)", reg_ack));
+        end else if (reset_seen && reset_active && reg_ack !== 1'b0) begin
             report("reg_ack during register reset");
         end
 
