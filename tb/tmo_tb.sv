@@ -498,7 +498,9 @@ module tmo_tb;
         if (!completed) begin
             fail($sformatf("read of 0x%03x never completed", address));
         end
-        if ((data & ~field_mask(address)) != 0) begin
+        if ($isunknown(data)) begin
+            fail($sformatf("read of 0x%03x gave 0x%08x, unknown bits", address, data));
+        end else if ((data & ~field_mask(address)) !== 0) begin
             fail($sformatf("read of 0x%03x gave 0x%08x, unlisted bits set", address, data));
         end
     endtask
@@ -507,7 +509,7 @@ module tmo_tb;
         logic [31:0] data;
 
         reg_read(address, data);
-        if (expected_known[address] && data != expected_read[address]) begin
+        if (expected_known[address] && data !== expected_read[address]) begin
             fail($sformatf("read of 0x%03x gave 0x%08x, expected 0x%08x", address, data, expected_read[address]));
         end
     endtask
@@ -563,7 +565,7 @@ module tmo_tb;
         if (status_checks && !aborting && events == frame_events && start > quiet_since + 8) begin
             accepted = u_desc.accepted - accepted_base;
             active   = accepted > u_memory.frames_done;
-            if (((status & STATUS_FRAME_ACTIVE) != 0) != active) begin
+            if (((status & STATUS_FRAME_ACTIVE) !== 0) != active) begin
                 fail($sformatf("STATUS 0x%08x with %0d frames accepted and %0d done", status, accepted,
                                u_memory.frames_done));
             end
@@ -692,7 +694,17 @@ module tmo_tb;
     // Interrupt checks
     // ------------------------------------------------------------------------
 
+    bit irq_known_armed = 1'b0;
+
     always @(posedge core_sample) begin
+        // Known at every strobe from the end of the first core reset on
+        if (rst_core_n) begin
+            irq_known_armed = 1'b1;
+        end
+        if (irq_known_armed && $isunknown(irq_frame_done)) begin
+            fail($sformatf("irq_frame_done unknown (%b)", irq_frame_done));
+        end
+
         if (u_memory.frames_done != irq_frames_seen) begin
             if (u_memory.frames_done > irq_frames_seen && irq_enable_known && !irq_waiting) begin
                 irq_waiting  = 1'b1;
@@ -853,7 +865,7 @@ module tmo_tb;
             if (play_over) begin
                 return;
             end
-            if (status[15:8] == wanted) begin
+            if (status[15:8] === wanted) begin
                 break;
             end
             if (status[15:8] > wanted) begin
@@ -874,7 +886,7 @@ module tmo_tb;
                 break;
             end
         end
-        if (status[15:8] != wanted) begin
+        if (status[15:8] !== wanted) begin
             fail($sformatf("HOLD with PQ_FRAMES %0d, expected %0d", status[15:8], wanted));
         end
 
@@ -883,7 +895,7 @@ module tmo_tb;
         check_read(ADDRESS_PQ + 10'd127);
         check_read(ADDRESS_PQ + 10'd191);
         read_status(status);
-        if (!(status & STATUS_HOLD) || status[15:8] != wanted) begin
+        if (!(status & STATUS_HOLD) || status[15:8] !== wanted) begin
             fail($sformatf("STATUS 0x%08x during the held update", status));
         end
 
@@ -1029,26 +1041,26 @@ module tmo_tb;
         end
 
         reg_read(ADDRESS_FRAME_COUNT, data);
-        if (data != frame_total) begin
+        if (data !== frame_total) begin
             fail($sformatf("FRAME_COUNT %0d after %0d frames", data, frame_total));
         end
 
         read_status(data);
-        if ((data & (STATUS_HOLD | STATUS_MATRIX_PENDING | STATUS_FRAME_ACTIVE)) != 0 || !(data & STATUS_READY)
-            || data[15:8] != 8'(pq_frames_expected)) begin
+        if ((data & (STATUS_HOLD | STATUS_MATRIX_PENDING | STATUS_FRAME_ACTIVE)) !== 0 || !(data & STATUS_READY)
+            || data[15:8] !== 8'(pq_frames_expected)) begin
             fail($sformatf("STATUS 0x%08x after the last frame, expected PQ_FRAMES %0d and only READY",
                            data, pq_frames_expected));
         end
 
         reg_read(ADDRESS_IRQ_STATUS, data);
-        if (!errors_expected && (data & (IRQ_RD_ERROR | IRQ_WR_ERROR)) != 0) begin
+        if (!errors_expected && (data & (IRQ_RD_ERROR | IRQ_WR_ERROR)) !== 0) begin
             fail($sformatf("IRQ_STATUS 0x%08x without error responses", data));
         end
         if (errors_expected) begin
-            if (((data & IRQ_RD_ERROR) != 0) != (u_memory.read_errors_sent != 0)) begin
+            if (((data & IRQ_RD_ERROR) !== 0) != (u_memory.read_errors_sent != 0)) begin
                 fail($sformatf("IRQ_STATUS 0x%08x after %0d read error beats", data, u_memory.read_errors_sent));
             end
-            if (((data & IRQ_WR_ERROR) != 0) != (u_memory.write_errors_sent != 0)) begin
+            if (((data & IRQ_WR_ERROR) !== 0) != (u_memory.write_errors_sent != 0)) begin
                 fail($sformatf("IRQ_STATUS 0x%08x after %0d write error responses", data, u_memory.write_errors_sent));
             end
         end
@@ -1114,7 +1126,7 @@ module tmo_tb;
             progress_cycle = core_cycle;
             core_cycles(1500);
             read_status(data);
-            if (data != STATUS_READY) begin
+            if (data !== STATUS_READY) begin
                 fail($sformatf("STATUS 0x%08x while idle", data));
             end
         end
@@ -1123,11 +1135,11 @@ module tmo_tb;
             fail("AXI traffic without a descriptor");
         end
         reg_read(ADDRESS_FRAME_COUNT, data);
-        if (data != 0) begin
+        if (data !== 0) begin
             fail($sformatf("FRAME_COUNT %0d while idle", data));
         end
         reg_read(ADDRESS_IRQ_STATUS, data);
-        if (data != 0) begin
+        if (data !== 0) begin
             fail($sformatf("IRQ_STATUS 0x%08x while idle", data));
         end
     endtask
@@ -1220,22 +1232,22 @@ module tmo_tb;
         play(0, 1'b0);
         check_session_end(1'b0);
         core_samples(200);
-        if (irq_frame_done) begin
+        if (irq_frame_done !== 1'b0) begin
             fail("irq_frame_done high with IRQ_ENABLE clear");
         end
         reg_read(ADDRESS_IRQ_STATUS, data);
-        if (data != IRQ_FRAME_DONE) begin
+        if (data !== IRQ_FRAME_DONE) begin
             fail($sformatf("IRQ_STATUS 0x%08x after the frames, expected FRAME_DONE", data));
         end
 
         write_control(CTRL_ENABLE | CTRL_IRQ_ENABLE);
         core_samples(IRQ_LIMIT);
-        if (!irq_frame_done) begin
+        if (irq_frame_done !== 1'b1) begin
             fail("irq_frame_done low after IRQ_ENABLE was set with FRAME_DONE pending");
         end
         reg_write(ADDRESS_IRQ_STATUS, IRQ_FRAME_DONE);
         core_samples(IRQ_LIMIT);
-        if (irq_frame_done) begin
+        if (irq_frame_done !== 1'b0) begin
             fail("irq_frame_done high after FRAME_DONE was cleared");
         end
     endtask
@@ -1341,21 +1353,21 @@ module tmo_tb;
             if (!with_reg_reset && !completed) begin
                 fail($sformatf("access with a core reset %0d cycles in was not completed", offset));
             end
-            if (completed && !write && data != original && data != reset_value) begin
+            if (completed && !write && data !== original && data !== reset_value) begin
                 fail($sformatf("read with a core reset %0d cycles in gave 0x%08x, expected 0x%08x or 0x%08x",
                                offset, data, original, reset_value));
             end
 
             // An access raised in the first cycle after the reset
             reg_read(ADDRESS_MATRIX, data);
-            if (write && data != written && data != reset_value && data != original) begin
+            if (write && data !== written && data !== reset_value && data !== original) begin
                 fail($sformatf("write with a core reset %0d cycles in left 0x%08x", offset, data));
             end
-            if (write && !with_reg_reset && completed && data != written && data != reset_value) begin
+            if (write && !with_reg_reset && completed && data !== written && data !== reset_value) begin
                 fail($sformatf("write with a core reset %0d cycles in left 0x%08x, expected 0x%08x or 0x%08x",
                                offset, data, written, reset_value));
             end
-            if (!write && !with_reg_reset && data != reset_value) begin
+            if (!write && !with_reg_reset && data !== reset_value) begin
                 fail($sformatf("MATRIX0 0x%08x after a core reset", data));
             end
         end
@@ -1378,7 +1390,7 @@ module tmo_tb;
                 if (core_cycle < core_release_cycle + REQUEST_HOLDOFF) begin
                     fail($sformatf("request taken %0d core cycles after the core reset", core_cycle - core_release_cycle));
                 end
-                if (!completed || data != 32'd9281) begin
+                if (!completed || data !== 32'd9281) begin
                     fail($sformatf("first read after a core reset gave 0x%08x", data));
                 end
             end
@@ -1505,19 +1517,19 @@ module tmo_tb;
                 end
             join
 
-            if (completed && !write && data != original) begin
+            if (completed && !write && data !== original) begin
                 fail($sformatf("read with a register reset %0d cycles in gave 0x%08x, expected 0x%08x",
                                offset, data, original));
             end
 
             u_reg.access(1'b0, ADDRESS_MATRIX + 10'd1, '0, data, completed);
-            if (!completed || data != 32'h0000_0111) begin
+            if (!completed || data !== 32'h0000_0111) begin
                 fail($sformatf("access after a register reset %0d cycles in gave 0x%08x, expected 0x00000111",
                                offset, data));
             end
 
             reg_read(ADDRESS_MATRIX, data);
-            if (data != original && !(write && data == written)) begin
+            if (data !== original && !(write && data === written)) begin
                 fail($sformatf("MATRIX0 0x%08x after a register reset %0d cycles into an access", data, offset));
             end
             expected_read[ADDRESS_MATRIX] = data;
@@ -1548,7 +1560,7 @@ module tmo_tb;
                             break;
                         end
                     end
-                    if (play_over || status[15:8] != frame + 1 || u_memory.frames_done > frame) begin
+                    if (play_over || status[15:8] !== frame + 1 || u_memory.frames_done > frame) begin
                         break;
                     end
                     offset = reg_length - 1 - 2 * (frame % 2);
@@ -1567,7 +1579,7 @@ module tmo_tb;
                                        offset, frame));
                     end
                     u_reg.access(1'b0, ADDRESS_MATRIX + 10'd1, '0, data, completed);
-                    if (!completed || data != expected_read[ADDRESS_MATRIX + 1]) begin
+                    if (!completed || data !== expected_read[ADDRESS_MATRIX + 1]) begin
                         fail($sformatf("read after a register reset during a held PQ access gave 0x%08x, expected 0x%08x",
                                        data, expected_read[ADDRESS_MATRIX + 1]));
                     end
@@ -1605,7 +1617,7 @@ module tmo_tb;
         reg_write(ADDRESS_MATRIX + 10'd2, 32'h0000_0222);
         pulse_reg_reset();
         reg_read(ADDRESS_MATRIX + 10'd2, data);
-        if (data != 32'h0000_0222) begin
+        if (data !== 32'h0000_0222) begin
             fail($sformatf("first read after a register reset gave 0x%08x", data));
         end
         check_read(ADDRESS_CTRL);
@@ -1626,7 +1638,7 @@ module tmo_tb;
         // An access raised in the first cycle after both end
         pulse_both_resets();
         reg_read(ADDRESS_MATRIX, data);
-        if (data != 32'd13603) begin
+        if (data !== 32'd13603) begin
             fail($sformatf("first read after both resets gave 0x%08x", data));
         end
 
