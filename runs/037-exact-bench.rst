@@ -64,10 +64,41 @@ resets_both          28,999                 17 to 29,018
 samebin, flat        9,903                  17 to 9,920
 ===================  =====================  ==================
 
-2. Not checked
+2. Bad copies
+=============
+
+Each copy is a shipped source with one change, kept outside the
+repository, and was run in the four-state simulator with the bench's own
+file list, without the clock gate checks. With the committed bench every
+run of every copy fails first on ``m_axi_araddr``, as the sources do. The
+table gives the results with the bench of release 1.5 and with the copy
+of the new bench whose address check waits for ``m_axi_arvalid``, in all
+12 runs.
+
+=====================================  ===========  ===========  ==============================================================================
+Copy                                   Release 1.5  New bench,   First message, new bench
+                                                    arvalid
+=====================================  ===========  ===========  ==============================================================================
+``tmo-lp``, staging gates on ``we``    12 pass      11 fail      ``AXI port at 11112.010 ns: m_axi_wdata unknown (xxxx...xxxx)``
+Release 1.1, ``m_axi_wstrb[0]`` X      12 pass      12 fail      ``AXI port at 14.938 ns: m_axi_wstrb unknown (fffX)``
+Release 1.1, ``reg_rdata[31:16]`` X    12 pass      12 fail      ``register port at 84.667 ns: reg_rdata unknown with reg_ack (xxxx0000) for address 0x001``
+=====================================  ===========  ===========  ==============================================================================
+
+The staging copy passes the idle run, which writes no beat. A copy with
+all of ``reg_rdata`` unknown also fails the bench of release 1.5, because
+``READY`` never reads as set and the wait for it times out, so the upper
+half alone was made unknown.
+
+3. Sign-off bench
+=================
+
+``signoff run --only lock,design,bench`` passed on ``tmo``, ``tmo-eco``,
+``tmo-1g2`` and ``tmo-lp`` with the bench of release 1.5 and with the new
+bench, with the same figures (bench cycles 24,163, 1000 pixels per 1000
+cycles, power windows unchanged). The two-state simulator has no unknown
+value, so the new checks cannot fire there.
+
+4. Not checked
 ==============
 
-The copies that the new messages must catch (the dropped access of run
-032, an unknown strobe bit and unknown register read data) were not run,
-because every run of the new bench fails first on ``m_axi_araddr``. The
-gate-level runs of the bench on the netlists were not made.
+The gate-level runs of the bench on the netlists were not made.
