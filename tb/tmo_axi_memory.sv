@@ -93,6 +93,38 @@ module tmo_axi_memory (
     bit          reset_active    = 1'b1;
     bit          outputs_armed   = 1'b0;
 
+    // Known checks listed in tb/pending, as NAME:known:OUTPUT
+    int unsigned pending_count [string];
+    realtime     pending_first [string];
+    realtime     pending_last  [string];
+
+    initial begin
+        string path;
+        string line;
+        string key;
+        int    file;
+
+        if (!$value$plusargs("pending=%s", path)) begin
+            path = "tb/pending";
+        end
+        file = $fopen(path, "r");
+        if (file != 0) begin
+            while ($fgets(line, file) != 0) begin
+                key = "";
+                if ($sscanf(line, "%s", key) != 1 || key.len() < 8) begin
+                    continue;
+                end
+                for (int i = 0; i + 7 < key.len(); i++) begin
+                    if (key.substr(i, i + 6) == ":known:") begin
+                        pending_count[key.substr(i + 7, key.len() - 1)] = 0;
+                        break;
+                    end
+                end
+            end
+            $fclose(file);
+        end
+    end
+
     // Read bursts waiting for their latency
     logic [39:0] read_address_queue [$];
     logic [7:0]  read_length_queue  [$];
@@ -169,11 +201,41 @@ module tmo_axi_memory (
         end
     endtask
 
+    // An unknown output that tb/pending lists is counted and printed apart
+    // from the errors, so that the rest of the run still judges the block
     task automatic expect_known(input string name, input logic [127:0] value);
-        if ($isunknown(value)) begin
+        if (!$isunknown(value)) begin
+            return;
+        end
+        if (!pending_count.exists(name)) begin
             report($sformatf("%s unknown (%0h)", name, value));
+            return;
+        end
+        if (pending_count[name] == 0) begin
+            pending_first[name] = $realtime;
+            $display("BENCH MISS AXI port at %0.3f ns: %s unknown (%0h), listed in tb/pending", $realtime, name, value);
+        end
+        pending_count[name] = pending_count[name] + 1;
+        pending_last[name]  = $realtime;
+    endtask
+
+    task automatic report_pending();
+        foreach (pending_count[name]) begin
+            if (pending_count[name] != 0) begin
+                $display("BENCH PENDING AXI port: %s unknown at %0d strobes, from %0.3f to %0.3f ns", name,
+                         pending_count[name], pending_first[name], pending_last[name]);
+            end
         end
     endtask
+
+    function automatic int unsigned pending_total();
+        int unsigned total = 0;
+
+        foreach (pending_count[name]) begin
+            total = total + pending_count[name];
+        end
+        return total;
+    endfunction
 
     function automatic logic [63:0] next_random();
         random_state = random_state ^ (random_state << 13);

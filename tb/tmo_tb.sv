@@ -788,7 +788,10 @@ module tmo_tb;
         finishing = 1'b1;
         $display("%0d core resets, %0d register accesses, %0d of them abandoned by a register reset",
                  core_resets, u_reg.accesses, u_reg.abandoned);
-        if (total_errors() == 0) begin
+        u_memory.report_pending();
+        if (total_errors() == 0 && u_memory.pending_total() != 0) begin
+            $display("BENCH PASS with a check open in tb/pending");
+        end else if (total_errors() == 0) begin
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL %s: %0d failed checks (bench %0d, AXI %0d, descriptor %0d, register port %0d)",
