@@ -92,5 +92,9 @@ gate-checks: $(RTL) $(MACRO_MODELS) $(GATE_BENCH) design.json
 	  if grep -q 'BENCH FAIL' $(GATES)/$$name.log || ! grep -q '^BENCH PASS' $(GATES)/$$name.log; then \
 	    echo "GATES FAIL $$args"; exit 1; \
 	  fi; \
-	  echo "GATES PASS $$args"; \
+	  if grep -q '^BENCH PENDING' $(GATES)/$$name.log; then \
+	    grep '^BENCH PENDING' $(GATES)/$$name.log | sed "s/^BENCH PENDING /GATES OPEN $$args: /"; \
+	  else \
+	    echo "GATES PASS $$args"; \
+	  fi; \
 	done < $(GATES)/runs.txt
