@@ -1464,6 +1464,21 @@ module tmo_tb;
         end
     endtask
 
+    // After the frames of booth_1 no frame is active, and tmo_gamut still
+    // holds the matrix committed for them. The core reset must return it to
+    // the reset matrix, which the basic case expects because it commits none.
+    task automatic core_reset_after_committed_matrix();
+        step("core reset while idle, after a committed matrix");
+        pulse_core_reset();
+        case_name = "booth_1";
+        load_case(case_name);
+        run_case(0, 1'b0, 1'b0);
+        pulse_core_reset();
+        case_name = "basic";
+        load_case(case_name);
+        run_case(0, 1'b0, 1'b0);
+    endtask
+
     // R6, R8: core reset alone
     task automatic run_resets_core();
         first_access_after_core_reset();
@@ -1472,6 +1487,7 @@ module tmo_tb;
         sweep_core_reset_descriptor(1'b0);
         core_resets_in_traffic(1'b0);
         run_case(0, 1'b0, 1'b0);
+        core_reset_after_committed_matrix();
     endtask
 
     // R7: a register reset in each register cycle of an access, then at once
