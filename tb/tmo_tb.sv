@@ -1667,6 +1667,51 @@ module tmo_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Scan shift
+    // ------------------------------------------------------------------------
+
+    localparam int SHIFT_CYCLES = 2000;
+
+    // The ports carry no transfer in shift, so the models and the interrupt
+    // check judge them again from the next reset on, as after power-up
+    task automatic stop_port_checks();
+        u_memory.reset_seen = 1'b0;
+        u_desc.reset_seen   = 1'b0;
+        u_reg.reset_seen    = 1'b0;
+        fork
+            while (rst_core_n) begin
+                @(posedge core_sample);
+                core_edges_since_reset = 0;
+            end
+        join_none
+    endtask
+
+    task automatic set_scan_mode(input logic value);
+        core_phase();
+        while (!clear_of_edges(next_reg_edge, 2 * reg_half_ps) || !clear_of_edges(next_core_edge, core_low_ps + core_high_ps)) begin
+            #(23ps);
+        end
+        scan_en   = value;
+        test_mode = value;
+    endtask
+
+    // Shift entered from an idle, enabled block, so that only the test
+    // enables can open the gates. With scan chains every register of both
+    // domains holds shifted data afterwards, so both resets follow.
+    task automatic run_shift();
+        start_session(CTRL_ENABLE | CTRL_IRQ_ENABLE);
+        core_cycles(100);
+        step($sformatf("scan shift for %0d core cycles", SHIFT_CYCLES));
+        stop_port_checks();
+        set_scan_mode(1'b1);
+        core_cycles(SHIFT_CYCLES);
+        set_scan_mode(1'b0);
+        step("functional mode");
+        pulse_both_resets();
+        run_case(0, 1'b0, 1'b0);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main sequence
     // ------------------------------------------------------------------------
 
@@ -1703,6 +1748,7 @@ module tmo_tb;
             "wide":        run_single_pq_accesses();      // R1
             "samebin":     run_masked_interrupt();        // R5
             "flat":        run_enable_clear();            // R3
+            "shift":       run_shift();
             default:       run_case(0, 1'b0, 1'b0);
         endcase
 
