@@ -588,6 +588,551 @@ module tmo_gate_checks;
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Scan shift
+    // ------------------------------------------------------------------------
+
+    // Every instance of the gate wrapper, by the clock that feeds it
+    localparam string CORE_CLOCK_GATES [0:215] = '{
+        "g_lane[0].u_lane.u_bank0_gate",
+        "g_lane[0].u_lane.u_bank1_gate",
+        "g_lane[0].u_lane.u_beat0_gate",
+        "g_lane[0].u_lane.u_beat1_gate",
+        "g_lane[0].u_lane.u_beat2_gate",
+        "g_lane[0].u_lane.u_beat3_gate",
+        "g_lane[0].u_lane.u_extract_gate",
+        "g_lane[0].u_lane.u_header_gate",
+        "g_lane[0].u_lane.u_read_gate",
+        "g_lane[0].u_lane.u_sample_gate",
+        "g_lane[0].u_lane.u_stage1_gate",
+        "g_lane[0].u_lane.u_stage2_gate",
+        "g_lane[0].u_lane.u_stage3_gate",
+        "g_lane[0].u_lane_gate",
+        "g_lane[1].u_lane.u_bank0_gate",
+        "g_lane[1].u_lane.u_bank1_gate",
+        "g_lane[1].u_lane.u_beat0_gate",
+        "g_lane[1].u_lane.u_beat1_gate",
+        "g_lane[1].u_lane.u_beat2_gate",
+        "g_lane[1].u_lane.u_beat3_gate",
+        "g_lane[1].u_lane.u_extract_gate",
+        "g_lane[1].u_lane.u_header_gate",
+        "g_lane[1].u_lane.u_read_gate",
+        "g_lane[1].u_lane.u_sample_gate",
+        "g_lane[1].u_lane.u_stage1_gate",
+        "g_lane[1].u_lane.u_stage2_gate",
+        "g_lane[1].u_lane.u_stage3_gate",
+        "g_lane[1].u_lane_gate",
+        "g_lane[2].u_lane.u_bank0_gate",
+        "g_lane[2].u_lane.u_bank1_gate",
+        "g_lane[2].u_lane.u_beat0_gate",
+        "g_lane[2].u_lane.u_beat1_gate",
+        "g_lane[2].u_lane.u_beat2_gate",
+        "g_lane[2].u_lane.u_beat3_gate",
+        "g_lane[2].u_lane.u_extract_gate",
+        "g_lane[2].u_lane.u_header_gate",
+        "g_lane[2].u_lane.u_read_gate",
+        "g_lane[2].u_lane.u_sample_gate",
+        "g_lane[2].u_lane.u_stage1_gate",
+        "g_lane[2].u_lane.u_stage2_gate",
+        "g_lane[2].u_lane.u_stage3_gate",
+        "g_lane[2].u_lane_gate",
+        "u_axi_rd.u_port_gate",
+        "u_axi_rd.u_slot0_gate",
+        "u_axi_rd.u_slot1_gate",
+        "u_axi_rd_gate",
+        "u_axi_wr.u_aw_gate0",
+        "u_axi_wr.u_aw_gate1",
+        "u_axi_wr.u_data_gate0",
+        "u_axi_wr.u_data_gate1",
+        "u_axi_wr.u_frame_gate",
+        "u_axi_wr.u_macro_gate",
+        "u_axi_wr.u_port_gate",
+        "u_axi_wr.u_queue_gate",
+        "u_axi_wr.u_read_gate",
+        "u_axi_wr.u_response_gate",
+        "u_axi_wr.u_tag_gate",
+        "u_axi_wr.u_w_gate0",
+        "u_axi_wr.u_w_gate1",
+        "u_csc.u_skid.u_main_gate",
+        "u_csc.u_skid.u_spare_gate",
+        "u_csc.u_stage_1_gate",
+        "u_csc.u_stage_2_gate",
+        "u_csc_gate",
+        "u_curve.u_adjusted_gate",
+        "u_curve.u_below_gate",
+        "u_curve.u_bin_gain_gate",
+        "u_curve.u_candidate_gate",
+        "u_curve.u_clip_gate",
+        "u_curve.u_control_gate",
+        "u_curve.u_count_gate",
+        "u_curve.u_curve_port_gate",
+        "u_curve.u_denominator_gate",
+        "u_curve.u_divider.u_control_gate",
+        "u_curve.u_divider.u_iterate_gate",
+        "u_curve.u_divider.u_operand_gate",
+        "u_curve.u_hist_raddr_gate",
+        "u_curve.u_hist_waddr_gate",
+        "u_curve.u_kept_total_gate",
+        "u_curve.u_last_gain_gate",
+        "u_curve.u_luma_sum_gate",
+        "u_curve.u_mean_gate",
+        "u_curve.u_old_gain_gate",
+        "u_curve.u_previous_gain_gate",
+        "u_curve.u_product_gate",
+        "u_curve.u_span_gate",
+        "u_curve.u_spread_gate",
+        "u_curve.u_square_gate",
+        "u_curve.u_target_gate",
+        "u_curve.u_total_gate",
+        "u_desc.u_entry0_gate",
+        "u_desc.u_entry1_gate",
+        "u_fetch.gen_queue[0].u_entry_gate",
+        "u_fetch.gen_queue[10].u_entry_gate",
+        "u_fetch.gen_queue[11].u_entry_gate",
+        "u_fetch.gen_queue[12].u_entry_gate",
+        "u_fetch.gen_queue[13].u_entry_gate",
+        "u_fetch.gen_queue[14].u_entry_gate",
+        "u_fetch.gen_queue[15].u_entry_gate",
+        "u_fetch.gen_queue[1].u_entry_gate",
+        "u_fetch.gen_queue[2].u_entry_gate",
+        "u_fetch.gen_queue[3].u_entry_gate",
+        "u_fetch.gen_queue[4].u_entry_gate",
+        "u_fetch.gen_queue[5].u_entry_gate",
+        "u_fetch.gen_queue[6].u_entry_gate",
+        "u_fetch.gen_queue[7].u_entry_gate",
+        "u_fetch.gen_queue[8].u_entry_gate",
+        "u_fetch.gen_queue[9].u_entry_gate",
+        "u_fetch.gen_slot[0].u_slot_gate",
+        "u_fetch.gen_slot[10].u_slot_gate",
+        "u_fetch.gen_slot[11].u_slot_gate",
+        "u_fetch.gen_slot[12].u_slot_gate",
+        "u_fetch.gen_slot[13].u_slot_gate",
+        "u_fetch.gen_slot[14].u_slot_gate",
+        "u_fetch.gen_slot[15].u_slot_gate",
+        "u_fetch.gen_slot[16].u_slot_gate",
+        "u_fetch.gen_slot[17].u_slot_gate",
+        "u_fetch.gen_slot[18].u_slot_gate",
+        "u_fetch.gen_slot[19].u_slot_gate",
+        "u_fetch.gen_slot[1].u_slot_gate",
+        "u_fetch.gen_slot[20].u_slot_gate",
+        "u_fetch.gen_slot[21].u_slot_gate",
+        "u_fetch.gen_slot[22].u_slot_gate",
+        "u_fetch.gen_slot[23].u_slot_gate",
+        "u_fetch.gen_slot[24].u_slot_gate",
+        "u_fetch.gen_slot[25].u_slot_gate",
+        "u_fetch.gen_slot[26].u_slot_gate",
+        "u_fetch.gen_slot[27].u_slot_gate",
+        "u_fetch.gen_slot[28].u_slot_gate",
+        "u_fetch.gen_slot[29].u_slot_gate",
+        "u_fetch.gen_slot[2].u_slot_gate",
+        "u_fetch.gen_slot[30].u_slot_gate",
+        "u_fetch.gen_slot[31].u_slot_gate",
+        "u_fetch.gen_slot[3].u_slot_gate",
+        "u_fetch.gen_slot[4].u_slot_gate",
+        "u_fetch.gen_slot[5].u_slot_gate",
+        "u_fetch.gen_slot[6].u_slot_gate",
+        "u_fetch.gen_slot[7].u_slot_gate",
+        "u_fetch.gen_slot[8].u_slot_gate",
+        "u_fetch.gen_slot[9].u_slot_gate",
+        "u_fetch.u_beat_gate",
+        "u_fetch.u_held_gate",
+        "u_fetch.u_low_gate",
+        "u_fetch.u_middle_gate",
+        "u_fetch.u_request_gate",
+        "u_fetch_gate",
+        "u_gain.u_main_gate",
+        "u_gain.u_out_gate",
+        "u_gain.u_spare_gate",
+        "u_gain.u_stage_1_gate",
+        "u_gain.u_stage_2_gate",
+        "u_gain.u_stage_3_gate",
+        "u_gain.u_stage_4_gate",
+        "u_gain.u_stage_5_gate",
+        "u_gamut.u_main_gate",
+        "u_gamut.u_matrix_gate",
+        "u_gamut.u_spare_gate",
+        "u_gamut.u_stage_1_gate",
+        "u_gamut.u_stage_2_gate",
+        "u_gamut_gate",
+        "u_hdr.gen_frame[0].u_frame_gate",
+        "u_hdr.gen_frame[1].u_frame_gate",
+        "u_hdr.gen_landing[0].u_landing_gate",
+        "u_hdr.gen_landing[1].u_landing_gate",
+        "u_hdr.gen_landing[2].u_landing_gate",
+        "u_hdr.gen_landing[3].u_landing_gate",
+        "u_hdr.u_address_gate",
+        "u_hdr.u_ar_gate",
+        "u_hdr.u_word_gate",
+        "u_merge.gen_entry[0].u_entry_gate",
+        "u_merge.gen_entry[1].u_entry_gate",
+        "u_merge.gen_entry[2].u_entry_gate",
+        "u_merge.gen_entry[3].u_entry_gate",
+        "u_merge.u_data_gate",
+        "u_merge_gate",
+        "u_oetf.u_skid.u_main_gate",
+        "u_oetf.u_skid.u_spare_gate",
+        "u_oetf.u_stage_1_gate",
+        "u_oetf.u_stage_2_gate",
+        "u_oetf.u_stage_3_gate",
+        "u_oetf_gate",
+        "u_pack.g_slot[0].u_slot_gate",
+        "u_pack.g_slot[1].u_slot_gate",
+        "u_pack.g_slot[2].u_slot_gate",
+        "u_pack.g_slot[3].u_slot_gate",
+        "u_pack.u_address_gate",
+        "u_pack_gate",
+        "u_pq.u_skid.u_main_gate",
+        "u_pq.u_skid.u_spare_gate",
+        "u_pq.u_stage_1_gate",
+        "u_pq.u_stage_2_gate",
+        "u_pq.u_stage_3_gate",
+        "u_regs.g_matrix[0].u_matrix_gate",
+        "u_regs.g_matrix[1].u_matrix_gate",
+        "u_regs.g_matrix[2].u_matrix_gate",
+        "u_regs.g_matrix[3].u_matrix_gate",
+        "u_regs.g_matrix[4].u_matrix_gate",
+        "u_regs.g_matrix[5].u_matrix_gate",
+        "u_regs.g_matrix[6].u_matrix_gate",
+        "u_regs.g_matrix[7].u_matrix_gate",
+        "u_regs.g_matrix[8].u_matrix_gate",
+        "u_regs.u_copy_gate",
+        "u_regs.u_count_gate",
+        "u_regs.u_ctrl_gate",
+        "u_regs.u_decode_gate",
+        "u_regs.u_hold_gate",
+        "u_regs.u_irq_gate",
+        "u_regs.u_wait_gate",
+        "u_stats.u_main_gate",
+        "u_stats.u_spare_gate",
+        "u_stats.u_stage_1_gate",
+        "u_stats.u_stage_2_gate",
+        "u_stats.u_stage_3_gate",
+        "u_stats.u_sum_1_gate",
+        "u_stats.u_sum_2_gate",
+        "u_stats.u_sum_3_gate"
+    };
+
+    localparam string REG_CLOCK_GATES [0:1] = '{
+        "u_regport.u_field_gate",
+        "u_regport.u_rdata_gate"
+    };
+
+    wire [0:215] core_gate_clock = {
+        tmo_tb.dut.g_lane[0].u_lane.u_bank0_gate.gclk,
+        tmo_tb.dut.g_lane[0].u_lane.u_bank1_gate.gclk,
+        tmo_tb.dut.g_lane[0].u_lane.u_beat0_gate.gclk,
+        tmo_tb.dut.g_lane[0].u_lane.u_beat1_gate.gclk,
+        tmo_tb.dut.g_lane[0].u_lane.u_beat2_gate.gclk,
+        tmo_tb.dut.g_lane[0].u_lane.u_beat3_gate.gclk,
+        tmo_tb.dut.g_lane[0].u_lane.u_extract_gate.gclk,
+        tmo_tb.dut.g_lane[0].u_lane.u_header_gate.gclk,
+        tmo_tb.dut.g_lane[0].u_lane.u_read_gate.gclk,
+        tmo_tb.dut.g_lane[0].u_lane.u_sample_gate.gclk,
+        tmo_tb.dut.g_lane[0].u_lane.u_stage1_gate.gclk,
+        tmo_tb.dut.g_lane[0].u_lane.u_stage2_gate.gclk,
+        tmo_tb.dut.g_lane[0].u_lane.u_stage3_gate.gclk,
+        tmo_tb.dut.g_lane[0].u_lane_gate.gclk,
+        tmo_tb.dut.g_lane[1].u_lane.u_bank0_gate.gclk,
+        tmo_tb.dut.g_lane[1].u_lane.u_bank1_gate.gclk,
+        tmo_tb.dut.g_lane[1].u_lane.u_beat0_gate.gclk,
+        tmo_tb.dut.g_lane[1].u_lane.u_beat1_gate.gclk,
+        tmo_tb.dut.g_lane[1].u_lane.u_beat2_gate.gclk,
+        tmo_tb.dut.g_lane[1].u_lane.u_beat3_gate.gclk,
+        tmo_tb.dut.g_lane[1].u_lane.u_extract_gate.gclk,
+        tmo_tb.dut.g_lane[1].u_lane.u_header_gate.gclk,
+        tmo_tb.dut.g_lane[1].u_lane.u_read_gate.gclk,
+        tmo_tb.dut.g_lane[1].u_lane.u_sample_gate.gclk,
+        tmo_tb.dut.g_lane[1].u_lane.u_stage1_gate.gclk,
+        tmo_tb.dut.g_lane[1].u_lane.u_stage2_gate.gclk,
+        tmo_tb.dut.g_lane[1].u_lane.u_stage3_gate.gclk,
+        tmo_tb.dut.g_lane[1].u_lane_gate.gclk,
+        tmo_tb.dut.g_lane[2].u_lane.u_bank0_gate.gclk,
+        tmo_tb.dut.g_lane[2].u_lane.u_bank1_gate.gclk,
+        tmo_tb.dut.g_lane[2].u_lane.u_beat0_gate.gclk,
+        tmo_tb.dut.g_lane[2].u_lane.u_beat1_gate.gclk,
+        tmo_tb.dut.g_lane[2].u_lane.u_beat2_gate.gclk,
+        tmo_tb.dut.g_lane[2].u_lane.u_beat3_gate.gclk,
+        tmo_tb.dut.g_lane[2].u_lane.u_extract_gate.gclk,
+        tmo_tb.dut.g_lane[2].u_lane.u_header_gate.gclk,
+        tmo_tb.dut.g_lane[2].u_lane.u_read_gate.gclk,
+        tmo_tb.dut.g_lane[2].u_lane.u_sample_gate.gclk,
+        tmo_tb.dut.g_lane[2].u_lane.u_stage1_gate.gclk,
+        tmo_tb.dut.g_lane[2].u_lane.u_stage2_gate.gclk,
+        tmo_tb.dut.g_lane[2].u_lane.u_stage3_gate.gclk,
+        tmo_tb.dut.g_lane[2].u_lane_gate.gclk,
+        tmo_tb.dut.u_axi_rd.u_port_gate.gclk,
+        tmo_tb.dut.u_axi_rd.u_slot0_gate.gclk,
+        tmo_tb.dut.u_axi_rd.u_slot1_gate.gclk,
+        tmo_tb.dut.u_axi_rd_gate.gclk,
+        tmo_tb.dut.u_axi_wr.u_aw_gate0.gclk,
+        tmo_tb.dut.u_axi_wr.u_aw_gate1.gclk,
+        tmo_tb.dut.u_axi_wr.u_data_gate0.gclk,
+        tmo_tb.dut.u_axi_wr.u_data_gate1.gclk,
+        tmo_tb.dut.u_axi_wr.u_frame_gate.gclk,
+        tmo_tb.dut.u_axi_wr.u_macro_gate.gclk,
+        tmo_tb.dut.u_axi_wr.u_port_gate.gclk,
+        tmo_tb.dut.u_axi_wr.u_queue_gate.gclk,
+        tmo_tb.dut.u_axi_wr.u_read_gate.gclk,
+        tmo_tb.dut.u_axi_wr.u_response_gate.gclk,
+        tmo_tb.dut.u_axi_wr.u_tag_gate.gclk,
+        tmo_tb.dut.u_axi_wr.u_w_gate0.gclk,
+        tmo_tb.dut.u_axi_wr.u_w_gate1.gclk,
+        tmo_tb.dut.u_csc.u_skid.u_main_gate.gclk,
+        tmo_tb.dut.u_csc.u_skid.u_spare_gate.gclk,
+        tmo_tb.dut.u_csc.u_stage_1_gate.gclk,
+        tmo_tb.dut.u_csc.u_stage_2_gate.gclk,
+        tmo_tb.dut.u_csc_gate.gclk,
+        tmo_tb.dut.u_curve.u_adjusted_gate.gclk,
+        tmo_tb.dut.u_curve.u_below_gate.gclk,
+        tmo_tb.dut.u_curve.u_bin_gain_gate.gclk,
+        tmo_tb.dut.u_curve.u_candidate_gate.gclk,
+        tmo_tb.dut.u_curve.u_clip_gate.gclk,
+        tmo_tb.dut.u_curve.u_control_gate.gclk,
+        tmo_tb.dut.u_curve.u_count_gate.gclk,
+        tmo_tb.dut.u_curve.u_curve_port_gate.gclk,
+        tmo_tb.dut.u_curve.u_denominator_gate.gclk,
+        tmo_tb.dut.u_curve.u_divider.u_control_gate.gclk,
+        tmo_tb.dut.u_curve.u_divider.u_iterate_gate.gclk,
+        tmo_tb.dut.u_curve.u_divider.u_operand_gate.gclk,
+        tmo_tb.dut.u_curve.u_hist_raddr_gate.gclk,
+        tmo_tb.dut.u_curve.u_hist_waddr_gate.gclk,
+        tmo_tb.dut.u_curve.u_kept_total_gate.gclk,
+        tmo_tb.dut.u_curve.u_last_gain_gate.gclk,
+        tmo_tb.dut.u_curve.u_luma_sum_gate.gclk,
+        tmo_tb.dut.u_curve.u_mean_gate.gclk,
+        tmo_tb.dut.u_curve.u_old_gain_gate.gclk,
+        tmo_tb.dut.u_curve.u_previous_gain_gate.gclk,
+        tmo_tb.dut.u_curve.u_product_gate.gclk,
+        tmo_tb.dut.u_curve.u_span_gate.gclk,
+        tmo_tb.dut.u_curve.u_spread_gate.gclk,
+        tmo_tb.dut.u_curve.u_square_gate.gclk,
+        tmo_tb.dut.u_curve.u_target_gate.gclk,
+        tmo_tb.dut.u_curve.u_total_gate.gclk,
+        tmo_tb.dut.u_desc.u_entry0_gate.gclk,
+        tmo_tb.dut.u_desc.u_entry1_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_queue[0].u_entry_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_queue[10].u_entry_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_queue[11].u_entry_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_queue[12].u_entry_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_queue[13].u_entry_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_queue[14].u_entry_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_queue[15].u_entry_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_queue[1].u_entry_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_queue[2].u_entry_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_queue[3].u_entry_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_queue[4].u_entry_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_queue[5].u_entry_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_queue[6].u_entry_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_queue[7].u_entry_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_queue[8].u_entry_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_queue[9].u_entry_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[0].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[10].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[11].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[12].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[13].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[14].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[15].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[16].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[17].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[18].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[19].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[1].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[20].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[21].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[22].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[23].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[24].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[25].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[26].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[27].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[28].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[29].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[2].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[30].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[31].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[3].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[4].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[5].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[6].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[7].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[8].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.gen_slot[9].u_slot_gate.gclk,
+        tmo_tb.dut.u_fetch.u_beat_gate.gclk,
+        tmo_tb.dut.u_fetch.u_held_gate.gclk,
+        tmo_tb.dut.u_fetch.u_low_gate.gclk,
+        tmo_tb.dut.u_fetch.u_middle_gate.gclk,
+        tmo_tb.dut.u_fetch.u_request_gate.gclk,
+        tmo_tb.dut.u_fetch_gate.gclk,
+        tmo_tb.dut.u_gain.u_main_gate.gclk,
+        tmo_tb.dut.u_gain.u_out_gate.gclk,
+        tmo_tb.dut.u_gain.u_spare_gate.gclk,
+        tmo_tb.dut.u_gain.u_stage_1_gate.gclk,
+        tmo_tb.dut.u_gain.u_stage_2_gate.gclk,
+        tmo_tb.dut.u_gain.u_stage_3_gate.gclk,
+        tmo_tb.dut.u_gain.u_stage_4_gate.gclk,
+        tmo_tb.dut.u_gain.u_stage_5_gate.gclk,
+        tmo_tb.dut.u_gamut.u_main_gate.gclk,
+        tmo_tb.dut.u_gamut.u_matrix_gate.gclk,
+        tmo_tb.dut.u_gamut.u_spare_gate.gclk,
+        tmo_tb.dut.u_gamut.u_stage_1_gate.gclk,
+        tmo_tb.dut.u_gamut.u_stage_2_gate.gclk,
+        tmo_tb.dut.u_gamut_gate.gclk,
+        tmo_tb.dut.u_hdr.gen_frame[0].u_frame_gate.gclk,
+        tmo_tb.dut.u_hdr.gen_frame[1].u_frame_gate.gclk,
+        tmo_tb.dut.u_hdr.gen_landing[0].u_landing_gate.gclk,
+        tmo_tb.dut.u_hdr.gen_landing[1].u_landing_gate.gclk,
+        tmo_tb.dut.u_hdr.gen_landing[2].u_landing_gate.gclk,
+        tmo_tb.dut.u_hdr.gen_landing[3].u_landing_gate.gclk,
+        tmo_tb.dut.u_hdr.u_address_gate.gclk,
+        tmo_tb.dut.u_hdr.u_ar_gate.gclk,
+        tmo_tb.dut.u_hdr.u_word_gate.gclk,
+        tmo_tb.dut.u_merge.gen_entry[0].u_entry_gate.gclk,
+        tmo_tb.dut.u_merge.gen_entry[1].u_entry_gate.gclk,
+        tmo_tb.dut.u_merge.gen_entry[2].u_entry_gate.gclk,
+        tmo_tb.dut.u_merge.gen_entry[3].u_entry_gate.gclk,
+        tmo_tb.dut.u_merge.u_data_gate.gclk,
+        tmo_tb.dut.u_merge_gate.gclk,
+        tmo_tb.dut.u_oetf.u_skid.u_main_gate.gclk,
+        tmo_tb.dut.u_oetf.u_skid.u_spare_gate.gclk,
+        tmo_tb.dut.u_oetf.u_stage_1_gate.gclk,
+        tmo_tb.dut.u_oetf.u_stage_2_gate.gclk,
+        tmo_tb.dut.u_oetf.u_stage_3_gate.gclk,
+        tmo_tb.dut.u_oetf_gate.gclk,
+        tmo_tb.dut.u_pack.g_slot[0].u_slot_gate.gclk,
+        tmo_tb.dut.u_pack.g_slot[1].u_slot_gate.gclk,
+        tmo_tb.dut.u_pack.g_slot[2].u_slot_gate.gclk,
+        tmo_tb.dut.u_pack.g_slot[3].u_slot_gate.gclk,
+        tmo_tb.dut.u_pack.u_address_gate.gclk,
+        tmo_tb.dut.u_pack_gate.gclk,
+        tmo_tb.dut.u_pq.u_skid.u_main_gate.gclk,
+        tmo_tb.dut.u_pq.u_skid.u_spare_gate.gclk,
+        tmo_tb.dut.u_pq.u_stage_1_gate.gclk,
+        tmo_tb.dut.u_pq.u_stage_2_gate.gclk,
+        tmo_tb.dut.u_pq.u_stage_3_gate.gclk,
+        tmo_tb.dut.u_regs.g_matrix[0].u_matrix_gate.gclk,
+        tmo_tb.dut.u_regs.g_matrix[1].u_matrix_gate.gclk,
+        tmo_tb.dut.u_regs.g_matrix[2].u_matrix_gate.gclk,
+        tmo_tb.dut.u_regs.g_matrix[3].u_matrix_gate.gclk,
+        tmo_tb.dut.u_regs.g_matrix[4].u_matrix_gate.gclk,
+        tmo_tb.dut.u_regs.g_matrix[5].u_matrix_gate.gclk,
+        tmo_tb.dut.u_regs.g_matrix[6].u_matrix_gate.gclk,
+        tmo_tb.dut.u_regs.g_matrix[7].u_matrix_gate.gclk,
+        tmo_tb.dut.u_regs.g_matrix[8].u_matrix_gate.gclk,
+        tmo_tb.dut.u_regs.u_copy_gate.gclk,
+        tmo_tb.dut.u_regs.u_count_gate.gclk,
+        tmo_tb.dut.u_regs.u_ctrl_gate.gclk,
+        tmo_tb.dut.u_regs.u_decode_gate.gclk,
+        tmo_tb.dut.u_regs.u_hold_gate.gclk,
+        tmo_tb.dut.u_regs.u_irq_gate.gclk,
+        tmo_tb.dut.u_regs.u_wait_gate.gclk,
+        tmo_tb.dut.u_stats.u_main_gate.gclk,
+        tmo_tb.dut.u_stats.u_spare_gate.gclk,
+        tmo_tb.dut.u_stats.u_stage_1_gate.gclk,
+        tmo_tb.dut.u_stats.u_stage_2_gate.gclk,
+        tmo_tb.dut.u_stats.u_stage_3_gate.gclk,
+        tmo_tb.dut.u_stats.u_sum_1_gate.gclk,
+        tmo_tb.dut.u_stats.u_sum_2_gate.gclk,
+        tmo_tb.dut.u_stats.u_sum_3_gate.gclk
+    };
+
+    wire [0:1] reg_gate_clock = {
+        tmo_tb.dut.u_regport.u_field_gate.gclk,
+        tmo_tb.dut.u_regport.u_rdata_gate.gclk
+    };
+
+    // Judged 100 ps after each edge, inside the high phase of both clocks
+    localparam time SHIFT_LOOK = 100ps;
+
+    int unsigned shift_core_edges = 0;
+    int unsigned shift_reg_edges  = 0;
+    int unsigned shift_gate_edges = 0;
+    int unsigned shift_failures   = 0;
+
+    // Set once a shift edge has loaded the registers, cleared by a core
+    // domain reset in func. Updated at the falling edge, clear of the strobes.
+    bit          shift_stale      = 1'b0;
+
+    task automatic shift_fail(input string message);
+        shift_failures = shift_failures + 1;
+        if (shift_failures <= 10) begin
+            $error("%s: %s", tmo_tb.test_name, message);
+        end
+        tmo_tb.bench_errors = tmo_tb.bench_errors + 1;
+    endtask
+
+    function automatic bit shift_mode();
+        return tmo_tb.scan_en === 1'b1 && tmo_tb.test_mode === 1'b1;
+    endfunction
+
+    always @(negedge tmo_tb.clk_core) begin
+        if (tmo_tb.scan_en !== 1'b0 || tmo_tb.test_mode !== 1'b0) begin
+            shift_stale = 1'b1;
+        end else if (tmo_tb.dut.rst_n === 1'b0) begin
+            shift_stale = 1'b0;
+        end
+    end
+
+    // In shift every gate output is low at the strobe and high after the edge
+    always @(posedge tmo_tb.core_sample) begin
+        logic [0:$bits(core_gate_clock)-1] at_strobe;
+        realtime                           edge_time;
+
+        if (shift_mode()) begin
+            at_strobe = core_gate_clock;
+            @(posedge tmo_tb.clk_core);
+            edge_time = $realtime;
+            #(SHIFT_LOOK);
+            shift_core_edges = shift_core_edges + 1;
+            for (int i = 0; i < $bits(core_gate_clock); i++) begin
+                if (at_strobe[i] === 1'b0 && core_gate_clock[i] === 1'b1) begin
+                    shift_gate_edges = shift_gate_edges + 1;
+                end else begin
+                    shift_fail($sformatf("%s did not rise at the clk_core edge at %0.3f ns in shift",
+                                         CORE_CLOCK_GATES[i], edge_time));
+                end
+            end
+        end
+    end
+
+    always @(posedge tmo_tb.reg_sample) begin
+        logic [0:$bits(reg_gate_clock)-1] at_strobe;
+        realtime                          edge_time;
+
+        if (shift_mode()) begin
+            at_strobe = reg_gate_clock;
+            @(posedge tmo_tb.clk_reg);
+            edge_time = $realtime;
+            #(SHIFT_LOOK);
+            shift_reg_edges = shift_reg_edges + 1;
+            for (int i = 0; i < $bits(reg_gate_clock); i++) begin
+                if (at_strobe[i] === 1'b0 && reg_gate_clock[i] === 1'b1) begin
+                    shift_gate_edges = shift_gate_edges + 1;
+                end else begin
+                    shift_fail($sformatf("%s did not rise at the clk_reg edge at %0.3f ns in shift",
+                                         REG_CLOCK_GATES[i], edge_time));
+                end
+            end
+        end
+    end
+
+    // A shift stretch that judged no edge of either clock fails
+    always @(negedge tmo_tb.scan_en) begin
+        if (shift_core_edges == 0 || shift_reg_edges == 0) begin
+            shift_fail($sformatf("shift ended at %0.3f ns with %0d clk_core and %0d clk_reg edges judged",
+                                 $realtime, shift_core_edges, shift_reg_edges));
+        end
+    end
+
+    final begin
+        if (shift_core_edges != 0 || tmo_tb.test_name == "shift") begin
+            $display("FIGURE shift_gates %0d", $bits(core_gate_clock) + $bits(reg_gate_clock));
+            $display("FIGURE shift_core_edges %0d", shift_core_edges);
+            $display("FIGURE shift_reg_edges %0d", shift_reg_edges);
+            $display("FIGURE shift_gate_edges %0d", shift_gate_edges);
+        end
+    end
+
     always @(posedge tmo_tb.core_sample) begin
         // Frames in flight and the last frame event
         if (!tmo_tb.rst_core_n || tmo_tb.dut.init_done !== 1'b1) begin
@@ -605,7 +1150,8 @@ module tmo_gate_checks;
             end
         end
 
-        if (tmo_tb.rst_core_n && tmo_tb.dut.rst_n === 1'b1) begin
+        // The state that these rules follow means nothing from a shift until a core reset
+        if (tmo_tb.rst_core_n && tmo_tb.dut.rst_n === 1'b1 && !shift_stale) begin
 
             // Coarse and unit gates closed in idle, once every accepted frame is done
             if (frames_settled()) begin
