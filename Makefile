@@ -814,6 +814,7 @@ lp-gate-checks: $(LP_SOURCES)/design.json
 	$(MAKE) --no-print-directory gate-checks RTL_DIR=$(LP_SOURCES)/rtl TB_DIR=$(LP_SOURCES)/tb GATES=$(LP_GATES)
 	grep -H '^FIGURE sram_.*_window_edges' $(LP_GATES)/_test_workload_case_workload.log
 	grep -q '^FIGURE sram_idle_edges 0$$' $(LP_GATES)/_test_idle_case_workload.log
+	grep -H '^FIGURE sram_shift_edges [1-9]' $(LP_GATES)/_test_resets_both_*.log
 
 # Layout on the outline and pins of release 1.2. The tree stage depends on the
 # layout's own tree hooks in place of the flow's, so a change to them builds

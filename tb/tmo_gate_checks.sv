@@ -1125,7 +1125,7 @@ module tmo_gate_checks;
     end
 
     final begin
-        if (shift_core_edges != 0 || tmo_tb.test_name == "shift") begin
+        if (shift_core_edges != 0 || tmo_tb.test_name == "resets_both") begin
             $display("FIGURE shift_gates %0d", $bits(core_gate_clock) + $bits(reg_gate_clock));
             $display("FIGURE shift_core_edges %0d", shift_core_edges);
             $display("FIGURE shift_reg_edges %0d", shift_reg_edges);

@@ -1664,6 +1664,7 @@ module tmo_tb;
         sweep_core_reset_descriptor(1'b1);
         core_resets_in_traffic(1'b1);
         run_case(0, 1'b1, 1'b0);
+        shift_then_both_resets();
     endtask
 
     // ------------------------------------------------------------------------
@@ -1698,7 +1699,7 @@ module tmo_tb;
     // Shift entered from an idle, enabled block, so that only the test
     // enables can open the gates. With scan chains every register of both
     // domains holds shifted data afterwards, so both resets follow.
-    task automatic run_shift();
+    task automatic shift_then_both_resets();
         start_session(CTRL_ENABLE | CTRL_IRQ_ENABLE);
         core_cycles(100);
         step($sformatf("scan shift for %0d core cycles", SHIFT_CYCLES));
@@ -1748,7 +1749,6 @@ module tmo_tb;
             "wide":        run_single_pq_accesses();      // R1
             "samebin":     run_masked_interrupt();        // R5
             "flat":        run_enable_clear();            // R3
-            "shift":       run_shift();
             default:       run_case(0, 1'b0, 1'b0);
         endcase
 
