@@ -98,3 +98,4 @@ gate-checks: $(RTL) $(MACRO_MODELS) $(GATE_BENCH) design.json
 	    echo "GATES PASS $$args"; \
 	  fi; \
 	done < $(GATES)/runs.txt
+	grep -H '^FIGURE shift_gate_edges [1-9]' $(GATES)/_test_resets_both_*.log
