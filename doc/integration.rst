@@ -222,6 +222,15 @@ the port must be reset together with ``rst_core_n``, because a core reset
 abandons bursts and responses in flight. The block reads at most 4-beat
 bursts and writes 64-beat bursts, none of which crosses a 4 KB boundary.
 
+In a four-state simulation ``m_axi_araddr`` is unknown while
+``m_axi_arvalid`` is 0, from the release of the first core reset until the
+block's second read request. Its two request slots load in reset from the
+header and payload address registers, which have no reset, and on the
+netlist the header cache's read data adds to them (run 037). The bench
+found every other output of the AXI, descriptor, interrupt and register
+ports known from then on. An SoC testbench that flags unknown values on
+the port should judge the read address only while ``m_axi_arvalid`` is 1.
+
 At full rate the block reads about one payload beat every 8 cycles on
 incompressible content and writes one beat every 4 cycles. Full rate holds
 with a read latency of up to 200 ``clk_core`` cycles (about 180 ns) on

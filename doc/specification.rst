@@ -1131,6 +1131,73 @@ in mid-traffic and at their minimum lengths from random start states, and
 error responses. The design review table lists the run that covers each
 finding.
 
+Every compare of a block output with the model or an expected value is
+exact in four states. It uses ``!==`` or ``===`` after a known check, which
+reports an unknown or high-impedance bit with a message that names the
+output. The handshake and control outputs (every valid, ready, last,
+strobe, address and length of the AXI port, ``desc_ready``, ``reg_ack`` and
+``irq_frame_done``) must be known at every strobe of their clock from the
+release of that domain's first reset on, through later resets. The data
+outputs must be known whenever their valid or acknowledge is 1
+(``m_axi_wdata`` with ``m_axi_wvalid``, ``reg_rdata`` with ``reg_ack``). The
+bench's own protocol checks, such as the hold of a stalled request, follow
+the same rule. A known check that ``tb/pending`` lists is still made, and
+its unknown strobes are counted and printed apart from the failures. The
+run then ends with ``BENCH PASS with a check open in tb/pending``.
+
+The core reset run ends with a core reset while the block is idle after
+the ``booth_1`` case, whose matrix is committed, and then plays the basic
+case, which expects the reset matrix. A stage that kept its matrix through
+the reset would show at the write port. The both-resets run ends with a
+scan shift. It enables an idle block, holds ``scan_en`` and ``test_mode``
+high for 2000 ``clk_core`` cycles with both clocks running, then resets
+both domains at their minimum lengths and checks the basic case against
+the model. The port models stop judging transfers during the shift, since
+in the layout the ports then carry scan data, and the known checks go on.
+
+The clock gate checks (``make gate-checks``) run every bench run in the
+four-state simulator with a rule for each gate enable. While ``scan_en``
+and ``test_mode`` are both high, each of the 218 register clock gates must
+rise at every edge of its clock, and in ``tmo-lp`` so must each SRAM clock
+pin. The enable rules pause from the first shift edge until the core reset
+that follows.
+
+The bench differs from that of release 1.5 in the files below. Two runs
+gained a last step, and nothing before it changed. The other ten runs have
+the stimulus, counts and figures of release 1.5, and so do the figures
+that sign-off takes from the bench.
+
+===============================  ============================================
+File                             Change
+===============================  ============================================
+``tb/tmo_axi_memory.sv``         Known checks of every AXI output at every
+                                 core strobe, and of the write data while it
+                                 is valid. Exact compares of strobes,
+                                 ``wlast``, data, addresses and lengths, of
+                                 the hold checks and of the handshake check
+                                 in reset. Reads the known checks that
+                                 ``tb/pending`` lists.
+``tb/tmo_desc_source.sv``        Known check of ``desc_ready`` at every core
+                                 strobe. Exact check in reset.
+``tb/tmo_reg_master.sv``         Known check of ``reg_ack`` at every
+                                 ``clk_reg`` strobe and of ``reg_rdata``
+                                 with each acknowledge. Exact check in reset.
+``tb/tmo_tb.sv``                 Register reads checked known before their
+                                 exact compares. Known check of
+                                 ``irq_frame_done`` at every core strobe and
+                                 exact compares in the masked-interrupt run.
+                                 Open checks printed before the verdict. The
+                                 last steps of the core reset run and of the
+                                 both-resets run.
+``tb/tmo_gate_checks.sv``        The shift rule of the 218 register clock
+                                 gates, the pause of the enable rules, and
+                                 the shift figures.
+``lp/gate_checks.patch``         The shift rule of the nine SRAM clock pins
+                                 in place of a waiver that took any edge.
+``tb/pending``                   The open known check of ``m_axi_araddr``
+                                 (it replaces ``signoff/pending``).
+===============================  ============================================
+
 13. Speed Grade at 1.2 GHz
 ==========================
 
