@@ -443,6 +443,15 @@ def case_matrix():
                midrun_kind=MIDRUN_MATRIX, seed=72)
 
 
+def case_odd():
+    rng = np.random.default_rng(101)
+    frames = [Frame(natural_frame(256, 4, rng)),
+              Frame(natural_frame(512, 4, rng, shift=120))]
+    write_case("odd", frames, table_writes(DEFAULT_TABLES),
+               midrun=matrix_writes(booth_matrix(0)), midrun_frame=0,
+               midrun_kind=MIDRUN_MATRIX, seed=102)
+
+
 def case_booth(index):
     rng = np.random.default_rng(81 + index)
     frames = [Frame(noise_frame(256, 8, rng)),
@@ -464,6 +473,7 @@ CASES = {
     "samebin": case_samebin,
     "tables": case_tables,
     "matrix": case_matrix,
+    "odd": case_odd,
 }
 for booth_index in range(BOOTH_CASES):
     CASES[f"booth_{booth_index + 1}"] = lambda index=booth_index: case_booth(index)
