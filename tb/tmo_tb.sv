@@ -1479,15 +1479,18 @@ module tmo_tb;
         end
     endtask
 
-    // After the frames of booth_1 no frame is active, and tmo_gamut still
-    // holds the matrix committed for them. The core reset must return it to
-    // the reset matrix, which the basic case expects because it commits none.
+    // Units behind the coarse gates keep state from frame to frame, and an
+    // idle core reset must clear it. After the odd case tmo_gamut still
+    // holds the matrix committed for it, and the staging buffer pointers of
+    // tmo_pack and tmo_axi_wr stand at 1 after its three segments. Basic
+    // commits no matrix and must start again in buffer 0.
     task automatic core_reset_after_committed_matrix();
-        step("core reset while idle, after a committed matrix");
+        step("core reset while idle");
         pulse_core_reset();
-        case_name = "booth_1";
+        case_name = "odd";
         load_case(case_name);
         run_case(0, 1'b0, 1'b0);
+        step("core reset while idle, after a committed matrix and an odd number of segments");
         pulse_core_reset();
         case_name = "basic";
         load_case(case_name);
