@@ -1115,6 +1115,10 @@ booth_1 to         2 x 256x8      Noise, then natural content, under one matrix
 booth_5            each           committed before frame 0. Across the five cases
                                   every coefficient takes every radix-4 digit in
                                   every Booth row.
+odd                256x4, 512x4   One segment, then two, under booth_1's matrix
+                                  committed before frame 0. The staging buffer
+                                  pointers cross a frame boundary at an odd
+                                  segment and stand at 1 after the case.
 =================  =============  ===================================================
 
 The model's check counts the radix-4 digits that reach the output of each
@@ -1145,10 +1149,11 @@ the same rule. A known check that ``tb/pending`` lists is still made, and
 its unknown strobes are counted and printed apart from the failures. The
 run then ends with ``BENCH PASS with a check open in tb/pending``.
 
-The core reset run ends with a core reset while the block is idle after
-the ``booth_1`` case, whose matrix is committed, and then plays the basic
-case, which expects the reset matrix. A stage that kept its matrix through
-the reset would show at the write port. The both-resets run ends with a
+The core reset run ends with an idle core reset, the odd case, a second
+idle core reset and the basic case, which expects the reset matrix and
+its first segment in staging buffer 0. A stage that kept the odd case's
+matrix or a staging buffer pointer through the second reset would show at
+the first write beat of the basic case. The both-resets run ends with a
 scan shift. It enables an idle block, holds ``scan_en`` and ``test_mode``
 high for 2000 ``clk_core`` cycles with both clocks running, then resets
 both domains at their minimum lengths and checks the basic case against
@@ -1196,6 +1201,8 @@ File                             Change
                                  in place of a waiver that took any edge.
 ``tb/pending``                   The open known check of ``m_axi_araddr``
                                  (it replaces ``signoff/pending``).
+``model/gen_cases.py``           The generator of the odd case.
+``tests/cases/odd``              The odd case, as the generator writes it.
 ===============================  ============================================
 
 13. Speed Grade at 1.2 GHz
