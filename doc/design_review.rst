@@ -423,3 +423,62 @@ L5 of section 2.
      - ``test=resets_core`` and ``test=resets_both`` under the clock gate
        checks, and the parked run, with no SRAM edge in 30,032 cycles of
        reset
+
+6. Review of the Bench after Release 1.5
+========================================
+
+The findings below concern the bench of release 1.5, what it let through
+in four states and the rules that no run exercised. The IDs are those of
+this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The bench compares outputs with ``!=``, which is unknown when an
+       output bit is unknown, so the check does not fire. A copy whose
+       staging buffers were never read wrote every AXI beat all X and
+       passed (run 032).
+     - high
+     - Every compare of an output is exact after a known check of its
+       own, and the handshake and control outputs are held known at every
+       strobe from the release of the first reset (specification, section
+       12.2).
+     - All-X write beats, an unknown strobe bit and unknown register read
+       data fail 11, 12 and 12 of 12 runs and pass release 1.5's bench
+       (run 037)
+   * - B2
+     - The exact checks find ``m_axi_araddr`` unknown while
+       ``m_axi_arvalid`` is 0, from the first core strobe after the
+       initial reset until the second read request, in every
+       configuration. The request slots load from address registers that
+       have no reset.
+     - low
+     - Open. The RTL is kept, ``tb/pending`` lists the check, which still
+       runs and counts the strobes, and the integration notes (section 6)
+       tell the SoC bench to judge the address with its valid.
+     - Every run of the four-state bench (run 037)
+   * - B3
+     - No run raises ``scan_en``, so the SRAM gates' scan waiver has never
+       run, and the register gates have no rule for shift.
+     - medium
+     - The both-resets run ends with a shift of 2000 core cycles, in
+       which every register clock gate and every SRAM clock pin must rise
+       at every edge of its clock.
+     - A register gate and an SRAM gate with the test enable tied low
+       fail the run (run 038)
+   * - B4
+     - Mutant 21 keeps the coarse gates closed in a core reset unless a
+       frame is active, and survives the sign-off draw.
+     - medium
+     - The core reset run ends with an idle core reset after a case with
+       a committed matrix and an odd number of staging segments, then the
+       basic case.
+     - Mutant 21 caught in the sign-off draw (runs 039 and 040), and a
+       copy with only the pack gate closed in reset fails (run 040)
