@@ -37,3 +37,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 034,2026-12-25,a3f4169,detailed route and sign-off (gated SRAM clocks),23.8,0,3.4,0,0,14433,layout of run 033 to the GDS (5bb12d3dd74aa72a): sign-off passed 30 checks and failed only the record (no tmo-lp row yet); power_mw 61.32 (goal at most 63.0; release 1.2 77.95); drop VDD 2.15% VSS 1.90%; standard cells 10.403 mW at full load (-1.2% of release 1.2); block 21.56 mW full 2.18 mW idle 33.98 mW in core reset against 38.20 28.99 60.30; every own check passed
 035,2026-12-25,0ec6356,sign-off (record),23.8,0,3.4,0,0,14433,make signoff RECORD=1 from a clean checkout: SIGNOFF PASS for tmo tmo-eco tmo-1g2 tmo-compact and tmo-lp with the first record of tmo-lp; every own check passed on all five layouts; same four released databases and tmo-lp 5bb12d3dd74aa72a; power-grades and lp-power passed (tmo-lp power_mw 61.32 drop VDD 2.15% VSS 1.90%)
 036,2026-12-25,e52d18b,sign-off (release),23.8,0,3.4,0,0,14433,make signoff RELEASE=1 from a clean checkout: SIGNOFF PASS for tmo tmo-eco tmo-1g2 tmo-compact and tmo-lp under the release bars with the records of runs 025 030 and 035; every own check passed on all five layouts; same five databases; power-grades and lp-power passed; release 1.5
+037,2026-12-25,0c07594,four-state exact bench,,,,,,,every compare of a block output exact after a known check of its own; m_axi_araddr unknown with arvalid 0 from the first core strobe after the initial reset to the second read request (10888 strobes in the workload run) in every configuration's RTL and netlist: kept open in tb/pending; all-X write beats an unknown strobe bit and unknown register read data fail 11 12 and 12 of 12 runs and pass release 1.5's bench
+038,2026-12-25,437cffb,scan shift step and clock gate shift rule,,,,,,,both-resets run ends with 2000 core cycles of shift then both resets and the basic case; all 218 register gates and the nine SRAM pins of tmo-lp rise at every edge in shift (432726 gate edges and 18000 pin edges); a register gate and an SRAM gate with test_en tied low fail the run; a thirteenth run fails sign-off's design check
+039,2026-12-25,0003505,mutant 21,,,,,,,idle core reset after a committed matrix then the basic case: mutant 21 caught in the sign-off draw (all modules 30 of 30 against 29 of 30; control 18 of 20)
+040,2026-12-25,8933242,odd segment case,,,,,,,odd case (256x4 then 512x4 under a committed matrix) before the idle core reset that precedes basic: a pack gate held closed in reset fails it and passes the bench of release 1.5; mutant draw 30 of 30 and 18 of 20; model check 690 passed

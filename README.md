@@ -171,7 +171,27 @@ to those it built, passed every own check on all five layouts and held
 each drop to its share, in 2 hours 53 minutes (run 036). The README of
 commit e52d18b was written before that run and calls it not made.
 
-`signoff/pending` is empty, and no sign-off item is open.
+After release 1.5 the bench was made exact in four states (run 037). Every
+compare of an output with the model or an expected value uses `!==` or
+`===` after a known check of its own, and the handshake and control
+outputs are held known at every strobe from the release of the first reset
+on. The checks found `m_axi_araddr` unknown, with `m_axi_arvalid` at 0,
+from the first core strobe after the initial reset until the second read
+request, in the RTL of every configuration and on every netlist. The RTL is
+kept as released. The check stays in, `tb/pending` lists it, and every run
+of the four-state bench ends with it open, so no release is made from this
+bench. The core reset run now ends with an idle core reset after a case
+with a committed matrix and an odd number of staging segments, which kills
+mutant 21 in the sign-off draw (runs 039 and 040). The
+both-resets run ends with a scan shift, in which the clock gate checks hold
+every register clock gate, and in `tmo-lp` every SRAM clock pin, to an edge
+at every clock (run 038). Sign-off's bench, coverage, mutants and gate
+simulation passed for all five configurations with this bench, with the
+bench figures of the records (run 041).
+
+`tb/pending` holds that one open item, a check of the project's own, and
+`signoff/pending` was removed, since sign-off takes one list. No sign-off
+item is open.
 
 What the checks leave out, and the weaknesses that are known, are listed
 below.
@@ -184,10 +204,13 @@ below.
   1.2 GHz grade, on input ports whose minimum input delay is 0. The flow
   repairs hold with 5 ps of margin on its own estimate, which sign-off's
   extraction reads lower on those paths (run 024).
-- Mutants 21, 92 and 95 survive in the sign-off count. The clock gate checks
-  fail all three, but only in copies of the RTL made by hand (run 012).
-  Mutant 21 shows at the ports from one random start state (seed 6 of the
-  core reset run), which the bench does not use (run 017).
+- Mutants 92 and 95 survive in the sign-off count. They change no output,
+  and the clock gate checks fail both, but only in copies of the RTL made
+  by hand (run 012). Mutant 21 is caught since runs 039 and 040 by the
+  matrix and the staging buffer pointer that the units behind the coarse
+  gates would keep through an idle core reset. Only the core reset run
+  plays a frame with an odd number of segments, without stalls or register
+  traffic (run 040).
 - Of the 894 hold buffers of the 1.1 GHz grade, 738 delay input ports, whose
   minimum input delay is 0 by the specification. Thirty-six sit on register
   paths between two clock gates, which the tree does not put on shared
@@ -210,13 +233,24 @@ below.
   trial with the clock gate checks in the sign-off bench's file list failed
   sign-off's design check, which allows a bench no reference inside the
   design (516 places), so they stay in `make lp-gate-checks`.
-- The four-state bench's AXI data compare (`!=`) lets unknown write data
-  through. A bad copy whose staging buffers were never read wrote all-X
-  beats and passed release 1.2's bench (run 032). The two-state bench of
-  sign-off can't see unknown values either.
-- The SRAM clock gate checks run on RTL with the kit's clock gate model, not
-  on a netlist, and the bench never raises `scan_en`, so the scan waiver of
-  the checks has not run.
+- `m_axi_araddr` is unknown with `m_axi_arvalid` at 0 from the first core
+  strobe after the initial reset until the second read request (10,888
+  strobes in the workload run, 40,737 in the idle run), in every
+  configuration's RTL and netlist. The request slots load in reset from
+  address registers without a reset, and on netlists from the header
+  cache's read data. The known check stays open in `tb/pending` (run 037).
+  The two-state bench of sign-off can't see unknown values.
+- The clock gate checks, the SRAM pins' and the shift rule included, run
+  on RTL with the kit's clock gate model, not on a netlist. The shift step
+  keeps `clk_core` at its functional period rather than the 200 MHz of
+  mode `shift`, holds `scan_in` at 0 and is entered from an idle block.
+  Both resets follow it, because on the netlist the register port's
+  handshake carries chain data in shift and its model judges the port
+  again only after a register reset. A register request left in shifted
+  state and taken after a core reset alone was not built (run 038).
+- Sign-off allows twelve bench runs and the bench has twelve, so the shift
+  and the idle core resets around the odd case are last steps of the
+  both-resets and core reset runs rather than runs of their own.
 - The gated SRAM clocks' layout aims each SRAM pin with placement
   estimates, so the staging buffers lead by 1.29 tree levels at global
   route instead of one (run 033). Hold at FF is +3.4 ps on that layout.
