@@ -41,3 +41,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 038,2026-12-25,437cffb,scan shift step and clock gate shift rule,,,,,,,both-resets run ends with 2000 core cycles of shift then both resets and the basic case; all 218 register gates and the nine SRAM pins of tmo-lp rise at every edge in shift (432726 gate edges and 18000 pin edges); a register gate and an SRAM gate with test_en tied low fail the run; a thirteenth run fails sign-off's design check
 039,2026-12-25,0003505,mutant 21,,,,,,,idle core reset after a committed matrix then the basic case: mutant 21 caught in the sign-off draw (all modules 30 of 30 against 29 of 30; control 18 of 20)
 040,2026-12-25,8933242,odd segment case,,,,,,,odd case (256x4 then 512x4 under a committed matrix) before the idle core reset that precedes basic: a pack gate held closed in reset fails it and passes the bench of release 1.5; mutant draw 30 of 30 and 18 of 20; model check 690 passed
+041,2026-12-26,8933242,sign-off function checks (new bench),,,,,,,lock design bench coverage mutants and gate simulation passed for tmo tmo-eco tmo-1g2 tmo-compact and tmo-lp: mutants 30 of 30 and control 18 of 20 in every draw (survivors 92 and 95); lines 99.226% branches 99.085%; bench figures as recorded; four-state gate checks open on the read address only; a clean checkout of 9ea96c1 rebuilt the five databases with the released sha256
