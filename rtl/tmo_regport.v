@@ -95,26 +95,22 @@ module tmo_regport (
     // Request fields
     // The port holds them stable until the acknowledge, so they are taken one
     // cycle after the request is seen and the gate enable stays off the port.
+    // They have no reset and their gate stays closed in reset, so a register
+    // reset leaves them as they are while the core can still copy them.
     wire latch_en = (state == LATCH);
     wire field_clk;
 
     tmo_clkgate u_field_gate (
         .clk     (clk),
-        .en      (latch_en | ~rst_n),
+        .en      (latch_en & rst_n),
         .test_en (test_en),
         .gclk    (field_clk)
     );
 
     always @(posedge field_clk) begin
-        if (!rst_n) begin
-            xfer_we    <= 1'b0;
-            xfer_addr  <= 10'd0;
-            xfer_wdata <= 28'd0;
-        end else begin
-            xfer_we    <= reg_we;
-            xfer_addr  <= reg_addr;
-            xfer_wdata <= reg_wdata[27:0];
-        end
+        xfer_we    <= reg_we;
+        xfer_addr  <= reg_addr;
+        xfer_wdata <= reg_wdata[27:0];
     end
 
     // Read data

@@ -115,7 +115,7 @@ reason = "acknowledge and busy levels back into the register domain"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regport.xfer_we", "u_regport.xfer_addr", "u_regport.xfer_wdata"]
-reason = "held stable from before the request rises until the acknowledge is seen"
+reason = "held stable from before the request rises until the acknowledge is seen, and kept through a register reset while the core can still copy them"
 
 [[crossing]]
 scheme = "qualified"

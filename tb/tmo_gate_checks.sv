@@ -546,7 +546,8 @@ module tmo_gate_checks;
     wire oetf_stall  = tmo_tb.dut.u_oetf.out_valid && !tmo_tb.dut.u_oetf.out_ready;
     wire pack_accept = tmo_tb.dut.u_pack.in_valid && tmo_tb.dut.u_pack.in_ready;
 
-    // Forced open by a domain reset, except the read-data hold, which stays closed
+    // Forced open by a domain reset, except the read-data hold and the register
+    // request fields, which stay closed
     always @(posedge tmo_tb.core_sample) begin
         if (tmo_tb.dut.rst_n === 1'b0) begin
             for (int i = 0; i < $bits(coarse_gate_open); i++) begin
@@ -582,9 +583,13 @@ module tmo_gate_checks;
     end
 
     always @(posedge tmo_tb.reg_sample) begin
-        if (tmo_tb.dut.reg_rst_n === 1'b0
-            && (tmo_tb.dut.u_regport.u_field_gate.en !== 1'b1 || tmo_tb.dut.u_regport.u_rdata_gate.en !== 1'b1)) begin
-            gate_fail("a register port gate closed in a register reset");
+        if (tmo_tb.dut.reg_rst_n === 1'b0) begin
+            if (tmo_tb.dut.u_regport.u_rdata_gate.en !== 1'b1) begin
+                gate_fail("u_regport.u_rdata_gate closed in a register reset");
+            end
+            if (tmo_tb.dut.u_regport.u_field_gate.en !== 1'b0) begin
+                gate_fail("u_regport.u_field_gate open in a register reset");
+            end
         end
     end
 
