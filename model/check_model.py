@@ -117,6 +117,15 @@ def check_stages():
     check("histogram count", counts[0] == 1 and counts[79] == 2 and sum(counts) == 3)
     check("histogram sum", sums[79] == 2 * 263 and sums[0] == 0)
 
+    # a 4096 x 4096 frame in one bin: the count saturates, the sum is exact
+    # and the build divides by a denominator above 0
+    full = np.full(1 << 24, 65535, dtype=np.int64)
+    counts, sums = model.histogram(full, full, full)
+    check("histogram count saturates", counts[127] == (1 << 24) - 1 and sum(counts) == (1 << 24) - 1)
+    check("histogram sum of a full frame", sums[127] == 65534 << 24)
+    gains = model.bin_gains(counts, sums)
+    check("curve of a saturated bin", len(gains) == 128 and min(gains) >= 0)
+
     # eight pixels in every bin, mean luminance 1000 in bin 64 and 60000 in bin 127
     counts = [8] * 128
     sums = [8 * 500] * 128

@@ -328,7 +328,8 @@ def histogram(red, green, blue):
     lum = luminance(red, green, blue).ravel()
     counts = np.bincount(bins, minlength=BINS)
     sums = np.bincount(bins, weights=lum, minlength=BINS)
-    return ([int(c) & COUNT_MASK for c in counts],
+    # The count saturates at its width, and the sum can't reach its width.
+    return ([min(int(c), COUNT_MASK) for c in counts],
             [int(s) & SUM_MASK for s in sums])
 
 
@@ -347,11 +348,7 @@ def bin_gains(counts, sums):
     gains = []
     below = 0
     for b in range(BINS):
-        # A zero denominator needs a 4096 x 4096 frame in one bin, whose count wraps.
-        if denominator == 0:
-            target = 65535
-        else:
-            target = min(((2 * below + adjusted[b]) * 65536 + denominator) // (2 * denominator), 65535)
+        target = min(((2 * below + adjusted[b]) * 65536 + denominator) // (2 * denominator), 65535)
         below += adjusted[b]
         square = (target * target + 32768) >> 16
 

@@ -220,6 +220,7 @@ module tmo_stats (
     wire        match_2;
     wire        match_3;
     wire [63:0] base;
+    wire [24:0] count_inc;
     wire [23:0] count_next;
     wire [39:0] total_next;
     wire        stage_2_clk;
@@ -299,7 +300,10 @@ module tmo_stats (
                 | ({64{take_sum_3}} & sum_3)
                 | ({64{take_read}} & read_word);
 
-    assign count_next = base[23:0] + 24'd1;
+    // The count saturates at 2^24 - 1. The sum can't overflow: a frame has at
+    // most 2^24 pixels, each adding at most 65534.
+    assign count_inc = {1'b0, base[23:0]} + 25'd1;
+    assign count_next = count_inc[23:0] | {24{count_inc[24]}};
     assign total_next = base[63:24] + {24'd0, lum_3};
 
     tmo_clkgate u_sum_1_gate (
