@@ -1,6 +1,6 @@
 # ==============================================================================
 # checks.mk
-# Four-state reset check and scan shift simulation
+# Four-state simulations, unit tests and probes
 # ==============================================================================
 
 SIMULATE = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1
@@ -26,6 +26,32 @@ xcheck: $(RTL) $(MACRO_MODELS) $(TB_DIR)/tmo_xcheck_tb.sv
 	printf '%s\n' $(RTL) $(MACRO_MODELS) '-v $(ICG_MODEL)' $(TB_DIR)/tmo_xcheck_tb.sv > $(XCHECK)/files.f
 	$(SIMULATE) -f $(XCHECK)/files.f --top tmo_xcheck_tb 2>&1 | tee $(XCHECK)/xcheck.log
 	grep -q '^XCHECK PASS' $(XCHECK)/xcheck.log
+
+# ------------------------------------------------------------------------------
+# Register crossing under reset and histogram count limit
+# ------------------------------------------------------------------------------
+
+.PHONY: unit-tests unit-regport unit-stats
+
+UNIT         := $(BUILD)/unit
+UNIT_REGPORT := $(addprefix $(RTL_DIR)/,tmo_sync2.v tmo_clkgate.v tmo_rst_sync.v tmo_regport.v tmo_regs.v)
+UNIT_STATS   := $(addprefix $(RTL_DIR)/,tmo_clkgate.v tmo_sram_hist.v tmo_stats.v) macros/fakeregfile_128x64.v
+
+unit-tests: unit-regport unit-stats
+
+unit-regport: $(UNIT_REGPORT) $(TB_DIR)/tmo_regport_tb.sv
+	mkdir -p $(UNIT)
+	test -f $(ICG_MODEL)
+	printf '%s\n' $(UNIT_REGPORT) '-v $(ICG_MODEL)' $(TB_DIR)/tmo_regport_tb.sv > $(UNIT)/regport.f
+	$(SIMULATE) -f $(UNIT)/regport.f --top tmo_regport_tb 2>&1 | tee $(UNIT)/regport.log
+	grep -q '^REGPORT PASS' $(UNIT)/regport.log
+
+unit-stats: $(UNIT_STATS) $(TB_DIR)/tmo_stats_tb.sv
+	mkdir -p $(UNIT)
+	test -f $(ICG_MODEL)
+	printf '%s\n' $(UNIT_STATS) '-v $(ICG_MODEL)' $(TB_DIR)/tmo_stats_tb.sv > $(UNIT)/stats.f
+	$(SIMULATE) -f $(UNIT)/stats.f --top tmo_stats_tb 2>&1 | tee $(UNIT)/stats.log
+	grep -q '^STATS PASS' $(UNIT)/stats.log
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain
@@ -99,3 +125,49 @@ gate-checks: $(RTL) $(MACRO_MODELS) $(GATE_BENCH) design.json
 	  fi; \
 	done < $(GATES)/runs.txt
 	grep -H '^FIGURE shift_gate_edges [1-9]' $(GATES)/_test_resets_both_*.log
+
+# ------------------------------------------------------------------------------
+# Write bursts ahead of their addresses
+# ------------------------------------------------------------------------------
+
+.PHONY: wbound-probe
+
+WBOUND        := $(BUILD)/wbound-probe
+WBOUND_BENCH  := $(addprefix $(TB_DIR)/,tmo_axi_memory.sv tmo_desc_source.sv tmo_reg_master.sv tmo_tb.sv tmo_wbound_tb.sv)
+W_AHEAD_LIMIT ?= 6
+
+# Kept out of the test target, because it measures a figure for the interface
+# document rather than checking the bench
+wbound-probe: $(RTL) $(MACRO_MODELS) $(WBOUND_BENCH)
+	rm -rf $(WBOUND) && mkdir -p $(WBOUND)
+	test -f $(ICG_MODEL)
+	printf '%s\n' $(RTL) $(MACRO_MODELS) '-v $(ICG_MODEL)' $(WBOUND_BENCH) > $(WBOUND)/files.f
+	$(SIMULATE) -f $(WBOUND)/files.f --top tmo_wbound_tb +test=wbound +case=workload \
+	  +w_ahead_limit=$(W_AHEAD_LIMIT) 2>&1 | tee $(WBOUND)/wbound.log
+	grep -q '^BENCH PASS' $(WBOUND)/wbound.log
+	grep -q '^WBOUND PASS' $(WBOUND)/wbound.log
+	grep '^FIGURE w_ahead' $(WBOUND)/wbound.log
+
+# ------------------------------------------------------------------------------
+# Port timing probe
+# ------------------------------------------------------------------------------
+
+.PHONY: timing-probe
+
+TIMING       := $(BUILD)/timing-probe
+TIMING_BENCH := $(addprefix $(TB_DIR)/,tmo_axi_memory.sv tmo_desc_source.sv tmo_timing_tb.sv)
+
+# Figures for the documents' port timings, at both core clock periods. The
+# second run repeats only the register accesses, the one part that depends on
+# the ratio of the clocks.
+timing-probe: $(RTL) $(MACRO_MODELS) $(TIMING_BENCH)
+	rm -rf $(TIMING) && mkdir -p $(TIMING)
+	test -f $(ICG_MODEL)
+	printf '%s\n' $(RTL) $(MACRO_MODELS) '-v $(ICG_MODEL)' $(TIMING_BENCH) > $(TIMING)/files.f
+	$(SIMULATE) -f $(TIMING)/files.f --top tmo_timing_tb +core_ps=909 +pending=$(TB_DIR)/pending \
+	  > $(TIMING)/core_909.log 2>&1
+	grep -q '^TIMING PASS' $(TIMING)/core_909.log
+	$(SIMULATE) -f $(TIMING)/files.f --top tmo_timing_tb +core_ps=833 +registers_only \
+	  +pending=$(TB_DIR)/pending > $(TIMING)/core_833.log 2>&1
+	grep -q '^TIMING PASS' $(TIMING)/core_833.log
+	grep -h '^FIGURE' $(TIMING)/core_909.log $(TIMING)/core_833.log | tee $(TIMING)/figures.txt
