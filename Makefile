@@ -80,7 +80,7 @@ timing: $(LAYOUT)/timing.txt
 # Continuous integration: the model, the reset check, the bench and its clock
 # gate checks, the lock of the compact, the bench and gate checks of the gated
 # SRAM clocks, then the flow through global placement and its checks
-test: model-check xcheck bench gate-checks eco-bench eco-gate-checks grade-bench compact-lock lp-bench lp-gate-checks ci
+test: model-check xcheck unit-tests bench gate-checks eco-bench eco-gate-checks grade-bench compact-lock lp-bench lp-gate-checks ci
 
 model-check:
 	python3 model/check_model.py
