@@ -77,10 +77,11 @@ picture: $(LAYOUT)/placed.png
 
 timing: $(LAYOUT)/timing.txt
 
-# Continuous integration: the model, the reset check, the bench and its clock
-# gate checks, the lock of the compact, the bench and gate checks of the gated
-# SRAM clocks, then the flow through global placement and its checks
-test: model-check xcheck unit-tests bench gate-checks eco-bench eco-gate-checks grade-bench compact-lock lp-bench lp-gate-checks ci
+# Continuous integration: the model, the reset check, the unit tests, the
+# bench and its clock gate checks with the stage 1 wait, the grade's bench,
+# the lock of the compact, the bench and gate checks of the gated SRAM
+# clocks, then the flow through global placement and its checks
+test: model-check xcheck unit-tests bench pq-wait grade-bench compact-lock lp-bench lp-gate-checks ci
 
 model-check:
 	python3 model/check_model.py
@@ -91,7 +92,7 @@ ci-place: $(LAYOUT)/global.def
 
 clean:
 	rm -rf $(SYNTH) $(FLOW_WORK) $(LAYOUT) $(EQ) $(BUILD)/signoff-early $(BUILD)/handoff $(BUILD)/power $(BUILD)/scan \
-	  $(BUILD)/eco $(BUILD)/1g2 $(BUILD)/compact $(BUILD)/lp $(BUILD)/own_checks.log $(BUILD)/power-grades.txt
+	  $(BUILD)/1g2 $(BUILD)/compact $(BUILD)/lp $(BUILD)/own_checks.log $(BUILD)/power-grades.txt
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -291,130 +292,39 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
 # ------------------------------------------------------------------------------
-# ECO on the routed layout
+# Stage 1 gate of tmo_pq
 # ------------------------------------------------------------------------------
 
-# The stage 1 gate of tmo_pq, enabled by enter. The RTL and testbench change is
-# a patch that make applies to a copy, and the layout change is a script on the
-# final database above, which stays as make builds it.
-ECO         := $(BUILD)/eco
-ECO_SOURCES := $(ECO)/src
-ECO_LAYOUT  := $(ECO)/layout
-ECO_PATCH   := eco/stage_1_gate.patch
-ECO_SCRIPT  := eco/stage_1_gate.tcl
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/tmo/eco
-ECO_CONFIG  := signoff/tmo_eco.toml
+# The tables run of the clock gate checks: no stage 1 edge of tmo_pq while a
+# first pixel waits for a table update, and a wait long enough to tell
+pq_wait = grep -H '^FIGURE pq_' $(1)/_test_tables_*.log \
+          && grep -q '^FIGURE pq_stage_1_wait_edges 0$$' $(1)/_test_tables_*.log \
+          && grep -q '^FIGURE pq_wait_cycles [1-9]' $(1)/_test_tables_*.log
 
-.PHONY: eco eco-sources eco-checks eco-bench eco-gate-checks
+.PHONY: pq-wait
 
-eco: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.png $(ECO)/synth/tmo.v
+pq-wait: gate-checks
+	$(call pq_wait,$(GATES))
 
-eco-sources: $(ECO_SOURCES)/design.json
-
-# Copies of rtl/ and tb/ with the patch, and a design file that names them
-$(ECO_SOURCES)/design.json: $(RTL) $(wildcard tb/*) design.json $(ECO_PATCH)
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb $(ECO_SOURCES)/
-	patch -d $(ECO_SOURCES) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
-	python3 -c 'import json, sys; d = json.load(open("design.json")); \
-	  move = lambda files: [sys.argv[1] + "/" + f if f.startswith(("rtl/", "tb/")) else f for f in files]; \
-	  d["files"] = move(d["files"]); d["bench"]["files"] = move(d["bench"]["files"]); \
-	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=4)' $(ECO_SOURCES)
-
-# The patched RTL synthesized alone, the reference of the equivalence check
-$(ECO)/synth/tmo.v: $(ECO_SOURCES)/design.json constraints/tmo_func.sdc tools/synth.tcl flow/config.mk
-	$(MAKE) --no-print-directory synth BUILD=$(ECO) RTL_DIR=$(ECO_SOURCES)/rtl
-
-# The script writes the database that the flow's final report and GDS merge
-# take from the fill stage, with the constraints of the base layout
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPT)
-	rm -rf $(ECO_RESULTS) $(ECO_LAYOUT) && mkdir -p $(ECO_RESULTS) $(ECO_LAYOUT)
-	BASE_DB=$< ECO_DB=$@.new DRC_REPORT=$(abspath $(ECO_LAYOUT))/route_drc.rpt \
-	  $(ROUTER_RUN) $(ECO_SCRIPT) 2>&1 | tee $(ECO_LAYOUT)/eco.log
-	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
-	mv $@.new $@
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(FINAL_FILES)
-	rm -f $(ECO_RESULTS)/6_*final*
-	$(FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds
-	test -f $@
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
-	test -f $@
-
-$(ECO_LAYOUT)/final.def: $(ECO_RESULTS)/6_final.gds
-	cp $(ECO_RESULTS)/6_final.def $@
-
-$(ECO_LAYOUT)/final.gds: $(ECO_RESULTS)/6_final.gds
-	cp $< $@
-
-$(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.def flow/picture.tcl
-	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
-
-# Setup and hold of the gate enable before and after, at SS and FF
-ECO_TIMING := $(foreach layout,base eco,$(foreach corner,SS FF,$(ECO_LAYOUT)/path_$(layout)_$(corner).txt))
-eco_def     = $(if $(filter base,$(1)),$(LAYOUT)/final.def,$(ECO_LAYOUT)/final.def)
-
-.PHONY: eco-timing
-
-eco-timing: $(ECO_TIMING)
-	grep -H -E '^(enable input|.*slack)' $^
-
-$(ECO_LAYOUT)/path_%.txt: $(LAYOUT)/final.def $(ECO_LAYOUT)/final.def eco/path_timing.tcl constraints/tmo_func.sdc
-	LIBS="$(call corner_libs,$(lastword $(subst _, ,$*))) $(SRAM_LIBS)" CORNER=$(lastword $(subst _, ,$*)) \
-	  DEF=$(call eco_def,$(firstword $(subst _, ,$*))) SPEF=$(ECO_LAYOUT)/path_$*.spef \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -no_splash -threads 4 -exit eco/path_timing.tcl > $@.log 2>&1
-	grep -v '^\[' $@.log > $@
-
-# The patched bench on the patched RTL, as CI runs it
-eco-bench: $(ECO_SOURCES)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO)/signoff-bench
-
-# Clock gate checks of the patched testbench, and the stage 1 edges in the
-# wait for a table update, which must be none
-ECO_GATES := $(ECO)/gates
-ECO_WAIT   = grep -H '^FIGURE pq_' $(ECO_GATES)/_test_tables_*.log \
-             && grep -q '^FIGURE pq_stage_1_wait_edges 0$$' $(ECO_GATES)/_test_tables_*.log \
-             && grep -q '^FIGURE pq_wait_cycles [1-9]' $(ECO_GATES)/_test_tables_*.log
-
-eco-gate-checks: $(ECO_SOURCES)/design.json
-	$(MAKE) --no-print-directory gate-checks RTL_DIR=$(ECO_SOURCES)/rtl TB_DIR=$(ECO_SOURCES)/tb GATES=$(ECO_GATES)
-	$(ECO_WAIT)
-
-# The shipped block is the ECO's
-HANDOFF_DB  ?= $(ECO_RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(ECO_RESULTS)/6_final.gds
+# The shipped 1.1 GHz block
+HANDOFF_DB  ?= $(FINAL_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(FINAL_RESULTS)/6_final.gds
 
 # The project's own checks that run after sign-off
 -include $(wildcard tools/checks.mk tools/handoff.mk scripts/checks.mk tools/power.mk)
 OWN_CHECKS += clock-report xcheck gate-checks scan-shift check-netlist power check-handoff
 
 # The own checks read the final layout
-FINAL_CHECKS = SCAN_DB=$(FLOW_RESULTS)/6_final.odb NETLIST_DEF=$(LAYOUT)/final.def \
-  POWER_DB=$(FLOW_RESULTS)/6_final.odb POWER_PARASITICS=extraction
+FINAL_CHECKS = SCAN_DB=$(FINAL_RESULTS)/6_final.odb NETLIST_DEF=$(LAYOUT)/final.def \
+  POWER_DB=$(FINAL_RESULTS)/6_final.odb POWER_PARASITICS=extraction
 
-# The same checks on the ECO's layout, patched RTL and testbench, in a build
-# folder of their own. The hand-off views, built from the ECO, are checked once.
-ECO_CHECKS = BUILD=$(ECO) RTL_DIR=$(ECO_SOURCES)/rtl TB_DIR=$(ECO_SOURCES)/tb \
-  SCAN_DB=$(ECO_RESULTS)/6_final.odb NETLIST_DEF=$(ECO_LAYOUT)/final.def \
-  POWER_DB=$(ECO_RESULTS)/6_final.odb POWER_PARASITICS=extraction \
-  HANDOFF=$(BUILD)/handoff HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_GDS=$(ECO_RESULTS)/6_final.gds
-
-eco-checks: $(ECO_SOURCES)/design.json
-	status=0; \
-	$(MAKE) -k -j4 -o $(ECO_LAYOUT)/final.def $(OWN_CHECKS) $(ECO_CHECKS) || status=1; \
-	$(ECO_WAIT) || status=1; \
-	exit $$status
-
-# From a clean build to the GDS, the ECO on it, the 1.2 GHz grade, the
-# compact outline and the gated SRAM clocks, every sign-off check of the five
+# From a clean build to the GDS of the 1.1 GHz block, the 1.2 GHz grade, the
+# compact outline and the gated SRAM clocks, every sign-off check of the four
 # layouts in both modes and at every corner, then the project's own checks,
 # which run beside sign-off, and the power and drop of every layout. The four
-# layouts that don't depend on each other are built side by side, and the
-# five sign-off runs go two at a time, each on a fixed number of cores. A
-# failed sign-off still runs the checks.
+# layouts are built side by side, and the four sign-off runs go two at a
+# time, each on a fixed number of cores. A failed sign-off still runs the
+# checks.
 # RECORD=1 writes the run's figures to runs/signoff.csv, and RELEASE=1 holds
 # the run to the release bars.
 SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
@@ -429,20 +339,18 @@ side_by_side = status=0; pids=""; \
   for target in $(1); do echo "==== $$target"; cat $(BUILD)/$$target.log; done; \
   exit $$status
 
-.PHONY: signoff-layouts signoff-views signoff-runs release-layout release-views signoff-tmo signoff-eco signoff-grade \
-        signoff-compact signoff-lp own-checks signoff-release-pair signoff-layout-pair signoff-pairs
+.PHONY: signoff-layouts signoff-views signoff-runs release-layout release-views signoff-tmo signoff-grade \
+        signoff-compact signoff-lp own-checks signoff-pair-1g1 signoff-pair-outlines signoff-pairs
 
 signoff:
 	$(MAKE) clean
 	mkdir -p $(BUILD)
-	$(MAKE) eco-sources
 	$(MAKE) signoff-layouts
 	$(MAKE) signoff-views
 	$(MAKE) signoff-runs
 
 release-layout:
 	$(MAKE) --no-print-directory final $(LAYOUT)/final.png
-	$(MAKE) --no-print-directory eco
 
 signoff-layouts:
 	$(call side_by_side,release-layout grade-final compact-final lp-final)
@@ -456,9 +364,6 @@ signoff-views:
 signoff-tmo:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff $(SIGNOFF_FLAGS)
 
-signoff-eco:
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO)/signoff $(SIGNOFF_FLAGS)
-
 signoff-grade:
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --out $(GRADE)/signoff $(SIGNOFF_FLAGS)
 
@@ -470,8 +375,8 @@ signoff-lp:
 
 own-checks:
 	status=0; \
-	$(MAKE) -k -j4 $(filter-out check-handoff,$(OWN_CHECKS)) $(FINAL_CHECKS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	$(MAKE) -k -j4 $(OWN_CHECKS) $(FINAL_CHECKS) || status=1; \
+	$(call pq_wait,$(GATES)) || status=1; \
 	$(MAKE) grade-checks || status=1; \
 	$(MAKE) compact-checks || status=1; \
 	$(MAKE) lp-checks || status=1; \
@@ -479,17 +384,16 @@ own-checks:
 
 # Two sign-off runs at a time: each holds about 7 GB besides its tools, and
 # four side by side with the own checks ran out of memory (run 030)
-signoff-release-pair:
-	$(call side_by_side,signoff-tmo signoff-eco)
+signoff-pair-1g1:
+	$(call side_by_side,signoff-tmo signoff-grade)
 
-signoff-layout-pair:
-	$(call side_by_side,signoff-grade signoff-compact)
+signoff-pair-outlines:
+	$(call side_by_side,signoff-compact signoff-lp)
 
 signoff-pairs:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-release-pair || status=1; \
-	$(MAKE) --no-print-directory signoff-layout-pair || status=1; \
-	$(MAKE) --no-print-directory signoff-lp || status=1; \
+	$(MAKE) --no-print-directory signoff-pair-1g1 || status=1; \
+	$(MAKE) --no-print-directory signoff-pair-outlines || status=1; \
 	exit $$status
 
 signoff-runs:
@@ -500,67 +404,10 @@ signoff-runs:
 	exit $$status
 
 # ------------------------------------------------------------------------------
-# Power of the ECO
-# ------------------------------------------------------------------------------
-
-# Both layouts over the power runs, the tables run and the longest wait of a
-# first pixel at the PQ hold point in it. Both take the wait's window from the
-# patched gate checks, since the RTL change moves no cycle of the run.
-POWER_BASE_DB ?= $(FLOW_RESULTS)/6_final.odb
-POWER_ECO_DB  ?= $(ECO_RESULTS)/6_final.odb
-POWER_TABLE   := $(ECO)/power-table
-TABLE_RUNS    := tables wait full idle half
-ECO_WAIT_LOG  := $(ECO_GATES)/_test_tables_case_tables_next_case_matrix,booth_1,booth_2,booth_3,booth_4,booth_5.log
-
-.PHONY: power-eco-table
-
-$(ECO_WAIT_LOG): $(ECO_SOURCES)/design.json
-	$(MAKE) --no-print-directory eco-gate-checks
-
-$(POWER_DIR)/window/wait.log: $(ECO_WAIT_LOG)
-	mkdir -p $(POWER_DIR)/window
-	grep -q '^BENCH PASS' $<
-	sed -n 's/^FIGURE pq_wait_\(start\|end\)_ns /FIGURE power_\1_ns /p' $< > $@.new
-	test $$(grep -c '^FIGURE power_' $@.new) -eq 2
-	mv $@.new $@
-
-# Reports of one layout: table_reports LAYOUT DATABASE
-table_reports = $(foreach run,$(TABLE_RUNS),$(POWER_TABLE)/$(1)/$(notdir $(basename $(2)))/$(run).rpt)
-
-# A failed ratio check still writes the table
-power-eco-table: $(ECO_WAIT_LOG)
-	status=0; \
-	$(MAKE) --no-print-directory -j4 power $(call table_reports,base,$(POWER_BASE_DB)) \
-	  POWER_DB=$(POWER_BASE_DB) POWER_PARASITICS=extraction POWER_DIR=$(POWER_TABLE)/base || status=1; \
-	$(MAKE) --no-print-directory -j4 power $(call table_reports,eco,$(POWER_ECO_DB)) \
-	  RTL_DIR=$(ECO_SOURCES)/rtl TB_DIR=$(ECO_SOURCES)/tb \
-	  POWER_DB=$(POWER_ECO_DB) POWER_PARASITICS=extraction POWER_DIR=$(POWER_TABLE)/eco || status=1; \
-	awk -v runs='$(TABLE_RUNS)' ' \
-	  BEGIN {count = split(runs, names)} \
-	  FNR == 1 {file++; layout = file <= count ? "base" : "eco"; run = names[(file - 1) % count + 1]} \
-	  $$1 ~ /^(Sequential|Combinational|Clock)$$/ {power[layout, run, $$1] = $$5 * 1e3; power[layout, run] += $$5 * 1e3} \
-	  END { \
-	    printf "%-10s%9s%9s%9s%9s%9s%9s%9s\n", "Run (mW)", "Base", "Seq", "Clock", "ECO", "Seq", "Clock", "Change"; \
-	    for (i = 1; i <= count; i++) { \
-	      run = names[i]; \
-	      printf "%-10s%9.3f%9.3f%9.3f", run, power["base", run], power["base", run, "Sequential"], power["base", run, "Clock"]; \
-	      printf "%9.3f%9.3f%9.3f", power["eco", run], power["eco", run, "Sequential"], power["eco", run, "Clock"]; \
-	      printf "%8.1f%%\n", 100 * (power["eco", run] / power["base", run] - 1); \
-	    } \
-	    split("idle half", loads); \
-	    for (i = 1; i <= 2; i++) { \
-	      printf "%-10s%8.1f%%%18s%8.1f%%\n", loads[i] "/full", 100 * power["base", loads[i]] / power["base", "full"], "", \
-	        100 * power["eco", loads[i]] / power["eco", "full"]; \
-	    } \
-	  }' $(call table_reports,base,$(POWER_BASE_DB)) $(call table_reports,eco,$(POWER_ECO_DB)) \
-	  | tee $(POWER_TABLE)/table.txt; \
-	exit $$status
-
-# ------------------------------------------------------------------------------
 # Speed grade at 1.2 GHz
 # ------------------------------------------------------------------------------
 
-# The function of release 1.2, from a copy of its patched sources with the
+# The function of the 1.1 GHz block, from a copy of its sources with the
 # grade's own patches, laid out in a build folder of its own on the outline
 # and pins of the 1.1 GHz grade
 GRADE         := $(BUILD)/1g2
@@ -580,21 +427,21 @@ grade-sources: $(GRADE_SOURCES)/design.json
 
 # The design file names the copies, the grade's period, and the period that
 # the bench runs the power runs at
-$(GRADE_SOURCES)/design.json: $(ECO_SOURCES)/design.json $(GRADE_PATCHES)
+$(GRADE_SOURCES)/design.json: $(RTL) $(wildcard tb/*) design.json $(GRADE_PATCHES)
 	rm -rf $(GRADE_SOURCES) && mkdir -p $(GRADE_SOURCES)
-	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(GRADE_SOURCES)/
+	cp -r rtl tb $(GRADE_SOURCES)/
 	for patch in $(GRADE_PATCHES); do \
 	  patch -d $(GRADE_SOURCES) -p1 --forward --no-backup-if-mismatch < $$patch; \
 	done
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  move = lambda files: [f.replace(sys.argv[2] + "/", sys.argv[3] + "/", 1) for f in files]; \
+	  move = lambda files: [sys.argv[3] + "/" + f if f.startswith(("rtl/", "tb/")) else f for f in files]; \
 	  d["files"] = move(d["files"]); d["bench"]["files"] = move(d["bench"]["files"]); \
 	  period = int(sys.argv[4]) / 1000; \
 	  d["clocks"][0].update(period_ns=period, target_ns=period); \
 	  power = ("+test=workload ", "+test=halfload ", "+test=idle "); \
 	  d["bench"]["plusargs"] = [a + " +period_ns=%g" % period if a.startswith(power) else a for a in d["bench"]["plusargs"]]; \
 	  json.dump(d, open(sys.argv[3] + "/design.json", "w"), indent=4)' \
-	  $(ECO_SOURCES)/design.json $(ECO_SOURCES) $(GRADE_SOURCES) $(GRADE_PERIOD)
+	  design.json . $(GRADE_SOURCES) $(GRADE_PERIOD)
 	test "$$(python3 -c 'import json; print(json.load(open("$@"))["clocks"][0]["period_ns"])')" = 0.833
 
 grade-place: $(GRADE_SOURCES)/design.json
@@ -609,7 +456,7 @@ grade-classes: $(GRADE_SOURCES)/design.json
 grade-final: $(GRADE_SOURCES)/design.json
 	$(GRADE_MAKE) final $(GRADE)/layout/final.png
 
-# Hand-off views of the grade, built as those of release 1.2 are
+# Hand-off views of the grade, built as those of the 1.1 GHz block are
 GRADE_HANDOFF := $(GRADE)/handoff
 GRADE_VIEWS   = HANDOFF=$(GRADE_HANDOFF) HANDOFF_DB=$(GRADE_RESULTS)/6_final.odb \
   HANDOFF_GDS=$(GRADE_RESULTS)/6_final.gds
@@ -617,8 +464,8 @@ GRADE_VIEWS   = HANDOFF=$(GRADE_HANDOFF) HANDOFF_DB=$(GRADE_RESULTS)/6_final.odb
 grade-handoff: $(GRADE_SOURCES)/design.json
 	$(GRADE_MAKE) -j2 handoff $(GRADE_VIEWS)
 
-# The grade's abstract has every pin of release 1.2's, with the same shapes
-# on the same layers
+# The grade's abstract has every pin of the 1.1 GHz block's, with the same
+# shapes on the same layers
 lef_pins = awk '/^  PIN / {pin = 1} pin; /^  END / {pin = 0}' $(1)
 
 grade-pins: handoff/tmo.lef
@@ -630,10 +477,10 @@ grade-pins: handoff/tmo.lef
 grade-bench: $(GRADE_SOURCES)/design.json
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE)/signoff-bench
 
-# Clock gate checks of release 1.2's patched testbench on the grade's copy,
-# with no stage 1 edge in the wait for a table update
+# Clock gate checks of the testbench on the grade's copy, with no stage 1
+# edge in the wait for a table update
 GRADE_GATES := $(GRADE)/gates
-GRADE_WAIT   = $(subst $(ECO_GATES),$(GRADE_GATES),$(ECO_WAIT))
+GRADE_WAIT   = $(call pq_wait,$(GRADE_GATES))
 
 grade-gate-checks: $(GRADE_SOURCES)/design.json
 	$(MAKE) --no-print-directory gate-checks RTL_DIR=$(GRADE_SOURCES)/rtl TB_DIR=$(GRADE_SOURCES)/tb GATES=$(GRADE_GATES)
@@ -650,7 +497,7 @@ grade-checks: $(GRADE_SOURCES)/design.json
 	$(MAKE) --no-print-directory grade-pins || status=1; \
 	exit $$status
 
-# Standard-cell power at TT of the ECO's layout, the 1.2 GHz grade, the
+# Standard-cell power at TT of the 1.1 GHz block, the 1.2 GHz grade, the
 # compact and the gated SRAM clocks over the three load runs, with each
 # layout's drop per rail from its sign-off run, held to the block's share of
 # the 3% that the specification gives each, and then each SRAM pin's edges
@@ -660,16 +507,16 @@ DROP_SHARE_1G2 := 2.67
 
 power-grades: $(GRADE_SOURCES)/design.json
 	status=0; \
-	$(MAKE) --no-print-directory -k -j4 power $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k -j4 power $(FINAL_CHECKS) || status=1; \
 	$(GRADE_MAKE) -k -j4 power $(GRADE_CHECKS) || status=1; \
 	$(COMPACT_MAKE) -k -j4 power $(COMPACT_CHECKS) || status=1; \
 	$(LP_MAKE) -k -j4 power $(LP_CHECKS) || status=1; \
-	python3 scripts/power_grades.py 1g1 $(ECO)/power/6_final $(ECO)/signoff/ir $(DROP_SHARE_1G1) \
+	python3 scripts/power_grades.py 1g1 $(BUILD)/power/6_final $(BUILD)/signoff/ir $(DROP_SHARE_1G1) \
 	  1g2 $(GRADE)/power/6_final $(GRADE)/signoff/ir $(DROP_SHARE_1G2) \
 	  compact $(COMPACT)/power/6_final $(COMPACT)/signoff/ir $(DROP_SHARE_1G1) \
 	  lp $(LP)/power/6_final $(LP)/signoff/ir $(DROP_SHARE_1G1) | tee $(BUILD)/power-grades.txt || status=1; \
 	python3 scripts/sram_power.py --masters "$(SRAMS)" --loads full half idle --reference-mw $(LP_REFERENCE_MW) \
-	  --gated lp 1g1=$(ECO)/power/6_final 1g2=$(GRADE)/power/6_final compact=$(COMPACT)/power/6_final \
+	  --gated lp 1g1=$(BUILD)/power/6_final 1g2=$(GRADE)/power/6_final compact=$(COMPACT)/power/6_final \
 	  lp=$(LP)/power/6_final | tee -a $(BUILD)/power-grades.txt || status=1; \
 	exit $$status
 
@@ -677,52 +524,50 @@ power-grades: $(GRADE_SOURCES)/design.json
 # Compact outline of the 1.1 GHz block
 # ------------------------------------------------------------------------------
 
-# The function of release 1.2, from its patched sources and design file, with
+# The function of the 1.1 GHz block, from its sources and design file, with
 # the 1.1 GHz constraints, laid out in a build folder of its own on a 3:2
-# outline at 65% starting utilization with release 1.2's pin order
+# outline at 65% starting utilization with the 1.1 GHz block's pin order
 COMPACT         := $(BUILD)/compact
 COMPACT_CONFIG  := signoff/tmo_compact.toml
 COMPACT_RESULTS := $(COMPACT)/tmo/results/asap7/tmo/hold
 
-COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) RTL_DIR=$(ECO_SOURCES)/rtl TB_DIR=$(ECO_SOURCES)/tb \
-  FLOW_CONFIG=compact/config.mk \
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) FLOW_CONFIG=compact/config.mk \
   FLOW_EXTRA_FILES="compact/macros.tcl compact/pins.tcl grade_1g2/pdn.tcl handoff/tmo.lef"
 
 .PHONY: compact-place compact-grt compact-classes compact-final compact-handoff compact-checks compact-lock
 
-compact-place: $(ECO_SOURCES)/design.json
+compact-place:
 	$(COMPACT_MAKE) place picture timing
 
-compact-grt: $(ECO_SOURCES)/design.json
+compact-grt:
 	$(COMPACT_MAKE) grt
 
-compact-classes: $(ECO_SOURCES)/design.json
+compact-classes:
 	$(COMPACT_MAKE) $(COMPACT)/layout/classes_placement.txt $(COMPACT)/layout/classes_grt.txt
 
-compact-final: $(ECO_SOURCES)/design.json
+compact-final:
 	$(COMPACT_MAKE) final $(COMPACT)/layout/final.png
 
-# Hand-off views of the compact, built as those of release 1.2 are
+# Hand-off views of the compact, built as those of the 1.1 GHz block are
 COMPACT_HANDOFF := $(COMPACT)/handoff
 COMPACT_VIEWS   = HANDOFF=$(COMPACT_HANDOFF) HANDOFF_DB=$(COMPACT_RESULTS)/6_final.odb \
   HANDOFF_GDS=$(COMPACT_RESULTS)/6_final.gds
 
-compact-handoff: $(ECO_SOURCES)/design.json
+compact-handoff:
 	$(COMPACT_MAKE) -j2 handoff $(COMPACT_VIEWS)
 
-# The compact's lock, as CI runs it. Its design file is the ECO's, whose
-# bench CI already runs.
+# The compact's lock, as CI runs it. Its design file is the 1.1 GHz block's,
+# whose bench CI already runs.
 compact-lock:
 	signoff run $(COMPACT_CONFIG) --only lock --out $(COMPACT)/signoff-lock
 
-# The project's own checks on the compact's layout, in its build folder, with
-# release 1.2's patched RTL and testbench
+# The project's own checks on the compact's layout, in its build folder
 COMPACT_GATES  := $(COMPACT)/gates
-COMPACT_WAIT    = $(subst $(ECO_GATES),$(COMPACT_GATES),$(ECO_WAIT))
+COMPACT_WAIT    = $(call pq_wait,$(COMPACT_GATES))
 COMPACT_CHECKS  = SCAN_DB=$(COMPACT_RESULTS)/6_final.odb NETLIST_DEF=$(COMPACT)/layout/final.def \
   POWER_DB=$(COMPACT_RESULTS)/6_final.odb POWER_PARASITICS=extraction $(COMPACT_VIEWS)
 
-compact-checks: $(ECO_SOURCES)/design.json
+compact-checks:
 	status=0; \
 	$(COMPACT_MAKE) -k -j4 -o $(COMPACT)/layout/final.def $(OWN_CHECKS) $(COMPACT_CHECKS) || status=1; \
 	$(COMPACT_WAIT) || status=1; \
@@ -743,7 +588,7 @@ compact-feeds: $(COMPACT)/layout/final.def scripts/feed_points.py
 # Floorplan and scan targets of the compact outline
 .PHONY: compact-floorplan
 
-compact-floorplan: $(ECO_SOURCES)/design.json
+compact-floorplan:
 	$(COMPACT_MAKE) check-floorplan FLOORPLAN_TARGETS=compact/floorplan_targets.tcl
 
 # ------------------------------------------------------------------------------
@@ -751,13 +596,13 @@ compact-floorplan: $(ECO_SOURCES)/design.json
 # ------------------------------------------------------------------------------
 
 # The router totals are those of the last detailed route of each layout, the
-# ECO's reroute in eco.log and the compact's hold repair in hold.log.
+# 1.1 GHz block's in its route log and the compact's hold repair in hold.log.
 # SAVINGS_FLAGS="--without-power compact" leaves out a power figure on purpose,
 # where that layout's reports are not written yet.
-SAVINGS_RELEASE_DEF       ?= $(ECO_LAYOUT)/final.def
+SAVINGS_RELEASE_DEF       ?= $(LAYOUT)/final.def
 SAVINGS_RELEASE_FLOORPLAN ?= $(FLOW_WORK)/logs/asap7/tmo/base/2_1_floorplan.log
-SAVINGS_RELEASE_ROUTE     ?= $(ECO_LAYOUT)/eco.log
-SAVINGS_RELEASE_POWER     ?= $(ECO)/power/6_final
+SAVINGS_RELEASE_ROUTE     ?= $(FLOW_WORK)/logs/asap7/tmo/base/5_2_route.log
+SAVINGS_RELEASE_POWER     ?= $(BUILD)/power/6_final
 SAVINGS_COMPACT_DEF       ?= $(COMPACT)/layout/final.def
 SAVINGS_COMPACT_FLOORPLAN ?= $(COMPACT)/tmo/logs/asap7/tmo/base/2_1_floorplan.log
 SAVINGS_COMPACT_ROUTE     ?= $(COMPACT_RESULTS)/hold.log
@@ -775,9 +620,9 @@ compact-savings:
 # Gated SRAM clocks on the 1.1 GHz block
 # ------------------------------------------------------------------------------
 
-# The function of release 1.2 with a clock gate on every SRAM clock pin, from a
-# copy of its patched sources with the patches in lp/, laid out in a build
-# folder of its own on the outline and pins of release 1.2
+# The function of the 1.1 GHz block with a clock gate on every SRAM clock pin,
+# from a copy of its sources with the patches in lp/, laid out in a build
+# folder of its own on the outline and pins of the 1.1 GHz block
 LP         := $(BUILD)/lp
 LP_SOURCES := $(LP)/src
 LP_PATCHES := $(sort $(wildcard lp/*.patch))
@@ -788,19 +633,19 @@ LP_CONFIG  := signoff/tmo_lp.toml
 lp-sources: $(LP_SOURCES)/design.json
 
 # The design file names the copies and the gate wrapper
-$(LP_SOURCES)/design.json: $(ECO_SOURCES)/design.json $(LP_PATCHES)
+$(LP_SOURCES)/design.json: $(RTL) $(wildcard tb/*) design.json $(LP_PATCHES)
 	rm -rf $(LP_SOURCES) && mkdir -p $(LP_SOURCES)
-	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(LP_SOURCES)/
+	cp -r rtl tb $(LP_SOURCES)/
 	for patch in $(LP_PATCHES); do \
 	  patch -d $(LP_SOURCES) -p1 --forward --no-backup-if-mismatch < $$patch; \
 	done
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  move = lambda files: [f.replace(sys.argv[2] + "/", sys.argv[3] + "/", 1) for f in files]; \
+	  move = lambda files: [sys.argv[3] + "/" + f if f.startswith(("rtl/", "tb/")) else f for f in files]; \
 	  d["files"] = move(d["files"]); d["bench"]["files"] = move(d["bench"]["files"]); \
 	  gate = sys.argv[3] + "/rtl/tmo_sram_clkgate.v"; \
 	  d["files"].insert(d["files"].index(sys.argv[3] + "/rtl/tmo_clkgate.v") + 1, gate); \
 	  json.dump(d, open(sys.argv[3] + "/design.json", "w"), indent=4)' \
-	  $(ECO_SOURCES)/design.json $(ECO_SOURCES) $(LP_SOURCES)
+	  design.json . $(LP_SOURCES)
 	test -f $(LP_SOURCES)/rtl/tmo_sram_clkgate.v
 
 # The bench on the copy, as CI runs it
@@ -816,7 +661,7 @@ lp-gate-checks: $(LP_SOURCES)/design.json
 	grep -q '^FIGURE sram_idle_edges 0$$' $(LP_GATES)/_test_idle_case_workload.log
 	grep -H '^FIGURE sram_shift_edges [1-9]' $(LP_GATES)/_test_resets_both_*.log
 
-# Layout on the outline and pins of release 1.2. The tree stage depends on the
+# Layout on the outline and pins of the 1.1 GHz block. The tree stage depends on the
 # layout's own tree hooks in place of the flow's, so a change to them builds
 # the tree again and keeps the placement.
 LP_RESULTS   := $(LP)/tmo/results/asap7/tmo/base
@@ -857,15 +702,15 @@ $(LP_CLOCKS): $(LP_RESULTS)/5_1_grt.odb lp/sram_clocks.tcl flow/tmo_flow.sdc
 	mv $@.new $@
 	cat $@
 
-# Hand-off views, built as those of release 1.2 are
+# Hand-off views, built as those of the 1.1 GHz block are
 LP_HANDOFF := $(LP)/handoff
 LP_VIEWS    = HANDOFF=$(LP_HANDOFF) HANDOFF_DB=$(LP_RESULTS)/6_final.odb HANDOFF_GDS=$(LP_RESULTS)/6_final.gds
 
 lp-handoff: $(LP_SOURCES)/design.json
 	$(LP_MAKE) -j2 handoff $(LP_VIEWS)
 
-# The abstract has every pin of release 1.2's, with the same shapes on the
-# same layers
+# The abstract has every pin of the 1.1 GHz block's, with the same shapes on
+# the same layers
 lp-pins: handoff/tmo.lef
 	test -f $(LP_HANDOFF)/tmo.lef
 	diff <($(call lef_pins,handoff/tmo.lef)) <($(call lef_pins,$(LP_HANDOFF)/tmo.lef))
@@ -890,10 +735,10 @@ lp-lock:
 # Power with gated SRAM clocks
 # ------------------------------------------------------------------------------
 
-# Standard cells and SRAM views of release 1.2 and of the gated layout over the
-# three load runs and a run held in core reset, with each SRAM pin's edges and
-# power in the full-load run. Release 1.2 runs the patched testbench, whose
-# parked run it lacks, in a power folder of its own.
+# Standard cells and SRAM views of the 1.1 GHz block and of the gated layout
+# over the three load runs and a run held in core reset, with each SRAM pin's
+# edges and power in the full-load run. The 1.1 GHz block runs the patched
+# testbench, whose parked run it lacks, in a power folder of its own.
 LP_POWER        := $(LP)/power/6_final
 LP_POWER_BEFORE := $(LP)/power-before/6_final
 LP_REFERENCE_MW := 10.528
@@ -903,9 +748,9 @@ LP_REFERENCE_MW := 10.528
 lp-power: $(LP_SOURCES)/design.json
 	status=0; \
 	$(LP_MAKE) -k -j4 power $(LP_POWER)/parked.rpt $(LP_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory -k -j4 power $(LP_POWER_BEFORE)/parked.rpt $(ECO_CHECKS) \
+	$(MAKE) --no-print-directory -k -j4 power $(LP_POWER_BEFORE)/parked.rpt $(FINAL_CHECKS) \
 	  TB_DIR=$(LP_SOURCES)/tb POWER_DIR=$(LP)/power-before || status=1; \
 	python3 scripts/sram_power.py --masters "$(SRAMS)" --reference-mw $(LP_REFERENCE_MW) --gated lp \
-	  1.2=$(LP_POWER_BEFORE) lp=$(LP_POWER) \
+	  1.1=$(LP_POWER_BEFORE) lp=$(LP_POWER) \
 	  | tee $(LP)/power-table.txt || status=1; \
 	exit $$status

@@ -152,7 +152,7 @@ module tmo_pq (
 
     tmo_clkgate u_stage_1_gate (
         .clk     (clk),
-        .en      ((advance & main_valid) | ~rst_n),
+        .en      (enter | ~rst_n),
         .test_en (test_en),
         .gclk    (stage_1_clk)
     );

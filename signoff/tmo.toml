@@ -1,10 +1,8 @@
 # ------------------------------------------------------------------------------
 # tmo.toml
-# Sign-off configuration of the tmo block of release 1.1
+# Sign-off configuration of the 1.1 GHz tmo block
 # ------------------------------------------------------------------------------
 
-# The routed layout that make rebuilds unchanged. The shipped block is the
-# ECO's, whose configuration holds the hand-off views.
 include = ["signoff/tmo.limits.toml", "signoff/tmo_grade_1g1.toml",
            "signoff/tmo_block.toml", "signoff/tmo_feed_release.toml"]
 design  = "design.json"
@@ -17,3 +15,20 @@ build = "build"
 synth = "$build/synth/tmo.v"
 def   = "$build/layout/final.def"
 gds   = "$build/layout/final.gds"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# make handoff writes them from the final database into $build/handoff
+[[rebuilt]]
+committed = "handoff/tmo.lef"
+built     = "$build/handoff/tmo.lef"
+
+[[rebuilt]]
+committed = "handoff/tmo_*.lib"
+built     = "$build/handoff/tmo_*.lib"
+
+[[rebuilt]]
+committed = "handoff/tmo_*.sdc"
+built     = "$build/handoff/tmo_*.sdc"

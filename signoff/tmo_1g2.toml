@@ -3,8 +3,8 @@
 # Sign-off configuration of the 1.2 GHz speed grade
 # ------------------------------------------------------------------------------
 
-# The function of release 1.2 laid out anew for 833 ps, from the copy of its
-# patched sources that make writes under $build/1g2/src
+# The function of the 1.1 GHz block laid out anew for 833 ps, from the copy of
+# its sources that make writes under $build/1g2/src
 include = ["signoff/tmo-1g2.limits.toml", "signoff/tmo_grade_1g2.toml",
            "signoff/tmo_block.toml", "signoff/tmo_feed_release.toml"]
 name    = "tmo-1g2"
@@ -22,16 +22,16 @@ gds   = "$build/1g2/layout/final.gds"
 # Frozen layout
 # ------------------------------------------------------------------------------
 
-# A drop-in for release 1.2: the SoC floorplan takes either grade's abstract
-# in the same place. Placement and clock tree are laid out anew for the
+# A drop-in for the 1.1 GHz block: the SoC floorplan takes either grade's
+# abstract in the same place. Placement and clock tree are laid out anew for the
 # shorter period. The check compares the list of ports, each pin's layer and
 # rectangle, each pin's neighbour along its edge, and the die area with the
-# final DEF of release 1.2. Supply pins are held by make grade-pins, which
+# final DEF of the 1.1 GHz block. Supply pins are held by make grade-pins, which
 # compares every pin of both abstracts.
 [frozen]
-start  = "$build/eco/layout/final.def"
+start  = "$build/layout/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1.2 GHz grade drops into the place of release 1.2, whose final layout make rebuilds"
+reason = "the 1.2 GHz grade drops into the place of the 1.1 GHz block, whose final layout make rebuilds"
 
 # ------------------------------------------------------------------------------
 # Hand-off views

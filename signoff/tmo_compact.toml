@@ -3,12 +3,11 @@
 # Sign-off configuration of the compact outline
 # ------------------------------------------------------------------------------
 
-# The function of release 1.2 at 1.1 GHz, laid out on a 174.8 x 118.2 um die
-# from the copy of its patched sources that make writes under $build/eco/src
+# The function of the 1.1 GHz block, laid out on a 174.8 x 118.2 um die
 include = ["signoff/tmo-compact.limits.toml", "signoff/tmo_grade_1g1.toml",
            "signoff/tmo_block.toml", "signoff/tmo_feed_compact.toml"]
 name    = "tmo-compact"
-design  = "$build/eco/src/design.json"
+design  = "design.json"
 
 [vars]
 build = "build"
@@ -22,12 +21,12 @@ gds   = "$build/compact/layout/final.gds"
 # Frozen layout
 # ------------------------------------------------------------------------------
 
-# The check compares the list of the block's ports with the final DEF of
-# release 1.2 (ports), and for each signal pin the edge that it stands on and
-# its order along that edge (pin_order). Pin shapes, places and the outline
+# The check compares the list of the block's ports with the final DEF of the
+# 1.1 GHz block (ports), and for each signal pin the edge that it stands on
+# and its order along that edge (pin_order). Pin shapes, places and the outline
 # differ, since the die is smaller.
 [frozen]
-start  = "$build/eco/layout/final.def"
+start  = "$build/layout/final.def"
 keep   = ["ports", "pin_order"]
 reason = "the set-top SoC keeps its NoC and neighbour wiring topology, so the compact block has the same ports in the same order on each edge"
 
