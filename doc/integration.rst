@@ -247,9 +247,9 @@ below with its clock running.
 ================  ======================  =======================================
 Reset             Minimum length          After release
 ================  ======================  =======================================
-``rst_core_n``    16 ``clk_core`` cycles  Register requests are taken from 32
-                                          cycles on and ``READY`` rises after
-                                          258 cycles
+``rst_core_n``    16 ``clk_core`` cycles  ``READY``, ``desc_ready`` and register
+                                          requests follow as the Specification,
+                                          section 8.2, gives
 ``rst_reg_n``     8 ``clk_reg`` cycles    The next request waits until the
                                           core's busy level is seen low
 ================  ======================  =======================================
@@ -279,9 +279,13 @@ outputs                    Bursts and responses in flight
 =========================  ==================================  ==================================
 
 A core reset also returns every register except the PQ tables to its reset
-value and the curve to unity. After it, software waits for ``READY``, loads
-the PQ tables and any matrix other than the default, and sets ``ENABLE``. A
-register reset leaves the core state unchanged. In mode ``shift``
+value and the curve to unity. A ``CTRL`` write that the reset interrupts is
+performed again after it and can set ``ENABLE``, so software's first access
+after a core reset writes ``CTRL`` with ``ENABLE`` 0. Software then waits for
+``READY``, loads the PQ tables and any matrix other than the default, and sets
+``ENABLE``. A register reset leaves the core state unchanged. A clear of
+``IRQ_STATUS`` that software repeats after a register reset can also clear an
+event that came in between, and ``FRAME_COUNT`` counts every completion. In mode ``shift``
 ``test_mode`` bypasses both reset synchronizers, so each reset input then
 drives the reset of its flip-flops directly.
 
@@ -291,13 +295,19 @@ drives the reset of its flip-flops directly.
 The register port is a 32-bit request/acknowledge port in ``clk_reg`` with a
 10-bit word address. The bus adapter holds the request and its fields stable
 until the one-cycle acknowledge, as given in the Interface, section 5. An
-access takes about 8 ``clk_reg`` cycles, and a PQ access made without the
-table-update hold can wait up to one frame time for a frame boundary. The
-adapter must therefore not time out on the port before a frame time has
-passed.
+access takes 6 to 8 ``clk_reg`` cycles (Interface, section 5.1), and a PQ
+access made without the
+table-update hold waits until the frame in ``tmo_pq`` has left it. That takes
+the frame's pixels and up to one curve build (8,192 cycles) while the write
+channel keeps up, and longer while it is stalled. The adapter's time-out on
+the port must therefore exceed the time of the largest frame (2^24 pixels)
+plus 8,192 ``clk_core`` cycles, 15.3 ms at 909 ps and 14.0 ms at 833 ps, and
+the longest write stall that the interconnect can impose.
 
 The picture manager drives the descriptor port in ``clk_core`` with
-valid/ready. The block queues up to two descriptors. ``irq_frame_done`` is a
+valid/ready. Up to four frames can be accepted and not yet done, two in the
+descriptor queue and two with the raster writer, and an idle block accepts
+three descriptors back to back (run 042). They are lost by a core reset. ``irq_frame_done`` is a
 level in ``clk_core``. It must be synchronized into the interrupt
 controller's clock if that differs.
 

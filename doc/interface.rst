@@ -141,6 +141,9 @@ order. In normal operation the four AWs of a segment are offered as soon as
 the segment is complete, and its W beats follow a few cycles later. AW and W
 hold their values stable from the rise of their valid until the handshake.
 The block does not wait for write responses before issuing further bursts.
+W runs at most six bursts (384 beats) ahead of their AWs. These are the four
+bursts of a segment and the last two of the segment before, whose AWs can
+still wait in the block's two address slots (run 042).
 
 After a core reset ``m_axi_bready`` rises as section 2.6 gives and stays 1
 until the next core reset. A response
@@ -194,9 +197,11 @@ following hold:
 * ``ENABLE`` is 1;
 * the two-entry descriptor queue has space.
 
-A descriptor offered while ``ENABLE`` is 0 waits at the port. Clearing
-``ENABLE`` does not withdraw descriptors that have already transferred, and
-their frames run to completion. Frames complete in the order of their
+Up to four frames can be accepted and not yet done, two in the queue and two
+with the raster writer, so an idle block accepts three descriptors back to
+back (run 042). A descriptor offered while ``ENABLE`` is 0 waits at the port.
+Clearing ``ENABLE`` does not withdraw descriptors that have already
+transferred, and their frames run to completion. Frames complete in the order of their
 descriptors.
 
 4. Interrupt
@@ -205,9 +210,9 @@ descriptors.
 ``irq_frame_done`` is the level ``FRAME_DONE and IRQ_ENABLE``. It rises when
 a frame is done while ``IRQ_ENABLE`` is 1, and falls when software clears
 ``FRAME_DONE`` or ``IRQ_ENABLE``. A frame that completes in the cycle of the
-clear leaves ``FRAME_DONE`` set, so no completion is lost. ``FRAME_COUNT``
-gives the number of completions since the last core reset. ``RD_ERROR`` and
-``WR_ERROR`` are set a few cycles after their beat or response.
+clear leaves ``FRAME_DONE`` set, so no completion is lost, except to a clear
+repeated after a register reset (section 6.4). ``FRAME_COUNT``
+gives the number of completions since the last core reset.
 
 The timing of these events is given below. Edges are rising edges of
 ``clk_core``. The frame's response edge is the edge at which ``m_axi_bvalid``
@@ -217,6 +222,8 @@ and ``m_axi_bready`` are both 1 for the last burst of the frame.
 Event                                        Counted from                 Bound
 ===========================================  ===========================  ============================
 ``FRAME_DONE`` and ``FRAME_COUNT`` change    the frame's response edge    at the second edge
+``RD_ERROR`` or ``WR_ERROR`` set             the handshake edge of the    at the second edge
+                                             R beat or write response
 ``irq_frame_done`` 1, with ``IRQ_ENABLE`` 1  the frame's response edge    at the 64th edge at the
                                                                           latest
 Write to ``IRQ_ENABLE`` or ``IRQ_STATUS``    the ``clk_core`` cycle in    ``irq_frame_done`` follows
@@ -237,10 +244,14 @@ master
 lowers ``reg_req`` in the cycle after ``reg_ack``, or keeps it high with new
 fields for the next access.
 
-An access takes about 8 ``clk_reg`` cycles from request to acknowledge, and
-back-to-back accesses start about 12 cycles apart, most of it in the
-synchronizers of the two crossings. A PQ table access made while ``HOLD`` is 0 completes
-only when no frame is in ``tmo_pq``, which can take up to one frame time.
+An access took 6 ``clk_reg`` cycles in simulation, from the edge that first
+samples ``reg_req`` to the edge that samples ``reg_ack``, at both core clock
+periods, and back-to-back acknowledges came 7 cycles apart (run 042). Each
+crossing's synchronizer can resolve one cycle later in silicon, so an access
+takes 6 to 8 cycles. A PQ table access made while ``HOLD`` is
+0 waits until the frame in ``tmo_pq`` has left it. That takes the frame's
+pixels and up to one curve build (8,192 cycles, Specification, section 4.4)
+while the write channel keeps up, and longer while it is stalled.
 Accesses to unused addresses complete normally, read 0 and write nothing.
 
 5.2 Register effects at the ports
@@ -347,9 +358,19 @@ left the core                                 Read data is the value read before
                                               the reset. A write is undone by
                                               the reset like every register.
 Request in the first cycle after either       Held at the port and performed,
-reset ends                                    at the earliest 32 ``clk_core``
-                                              cycles after a core reset.
+reset ends                                    after a core reset from the 35th
+                                              ``clk_core`` edge after
+                                              ``rst_core_n`` rises.
 ============================================  ==================================
+
+A register reset leaves the fields of the request unchanged, so an access
+that the core copies while the reset takes effect is performed exactly as
+issued. A clear of ``IRQ_STATUS`` repeated after a register reset can also
+clear an event that came in between. ``FRAME_COUNT`` counts every completion.
+
+A ``CTRL`` write that a core reset interrupts is performed again after it and
+can set ``ENABLE``, so software's first access after a core reset writes
+``CTRL`` with ``ENABLE`` 0.
 
 A write repeated by a core reset lands after the reset has returned the
 register to its reset value, so the register holds the written value. A read

@@ -87,7 +87,7 @@ cycles from the item at the unit's input to the same item at its output.
 Step                                    Cycles     Item
 ======================================  =========  ==========================
 Descriptor accepted to first AR         6          frame
-Header taken to payload AR              6          tile
+Header taken by ``tmo_fetch`` to AR     6          tile
 R port to payload buffer                2          beat
 Payload buffer to lane                  2 + beats  tile
 Lane decode                             54         tile (48 samples)
@@ -103,8 +103,10 @@ Segment complete to first AW            2          segment
 AW to first W                           3          burst
 ======================================  =========  ==========================
 
-The first pixel of a frame leaves ``tmo_merge`` about 160 cycles after its
-descriptor at that read latency. The pixel path from ``tmo_merge`` to the
+A header is taken by ``tmo_fetch`` from the header cache, and the AR is its
+tile's payload AR. At the ports the first tile's payload AR follows the R
+beat of its header by 11 cycles (run 042). The first pixel of a frame leaves
+``tmo_merge`` about 160 cycles after its descriptor at that read latency. The pixel path from ``tmo_merge`` to the
 staging buffer takes 25 cycles. The first write burst of a frame follows
 about 1,050 cycles after the first pixel, once its first segment is complete.
 The histogram write of a pixel follows 5 edges after ``tmo_stats`` takes it.
@@ -185,7 +187,8 @@ length alike.
 The payload starts on a 64-byte boundary and is read as a burst of
 ``ceil(BITS / 128)`` beats, with ``BITS = 30 + 31 * WY + 7 * (WCB + WCR)``
 (1 to 4 beats, at most 480 bits). Payload bit ``k`` is bit ``k mod 128`` of
-beat ``k / 128``. The fields follow one another from bit 0 without gaps:
+beat ``k / 128``. The fields follow one another from bit 0 without gaps, and
+each field is stored least significant bit first:
 
 #. Y sample 0, raw, 10 bits.
 #. Y residuals of samples 1 to 31, ``WY`` bits each.
@@ -263,8 +266,10 @@ For each pixel of linear ``R, G, B``::
     bin = 8 * e + (((m << 3) >> e) & 7)          (0 to 127)
     lum = (17216 * R + 44433 * G + 3886 * B + 32768) >> 16
 
-Bin ``bin`` of the histogram adds 1 to its 24-bit count and ``lum`` to its
-40-bit luminance sum, both modulo their width. The histogram word is
+Bin ``bin`` of the histogram adds 1 to its 24-bit count, which saturates at
+2^24 - 1, and ``lum`` to its 40-bit luminance sum. The sum can't overflow,
+because a frame has at most 2^24 pixels and ``lum`` is at most 65534. The
+histogram word is
 ``{sum[39:0], count[23:0]}`` (count in bits 23:0). The result does not depend
 on the order of the pixels, but the read-modify-write must count every pixel
 of a run in one bin, including runs broken by one other bin (x, y, x).
@@ -289,10 +294,6 @@ After the last pixel of a frame has passed ``tmo_stats`` and the gain lookup,
     M_b  = ((8 + (b & 7)) << (b >> 3)) >> 3    when c_b = 0
     M_b  = 1                                   when the above gives 0
     g_b  = min((Q_b * 2048 + M_b) / (2 * M_b), 65535)
-
-``T_b`` is 65535 for every bin when ``D`` is 0. That happens only when all
-2^24 pixels of a 4096 x 4096 frame fall into one bin, whose count then wraps
-to 0.
 
 Candidate points ``n_p`` (p = 0 to 255) are ``n_(2b) = g_b``,
 ``n_(2b+1) = (g_b + g_(b+1) + 1) >> 1`` for b < 127, and ``n_255 = g_127``.
@@ -395,7 +396,7 @@ Bits        Field           Meaning
 
 The stride should be at least ``WIDTH + 1`` KB so that lines do not overlap.
 The block does not check it and writes every burst at the address given in
-section 5.3.
+section 5.3. Header, payload and raster addresses are formed modulo 2^40.
 
 5.2 Reads
 ---------
@@ -425,8 +426,10 @@ pixels ``4k`` to ``4k + 3`` of the segment line.
 6.1 Register map
 ----------------
 
-Registers are 32 bits wide and addressed by word (``reg_addr[9:0]``). Every
-write is idempotent, and no read has a side effect. The map is given below.
+Registers are 32 bits wide and addressed by word (``reg_addr[9:0]``). No
+read has a side effect. A write performed twice has the effect of one, except
+that a clear of ``IRQ_STATUS`` repeated after a register reset also clears an
+event that came in between (section 8.2). The map is given below.
 
 ==========  =================  ====  ==========================================
 Address     Name               Type  Fields
@@ -450,8 +453,9 @@ Address     Name               Type  Fields
 Other addresses read 0 and ignore writes. ``MATRIX_COMMIT`` reads 0. Bits
 not listed read 0 and ignore writes, so a coefficient written sign-extended to
 32 bits reads back as its 16-bit pattern. Every register except the PQ tables
-takes its reset value on a core reset. ``CTRL``, ``IRQ_STATUS`` and
-``FRAME_COUNT`` reset to 0 and the matrix to the values of section 4.6.
+takes its reset value on a core reset. ``CTRL``, ``IRQ_STATUS``,
+``FRAME_COUNT`` and ``STATUS.PQ_FRAMES`` reset to 0 and the matrix to the
+values of section 4.6.
 
 6.2 Control and status
 ----------------------
@@ -555,8 +559,8 @@ cache.
 ------------------------
 
 SRAM contents are undefined after reset. After each core reset ``tmo_curve``
-writes the unity curve and clears the 128 bins before ``READY`` rises, 258
-``clk_core`` cycles after the synchronized reset ends. The header cache and staging buffers need no
+writes the unity curve and clears the 128 bins before ``READY`` rises
+(section 8.2). The header cache and staging buffers need no
 initialisation, because every word is written before it is read. The PQ
 tables are written by software.
 
@@ -578,7 +582,9 @@ Clock          Period    Domain                     Notes
 =============  ========  =========================  ============================
 
 The only crossing is the register request. ``tmo_regport`` holds address,
-data and direction stable and raises a request level. ``tmo_regs`` sees it
+data and direction stable and raises a request level. These fields have no
+reset, and their clock gate stays closed in reset, so a register reset leaves
+them unchanged while the core can still copy them. ``tmo_regs`` sees it
 through a two-flop synchronizer, copies the access, performs it, holds the
 read data and raises an acknowledge level, which returns through a two-flop
 synchronizer. The data paths are qualified by these levels. The core also
@@ -597,9 +603,10 @@ reach their data inputs unsynchronized. A second two-stage synchronizer per
 domain asserts asynchronously and releases synchronously, and it gates only
 the handshake outputs of the ports. While a synchronized reset is asserted,
 every clock gate of its domain is forced open, so that the synchronous reset
-reaches every flip-flop. The only exception is the gate of the read-data hold
-in ``tmo_regs``, which stays closed in reset. In ``tmo-lp`` the SRAM clock
-gates are a second exception, described in section 15.3.
+reaches every flip-flop. The exceptions are the gates of the read-data hold
+in ``tmo_regs`` and of the request fields in ``tmo_regport``, which stay
+closed in reset. In ``tmo-lp`` the SRAM clock
+gates are further exceptions, described in section 15.3.
 
 The minimum reset lengths are given below. Each covers the two synchronizer
 stages of the domain copy, one cycle for the forced gate enables to pass the gate latches, one
@@ -609,8 +616,11 @@ the crossing.
 ================  ====================  ========================================
 Reset             Minimum length        Afterwards
 ================  ====================  ========================================
-``rst_core_n``    16 ``clk_core``       ``READY`` after 258 cycles, register
-                  cycles                requests taken from 32 cycles
+``rst_core_n``    16 ``clk_core``       ``READY`` set at the 259th rising edge
+                  cycles                of ``clk_core`` after ``rst_core_n``
+                                        rises, ``desc_ready`` from the 260th,
+                                        a waiting register request copied at
+                                        the 35th
 ``rst_reg_n``     8 ``clk_reg``         next request after the core's busy
                   cycles                level is seen low
 ================  ====================  ========================================
@@ -619,17 +629,25 @@ A core reset alone ends every frame and AXI transaction in flight (the
 interconnect is reset with it) and returns every register to its reset value.
 The descriptor queue is emptied and the curve returns to unity. A register
 request that it interrupts before the acknowledge has been seen is performed
-again after it ends, which is safe because every write is idempotent. The
-core takes no request until 32 cycles after the reset ends, so that a front
-end that saw an acknowledge just before the reset has dropped its request
-first. The read-data hold keeps its value through the reset, so an
+again after it ends. Such a write lands after the reset, so a repeated
+``CTRL`` write can set ``ENABLE`` before software has loaded the tables
+(section 6.3). Software's first access after a core reset therefore writes
+``CTRL`` with ``ENABLE`` 0. The
+core takes no request for 32 cycles after its synchronized reset ends, so
+that a front end that saw an acknowledge just before the reset has dropped
+its request first. The read-data hold keeps its value through the reset, so an
 acknowledge already on its way returns the data that was read.
 
 A register reset alone abandons the front end's request. An access that the
 core has copied is always performed, and the core's busy level keeps the next
-request back until it is. The busy synchronizer resets to 1, so that the
+request back until it is. The request fields keep their values through the
+reset, so an access that the core copies while the reset takes effect is
+performed as it was issued. The busy synchronizer resets to 1, so that the
 front end waits for the core to report busy low through the synchronizer
-after the reset.
+after the reset. The master can't tell an abandoned access from one performed
+without an acknowledge, so it issues the access again. A clear of
+``IRQ_STATUS`` repeated in this way can also clear an event that came in
+between. ``FRAME_COUNT`` counts every completion.
 
 No port completes a transfer while the logic behind it is in reset.
 ``desc_ready``, ``m_axi_*valid``, ``m_axi_rready``, ``m_axi_bready`` and
