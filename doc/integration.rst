@@ -16,26 +16,21 @@ instance needs its own AXI4 port on the NoC, its own descriptor source and
 interrupt line, and a slot on the register bus. The ports and protocols are
 given in the Zugspitze-TMO Interface, and the function, formats, registers,
 floorplan and supply grid in the Zugspitze-TMO Specification. Every figure
-below names the run that measured it. The figures of run 018 hold for the
-shipped layout of release 1.2 as well, since its sign-off in run 020 gave the
-same slack, area, wire length, clock report, drop and power.
-The compact outline of section 13 has views and a bump map of its own. The
-layout with gated SRAM clocks of section 14 has views of its own and the
-bump map of release 1.2.
+below names the run that measured it and is a figure of that run's layout.
+The figures of run 018 hold for release 1.2's layout as well, since its
+sign-off in run 020 gave the same slack, area, wire length, clock report,
+drop and power. The compact outline of section 13 has views and a bump map
+of its own. The layout with gated SRAM clocks of section 14 has views of its
+own and the bump map of the 1.1 GHz block.
 
 2. Hand-off Views
 =================
 
-``make handoff`` builds the views below from the final layout, which is the
-routed layout of release 1.1 with the stage 1 gate ECO of release 1.2
-applied. The LEF, the Liberty models and the SDC are also committed in
-``handoff/``, so that the SoC can read them without building the block.
-
-The ECO moves one input of a clock gate's enable inside ``tmo_pq`` and
-reroutes two internal nets. Nothing changed at the ports. The LEF, the three
-Liberty models and the two SDC files built from the ECO database were
-compared line by line with those of release 1.1, and they differ only in the
-database that their headers name (run 020).
+``make handoff`` builds the views below from the final database of the
+1.1 GHz block (configuration ``tmo``), which ``make final`` lays out from the
+RTL. The LEF, the Liberty models and the SDC are also committed in
+``handoff/``, so that the SoC can read them without building the block, and
+the block's sign-off holds them equal to those that each run builds.
 
 =============  ==============================================  ==========
 View           Content and origin                              Committed
@@ -63,8 +58,9 @@ SDC            Constraints of the modes ``func`` and           yes
 =============  ==============================================  ==========
 
 ``make check-handoff`` times the LEF and Liberty views as a macro in an empty
-top against the flat routed block at each corner in mode ``func``. Its result
-for the committed views is given in the table at the end of this section.
+top against the flat routed block at each corner in mode ``func``. On the
+views of release 1.2's layout it found all 612 ports within 3.7 ps at SS,
+3.3 ps at TT and 2.8 ps at FF (runs 020 and 021).
 
 The Liberty arcs are nominal, so the SoC must apply its 5% OCV derates to the
 macro instance as to its own cells. Without them, outputs came 14 to 30 ps
@@ -90,22 +86,6 @@ The SoC must merge the layouts of the SRAMs (``fakeram_256x64``,
 ``fakeram_256x128``) into the empty cells of the GDS. Timing that rests on the
 SRAMs' typical-only views is an estimate, and the block's constraints derate
 those views by 10% instead of 5%.
-
-The run whose layout the committed views come from is given below.
-
-=====================  ======================================
-Item                   Value
-=====================  ======================================
-Run of the views       run 020 from commit 94b4c52, rebuilt
-                       equal by run 021, the release run of
-                       release 1.2 (389e4b4)
-Final database         ``6_final.odb`` of the ECO, sha256
-                       ebf8289ff02e6321, made from that of
-                       release 1.1, sha256 bc24bab2213d721c
-View check             all 612 ports within 3.7 ps at SS,
-                       3.3 ps at TT and 2.8 ps at FF (runs 020
-                       and 021)
-=====================  ======================================
 
 3. Placement
 ============
@@ -405,14 +385,14 @@ A reset of one instance has no effect on the other.
 12. Speed Grades
 ================
 
-The block comes in two speed grades, the 1.1 GHz grade of release 1.2 and
-the 1.2 GHz grade (``tmo-1g2``). Both have the same function, register map,
+The block comes in two speed grades, the 1.1 GHz grade (``tmo``) and the
+1.2 GHz grade (``tmo-1g2``). Both have the same function, register map,
 outline, signal pins and supply pins with their M8 and M9 straps, so either
 drops into the same place of the SoC floorplan with the same bump points
 (section 9), orientations (section 3), AXI attributes, resets and scan ports.
 The SoC picks a grade by the views that it reads. The standard part uses the
-views of release 1.2 and the premium part those of the 1.2 GHz grade. The
-grade is specified in the Zugspitze-TMO Specification, section 13.
+views of the 1.1 GHz grade and the premium part those of the 1.2 GHz grade.
+The grade is specified in the Zugspitze-TMO Specification, section 13.
 
 The views of each grade are given below.
 
@@ -428,13 +408,14 @@ GDS, netlists, SPEF    built by make                 built by make from the
 =====================  ============================  ============================
 
 The grade's views are committed with its release. Its LEF has the outline,
-signal pins and supply pins of release 1.2, and only its obstructions may
-differ. ``make grade-pins`` compares every pin of the two abstracts, and all
-616 are equal (run 025). The clock insertion delays of section 4, the chain
-lengths of section 10 and the figures of run 018 belong to the 1.1 GHz
-layout. The grade's mean clock arrivals at its registers, read on its routed
-layout in run 025, are given below in ps. The scan chains keep their ports
-and lengths, since the chains are stitched by the same script.
+signal pins and supply pins of the 1.1 GHz grade, and only its obstructions
+may differ. ``make grade-pins`` compares every pin of the two abstracts, and
+in run 025 all 616 were equal. The clock insertion delays of section 4, the
+chain lengths of section 10 and the other figures of run 018 belong to that
+run's layout of the 1.1 GHz grade. The grade's mean clock arrivals at its
+registers, read on its routed layout in run 025, are given below in ps. The
+scan chains keep their ports and lengths, since the chains are stitched by the
+same script.
 
 ============  ======  ======  ======
 Clock         SS      TT      FF
@@ -458,7 +439,7 @@ Requirement                               1.1 GHz grade         1.2 GHz grade
 Register port, scan ports in ``shift``    2.5 ns, 2.0 ns        2.5 ns, 2.0 ns
 ``rst_core_n`` to its gating              909 ps                833 ps
 Supply load of the drop analysis          78.0 mW, 111 mA       85.4 mW, 122 mA
-                                          per rail              per rail
+                                          per rail (run 018)    per rail
 SoC share of the static drop per rail     0.30% (2.1 mV)        0.33% (2.3 mV)
 ========================================  ====================  ====================
 
@@ -475,15 +456,15 @@ load is an estimate, derived in the Specification, section 13.5.
 13. Compact Outline
 ===================
 
-The compact outline (``tmo-compact``) is the 1.1 GHz block of release 1.2 on
-a die of 174.8 x 118.2 um, for a set-top SoC with one display output that
-places one ``tmo`` in a smaller slot beside its NoC. It has the function,
-register map, clocks, port budgets (section 5), AXI attributes, resets and
-scan ports of release 1.2, and every signal pin stands on the same edge and in
-the same order along it. The outline, the pin positions, the supply straps
-and the bump points differ, so the compact is not a drop-in for release 1.2,
-and the SoC must read its own views and feed it by its own bump map. The
-compact is specified in the Zugspitze-TMO Specification, section 14.
+The compact outline (``tmo-compact``) is the 1.1 GHz block on a die of
+174.8 x 118.2 um, for a set-top SoC with one display output that places one
+``tmo`` in a smaller slot beside its NoC. It has the function, register map,
+clocks, port budgets (section 5), AXI attributes, resets and scan ports of the
+1.1 GHz block, and every signal pin stands on the same edge and in the same
+order along it. The outline, the pin positions, the supply straps and the bump
+points differ, so the compact is not a drop-in for the 1.1 GHz block, and the
+SoC must read its own views and feed it by its own bump map. The compact is
+specified in the Zugspitze-TMO Specification, section 14.
 
 The views of the compact are given below. They are made as those of section
 2, from the compact's own final database, and the compact's sign-off holds
@@ -516,8 +497,8 @@ Routing layers             signals on M2 to M7, supply on M1, M2 and M5 to M9
 =========================  ==================================================
 
 The orientations and the use of the layers over the block are those of
-section 3. The clock insertion delays of section 4 belong to release 1.2's
-layout. The scan chains keep their ports and lengths, 2,297 on chains 0 to 5,
+section 3. The clock insertion delays of section 4 belong to the layout of
+run 018. The scan chains keep their ports and lengths, 2,297 on chains 0 to 5,
 2,296 on chain 6 and 80 on chain 7 (run 028).
 
 The bump map of section 9 does not fit the compact die, since 20 of its 108
@@ -550,13 +531,13 @@ most 0.3% (2.1 mV) of static drop per rail.
 Every signal pin keeps its edge, its layer and its place in the order along
 the edge, so the NoC and the neighbouring wiring keep their topology. The
 positions along each edge differ, because the edges are shorter, so the wire
-lengths to the pins are not those of release 1.2, and the SoC must time the
-block's nets again with the compact's views. The AXI read pins stay in the
-west half of the north edge and the write pins in the east half. The pins of
-each edge are given below against release 1.2 (run 028).
+lengths to the pins are not those of the 1.1 GHz block, and the SoC must
+time the block's nets again with the compact's views. The AXI read pins stay
+in the west half of the north edge and the write pins in the east half. The
+pins of each edge are given below against the 1.1 GHz block (run 028).
 
 =====  =====  ====  ========================  ========================
-Edge   Layer  Pins  Release 1.2 (um)          Compact (um)
+Edge   Layer  Pins  1.1 GHz block (um)        Compact (um)
 =====  =====  ====  ========================  ========================
 North  M5     384   28.620 to 171.564         26.124 to 154.668
 South  M5     97    0.780 to 190.764          0.780 to 173.964
@@ -570,21 +551,21 @@ Adjacent pins are at least 0.096 um (two tracks) apart on every edge.
 14. Gated SRAM Clocks
 =====================
 
-The layout with gated SRAM clocks (``tmo-lp``) is the 1.1 GHz block of
-release 1.2 with a clock gate on every SRAM clock pin, which passes an edge
-only in a cycle in which its macro is accessed. It replaces release 1.2 in
-the same slot. The die (191.658 x 129.112 um), core, signal pins, pin order
-and supply pins are those of release 1.2, and so are the function, register
-map, clocks, constraints, port budgets (section 5), AXI attributes, resets
-and scan ports. ``make lp-pins`` compares every pin of its abstract with
-release 1.2's abstract (``handoff/tmo.lef``), and they are equal. The bump
-map of section 9 and the orientations of section 3 therefore hold
+The layout with gated SRAM clocks (``tmo-lp``) is the 1.1 GHz block with a
+clock gate on every SRAM clock pin, which passes an edge only in a cycle in
+which its macro is accessed. It replaces the 1.1 GHz block in the same slot.
+The die (191.658 x 129.112 um), core, signal pins, pin order and supply pins
+are those of the 1.1 GHz block, and so are the function, register map,
+clocks, constraints, port budgets (section 5), AXI attributes, resets and
+scan ports. ``make lp-pins`` compares every pin of its abstract with the
+1.1 GHz block's abstract (``handoff/tmo.lef``) and fails on any difference.
+The bump map of section 9 and the orientations of section 3 therefore hold
 unchanged. The layout is specified in the Zugspitze-TMO Specification,
 section 15.
 
 The views of the layout are given below. They are made as those of section
-2, from the layout's own final database (sha256 5bb12d3dd74aa72a), and the
-LEF, Liberty and SDC views are committed in ``handoff/lp/``.
+2, from the layout's own final database, and the LEF, Liberty and SDC views
+are committed in ``handoff/lp/``.
 
 =====================  ==================================================
 View                   Gated SRAM clocks
@@ -601,9 +582,10 @@ GDS, netlists, SPEF    built by ``make lp-handoff`` from the layout, not
 The SoC sees the changes below.
 
 * The block draws less power at every load and in reset, because each SRAM
-  clock pin is clocked only for its accesses. In release 1.2 the nine SRAM
-  clock pins draw 26.6 mW at any load, reset included (estimate). The
-  power of both layouts at each load is given in the table below.
+  clock pin is clocked only for its accesses. In the 1.1 GHz block the nine
+  SRAM clock pins draw 26.6 mW at any load, reset included (estimate). The
+  power of release 1.2's layout and of the gated layout of run 034 at each
+  load is given in the table below.
 * An instance parked in core reset clocks no SRAM pin. Only in the first
   cycles of a reset, before the synchronized reset reaches the access
   registers, can an access already under way still clock its SRAM pin.
@@ -619,9 +601,10 @@ The SoC sees the changes below.
   (about 61.4 mW against 78.0 mW, estimate), so the SoC's share of section
   9, 0.3% (2.1 mV) per rail, holds.
 
-The block's power at TT is given below for each load, from gate-level
-activity of the bench runs on each routed netlist with its extracted
-parasitics (``make lp-power``). It counts the standard cells and the SRAM
+The block's power at TT is given below for each load, for release 1.2's
+layout and the gated layout of run 034, from gate-level activity of the
+bench runs on each routed netlist with its extracted parasitics
+(``make lp-power``). It counts the standard cells and the SRAM
 views, and leaves out the 5 mW per SRAM that the drop analysis adds. The
 parked run configures and enables the block and then holds it in core reset
 for 30,000 cycles. SRAM power rests on typical-only views, so the block

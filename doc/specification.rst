@@ -16,11 +16,12 @@ formatter of a video decoder. It reads losslessly compressed reference frames
 tone-maps them with a curve built from the previous frame, and writes SDR
 raster (BT.709, RGB 10:10:10:2) back over the same master. The block runs at
 one pixel per ``clk_core`` cycle at 1.1 GHz. Two instances serve the two
-display outputs of the SoC. A speed grade at 1.2 GHz with the same function,
+display outputs of the SoC. The 1.1 GHz block (configuration ``tmo``) is laid
+out by the flow from the RTL. A speed grade at 1.2 GHz with the same function,
 outline and pins is specified in section 13, and a compact outline of the
 1.1 GHz block for a set-top SoC in section 14. A layout of the 1.1 GHz block
-with a clock gate on every SRAM clock pin (``tmo-lp``), for the slot of
-release 1.2, is specified in section 15.
+with a clock gate on every SRAM clock pin (``tmo-lp``), for the same slot, is
+specified in section 15.
 
 The main figures are listed below. Cell and area figures are estimates until
 synthesis gives counts.
@@ -1230,17 +1231,18 @@ File                             Change
 ----------
 
 The 1.2 GHz speed grade (configuration ``tmo-1g2``) is a second layout of
-the block of release 1.2 with ``clk_core`` at 833 ps. It keeps the outline,
-signal pins and supply pins of release 1.2, so the SoC can place either grade
-in the same place. The grade is built from a copy of release 1.2's patched
-sources in a build folder of its own, and release 1.2 is not changed by it.
-What the two grades share and what differs is given below.
+the 1.1 GHz block with ``clk_core`` at 833 ps. It keeps the outline, signal
+pins and supply pins of the 1.1 GHz block, so the SoC can place either grade
+in the same place. The grade is built from a copy of the RTL and testbench
+with the grade's own patches (section 13.2) in a build folder of its own, and
+the 1.1 GHz block is not changed by it. What the two grades share and what
+differs is given below.
 
 ============================================  ============================================
 Same in both grades                           Own to the 1.2 GHz grade
 ============================================  ============================================
-Function and RTL of release 1.2, including    ``clk_core`` period of 833 ps and every
-the stage 1 gate ECO                          figure derived from it
+Function and RTL                              ``clk_core`` period of 833 ps and every
+                                              figure derived from it
 Testbench and reference model                 Port budgets of the ``clk_core`` ports
 Outline, 191.658 x 129.112 um                 Layout settings, with the outline and pins
                                               fixed instead of sized from utilization
@@ -1254,8 +1256,8 @@ Register map and reset values                 M5 straps over the PQ tables, twic
                                               dense (section 13.5)
 ============================================  ============================================
 
-The figures of the grade's layout (run 025) are given below against those
-of release 1.2 (run 020).
+The figures of the grade's layout in run 025 are given below against those
+of release 1.2's layout in run 020.
 
 ==============================  ================  ================
 Figure                          1.1 GHz grade     1.2 GHz grade
@@ -1272,11 +1274,12 @@ of cells.
 13.2 RTL changes
 ----------------
 
-The grade has no RTL change so far, and its RTL is that of release 1.2. The
-testbench instantiates ``tmo`` without parameters, so a variant cannot be
-selected by a parameter. Every RTL change of the grade must be a patch to the
-copy of release 1.2's patched sources, with a design file of its own, and
-the grade's netlist is proved equivalent to that patched copy.
+The grade has no RTL change so far, and its RTL is that of the 1.1 GHz
+block. The testbench instantiates ``tmo`` without parameters, so a variant
+cannot be selected by a parameter. Every RTL change of the grade must be a
+patch in ``grade_1g2/`` to the copy of the RTL and testbench, with a design
+file of its own, and the grade's netlist is proved equivalent to that patched
+copy.
 
 13.3 Clocks and port budgets
 ----------------------------
@@ -1320,8 +1323,8 @@ for logic and wire, against about 220 ps. The descriptor and interrupt ports
 leave 458 ps, or about 360 ps after the same deductions. The path from
 ``rst_core_n`` through the port reset gate to ``m_axi_wvalid`` had 13.2 ps of
 slack in its 319 ps at placement in run 003c, so at 291 ps it could have
-missed by 14.8 ps. In the grade's layout it has +13.4 ps placed and +51.1 ps
-after the tree, where the outputs count from the mean arrival (run 022),
+missed by 14.8 ps. In the grade's layout of run 022 it had +13.4 ps placed
+and +51.1 ps after the tree, where the outputs count from the mean arrival,
 and it needed no change of its own.
 
 13.4 Frame budget at 4K144
@@ -1429,13 +1432,13 @@ VDD    2.63% (18.4 mV)   2.88% (20.1 mV)     2.67% (18.7 mV)   -1.4 mV
 VSS    2.33% (16.3 mV)   2.55% (17.8 mV)     2.67% (18.7 mV)   +0.9 mV
 =====  ================  ==================  ================  ==========
 
-On VDD the estimate exceeds the share by 1.4 mV. The worst point of the
-release is the pins of ``u_pq_lut0``, where M8 and M9 carry about 8.6 mV of
-the drop and the straps up to M7 about 6.7 mV by the estimate of section
-11.2. The M8 and M9 straps are fixed by the supply pins of the drop-in, so
-the 1.4 mV must come from the straps up to M7. The routed grade measured
-2.87% on VDD and 2.55% on VSS (run 023), with the PQ tables' supply pins
-20.1 mV down and no standard cell more than 10 mV.
+On VDD the estimate exceeds the share by 1.4 mV. The worst point of release
+1.2's layout in run 020 was the pins of ``u_pq_lut0``, where M8 and M9 carry
+about 8.6 mV of the drop and the straps up to M7 about 6.7 mV by the estimate
+of section 11.2. The M8 and M9 straps are fixed by the supply pins of the
+drop-in, so the 1.4 mV must come from the straps up to M7. The routed grade
+measured 2.87% on VDD and 2.55% on VSS (run 023), with the PQ tables' supply
+pins 20.1 mV down and no standard cell more than 10 mV.
 
 The grade's grid therefore crosses the M4 supply pins of the three PQ tables
 with M5 straps every 0.54 um, twice as often as over the other SRAMs, which
@@ -1459,21 +1462,21 @@ the 1.1 GHz grade and 2.67% for the 1.2 GHz grade.
 ------------
 
 The compact outline (configuration ``tmo-compact``) is a second layout of the
-1.1 GHz block of release 1.2 on a smaller die. A set-top SoC with one display
-output places one ``tmo`` in a smaller slot beside its NoC, so the block is
-laid out at 65% starting utilization instead of the 54% of section 9.7 to
-recover area. The function, clocks, port budgets and pin sides are those of
-release 1.2, and so is the order of the pins along every edge, so the NoC and
-the neighbouring wiring keep their topology. The compact is built from a copy
-of release 1.2's patched sources in a build folder of its own, and neither
-release 1.2 nor the 1.2 GHz grade is changed by it. What the compact shares
-with release 1.2 and what differs is given below.
+1.1 GHz block on a smaller die. A set-top SoC with one display output places
+one ``tmo`` in a smaller slot beside its NoC, so the block is laid out at 65%
+starting utilization instead of the 54% of section 9.7 to recover area. The
+function, clocks, port budgets and pin sides are those of the 1.1 GHz block,
+and so is the order of the pins along every edge, so the NoC and the
+neighbouring wiring keep their topology. The compact is built from the RTL
+and design file as they are, with no patch, in a build folder of its own, and
+neither the 1.1 GHz block nor the 1.2 GHz grade is changed by it. What the
+compact shares with the 1.1 GHz block and what differs is given below.
 
 ============================================  ============================================
-Same as release 1.2                           Own to the compact outline
+Same as the 1.1 GHz block                     Own to the compact outline
 ============================================  ============================================
-Function and RTL of release 1.2, including    Die and core, set explicitly
-the stage 1 gate ECO                          (section 14.2)
+Function, RTL and design file                 Die and core, set explicitly
+                                              (section 14.2)
 Testbench and reference model                 Places of the SRAMs along their edges
                                               (section 14.3)
 ``clk_core`` at 909 ps, ``clk_reg``, modes,   Pin positions along each edge
@@ -1495,24 +1498,25 @@ from the die origin (section 11.2)
 14.2 Sizes
 ----------
 
-The compact is sized as section 9.7 sizes release 1.2, from the netlist of
-run 008 with 8,275.7 um2 of standard cells and 4,406.6 um2 of SRAMs, 12,682.3
-um2 together. At 65% that needs a core of 19,511 um2, or 171.1 x 114.0 um at
-3:2. The die is set at 174.8 x 118.2 um, and the core at (2, 2) to (172.8,
-116.2) um keeps release 1.2's margin of 2 um on every side. The core of
-170.8 x 114.2 um (19,505.4 um2) holds that netlist at 65.0%. The die of
-20,661.4 um2 is 16.5% smaller than release 1.2's 24,745.3 um2.
+The compact is sized as section 9.7 sizes the 1.1 GHz block, from the netlist
+of run 008 with 8,275.7 um2 of standard cells and 4,406.6 um2 of SRAMs,
+12,682.3 um2 together. At 65% that needs a core of 19,511 um2, or
+171.1 x 114.0 um at 3:2. The die is set at 174.8 x 118.2 um, and the core at
+(2, 2) to (172.8, 116.2) um keeps the 1.1 GHz block's margin of 2 um on every
+side. The core of 170.8 x 114.2 um (19,505.4 um2) holds that netlist at 65.0%.
+The die of 20,661.4 um2 is 16.5% smaller than the 1.1 GHz block's
+24,745.3 um2.
 
 Die and core are set in the layout settings instead of being sized from the
 utilization. The configuration's goal limits the die to 20,670 um2, and a
 die sized at 65% from a netlist a few um2 larger would exceed it. The compact
-is synthesized from release 1.2's patched sources, which gives the netlist of
-the ECO's own synthesis, 48,334 cells and 12,547.7 um2 with the SRAMs. That is
-64.3% of the core at synthesis (run 027). The main figures of both outlines
-are given below.
+is synthesized from the RTL of the 1.1 GHz block, which gives the netlist of
+the block's own synthesis. In run 027 that netlist, from release 1.2's RTL,
+had 48,334 cells and 12,547.7 um2 with the SRAMs, 64.3% of the core at
+synthesis. The main figures of both outlines are given below.
 
 ============================  ============================  ============================
-Figure                        Release 1.2                   Compact
+Figure                        1.1 GHz block                 Compact
 ============================  ============================  ============================
 Die                           191.658 x 129.112 um          174.8 x 118.2 um
                               (24,745.3 um2)                (20,661.4 um2)
@@ -1526,12 +1530,12 @@ Placement density             0.62                          0.78
 
 Utilization is counted as in section 9.7. The table below gives the
 standard-cell area at each stage of run 027 over the core (SRAMs included)
-and over the rows, both on the compact and on release 1.2's floorplan for the
-same cells.
+and over the rows, both on the compact and on the 1.1 GHz block's floorplan
+for the same cells.
 
 ===================================  ========  ========  ========  ========  ========
-Stage of run 027                     Cells     Release   Release   Compact   Compact
-                                     (um2)     1.2       1.2       core      rows
+Stage of run 027                     Cells     1.1 GHz   1.1 GHz   Compact   Compact
+                                     (um2)     block     block     core      rows
                                                core      rows
 ===================================  ========  ========  ========  ========  ========
 Synthesized netlist                  8,141.1   53.5%     45.6%     64.3%     58.5%
@@ -1543,34 +1547,34 @@ Global route and repair              10,020.4  61.6%     56.2%     74.0%     72.
 ===================================  ========  ========  ========  ========  ========
 
 The cells fill 68.5% of the compact's rows at the start of placement, against
-53.5% of release 1.2's, and 72.0% after the repair at global route. Global
-placement of run 027 found a lowest feasible density of 0.701, against 0.547
-in release 1.2, so release 1.2's placement density of 0.62 would stop global
-placement. Release 1.2 was placed 0.07 above its lowest feasible density,
-and the same margin over 0.701, rounded up, gives the compact's placement
-density of 0.78. The gate
-of the compact's floorplan is an overflow of 0 at the first global route,
-made after the clock tree and its repair. Run 027 had an overflow of 4 there,
-on M6 over the east edge of ``u_curve`` (section 14.3), and run 028 has 0.
+53.5% of the 1.1 GHz block's, and 72.0% after the repair at global route.
+Global placement of run 027 found a lowest feasible density of 0.701, against
+0.547 in release 1.2's layout, so the 1.1 GHz block's placement density of
+0.62 would stop global placement. Release 1.2's layout was placed 0.07 above
+its lowest feasible density, and the same margin over 0.701, rounded up, gives
+the compact's placement density of 0.78. The gate of the compact's floorplan
+is an overflow of 0 at the first global route, made after the clock tree and
+its repair. Run 027 had an overflow of 4 there, on M6 over the east edge of
+``u_curve`` (section 14.3), and run 028 has 0.
 
 14.3 Macro Placement
 --------------------
 
-The SRAMs keep the U of section 10. Each stands on the same edge as in
-release 1.2, in the same order and orientation, and faces its logic. The die
+The SRAMs keep the U of section 10. Each stands on the same edge as in the
+1.1 GHz block, in the same order and orientation, and faces its logic. The die
 is 16.9 um narrower and 10.9 um lower, so the places are derived again from
 the data flow:
 
 * ``u_hdr_cache`` stands in the north-west corner, facing the read logic.
 * The staging buffers stand in the north-east, 20 um apart, facing each other
-  across the write channel as in release 1.2.
+  across the write channel as in the 1.1 GHz block.
 * ``u_curve`` stands on the south edge, as far east as a channel of 16 um
   between its keep-out and that of ``u_stage1`` allows. It is 42 um tall and
   ``u_stage1`` comes down to 32.1 um, so the two overlap by 12.1 um in height
   and their keep-outs face each other across that channel.
 * The PQ tables are centred at x = 49.9 um, midway between the VSS bump at
   37.4 um and the VDD bump at 62.4 um (section 14.5), and stack from the south
-  edge against the west side of ``u_hist``, as in release 1.2.
+  edge against the west side of ``u_hist``, as in the 1.1 GHz block.
 
 The places of run 028 are given below, as the lower-left and upper-right
 corners in um from the die origin.
@@ -1609,8 +1613,8 @@ Channel                                   Between         Between
 ``u_hist`` to ``u_curve``                 20.9 um         24.9 um
 ========================================  ==============  ==============
 
-Every channel must be at least 12 um wide, and the rows must form one
-region. With the macro places of release 1.2's script on the compact core,
+Every channel must be at least 12 um wide, and the rows must form one region.
+With the macro places of the 1.1 GHz block's script on the compact core,
 ``u_curve`` and ``u_stage1`` stand 3.7 um apart. ``u_curve`` reaches from the
 south edge to 44.2 um and ``u_stage1`` from 32.1 um to the north edge, so
 their joined keep-outs cut the east arm of the U from the rest of the rows.
@@ -1629,21 +1633,21 @@ on M6. The channel was widened to the staging channel's 16 um, which moved
 14.4 Pins
 ---------
 
-Every signal pin keeps the edge, layer and shape that it has in release
-1.2's abstract, and the pins keep their order along every edge. A pin is
+Every signal pin keeps the edge, layer and shape that it has in the 1.1 GHz
+block's abstract, and the pins keep their order along every edge. A pin is
 moved along its edge in proportion to the edge's length, by 174.8/191.658 =
 0.9120 on the north and south edges and 118.2/129.112 = 0.9155 on the west
-edge, onto the nearest track of its layer. Release 1.2 packs its bus pins
-two tracks (0.096 um) apart on M4 and M5, which scaled would be 0.088 um,
-less than two tracks. Every pin is therefore placed at least two tracks
-after the one before it, and no nearer to either corner than release 1.2's
-pin nearest a corner of that edge. A group spread by that rule grows along the edge, so each half of
-an edge is laid out on its own and no pin crosses the middle. Laid out whole,
-the north edge of run 027 had seven AXI read-data pins pushed 0.6 um east,
-past the middle. The pins of run 028 are given below.
+edge, onto the nearest track of its layer. The 1.1 GHz block packs its bus
+pins two tracks (0.096 um) apart on M4 and M5, which scaled would be 0.088 um,
+less than two tracks. Every pin is therefore placed at least two tracks after
+the one before it, and no nearer to either corner than the 1.1 GHz block's pin
+nearest a corner of that edge. A group spread by that rule grows along the
+edge, so each half of an edge is laid out on its own and no pin crosses the
+middle. Laid out whole, the north edge of run 027 had seven AXI read-data pins
+pushed 0.6 um east, past the middle. The pins of run 028 are given below.
 
 =====  =====  ====  ========================  ========================  ======  ========
-Edge   Layer  Pins  Span, release 1.2 (um)    Span, compact (um)        Scale   Narrowest
+Edge   Layer  Pins  Span, 1.1 GHz block (um)  Span, compact (um)        Scale   Narrowest
                                                                                 pitch
 =====  =====  ====  ========================  ========================  ======  ========
 North  M5     384   28.620 to 171.564         26.124 to 154.668         0.9120  0.096 um
@@ -1654,8 +1658,9 @@ East   none   0
 
 On the north edge the 183 pins of the AXI read channels stand west of the
 middle (87.4 um) and the 201 pins of the write channels east of it, as in
-release 1.2. The sign-off of the compact compares its ports, and the edge and
-order of every signal pin, with the final layout of release 1.2.
+the 1.1 GHz block. The sign-off of the compact compares its ports, and the
+edge and order of every signal pin, with the final layout of the 1.1 GHz
+block.
 
 14.5 Supply Feed and Drop Share
 -------------------------------
@@ -1681,12 +1686,12 @@ VSS    9      37.4, 87.4, 137.4        31.802 to 42.602,                   81
 =====  =====  =======================  ==================================  ======
 
 The bump rows of both nets stand at y = 9.1, 59.1 and 109.1 um, and the points
-of a bump at its row and 6 um above and below it. The points of release 1.2
-cannot be used on the compact die, because 20 of its 108 VDD points and 9 of
-its 81 VSS points lie on no strap there. Each outline therefore has a list
-of its own in its sign-off configuration. The compact's is written from the
-M9 straps of its layout, and ``make compact-feeds`` writes it again from the
-final layout and fails on any difference.
+of a bump at its row and 6 um above and below it. The points of the 1.1 GHz
+block cannot be used on the compact die, because 20 of its 108 VDD points and
+9 of its 81 VSS points lie on no strap there. Each outline therefore has a
+list of its own in its sign-off configuration. The compact's is written from
+the M9 straps of its layout, and ``make compact-feeds`` writes it again from
+the final layout and fails on any difference.
 
 The compact is the 1.1 GHz block with the same SRAM load, so it keeps the
 share of section 11.2. The block takes 2.70% (18.9 mV) per rail from its bump
@@ -1695,8 +1700,8 @@ points and leaves 0.3% (2.1 mV) to the SoC.
 The drop was estimated at the PQ tables before layout, from release 1.2's
 measured drop (run 020). The tables stand at x = 42.6 to 57.2 um, between the
 VSS straps fed at 42.602 um and the VDD straps fed at 56.102 um. Their worst
-distance to a feed point is 9.2 um on VDD and 10.3 um on VSS, against 10.2
-and 10.1 um in release 1.2. The 8.6 mV of M8 and M9 at the tables (section
+distance to a feed point is 9.2 um on VDD and 10.3 um on VSS, against 10.2 and
+10.1 um in the 1.1 GHz block. The 8.6 mV of M8 and M9 at the tables (section
 11.2) was scaled with that distance, 0.8 mV was added for the denser logic,
 and the denser grid of the PQ tables (section 14.6) was taken at the gain
 measured in the 1.2 GHz grade, about 1.6 mV on VDD and 1.3 mV on VSS at this
@@ -1717,25 +1722,25 @@ on VDD). The VDD figure lies at the upper end of the estimate.
 14.6 Power Grid
 ---------------
 
-The grid of the compact is that of release 1.2 (section 11.2), with the M5
-straps over the three PQ tables of the 1.2 GHz grade (section 13.5), every
-0.54 um instead of every 1.08 um. The supply pins of the PQ tables are the
-worst VDD point of release 1.2 and of the 1.2 GHz grade. On the compact the denser
-logic around them adds to their drop, and with release 1.2's grid the
-estimate leaves 0.07% (0.5 mV) to the share on VDD. The denser straps double
-the M4 to M5 and M5 to M6 cuts over the tables, and they change nothing above
-M6. ``make power-grades`` holds each rail of the compact to the share of
-2.70%.
+The grid of the compact is that of the 1.1 GHz block (section 11.2), with the
+M5 straps over the three PQ tables of the 1.2 GHz grade (section 13.5), every
+0.54 um instead of every 1.08 um. The supply pins of the PQ tables were the
+worst VDD point of release 1.2's layout in run 020 and of the 1.2 GHz grade's
+in run 023. On the compact the denser logic around them adds to their drop,
+and with the grid of section 11.2 the estimate leaves 0.07% (0.5 mV) to the
+share on VDD. The denser straps double the M4 to M5 and M5 to M6 cuts over the
+tables, and they change nothing above M6. ``make power-grades`` holds each
+rail of the compact to the share of 2.70%.
 
 14.7 Results
 ------------
 
-The compact meets the limits of the 1.1 GHz block. After routing, the last
-hold misses at FF (10 descriptor inputs, 3.7 ps short in run 028) are
-mended by a hold repair on the routed database, which reads the flow's own
-extraction and routes again only the nets of the cells it adds, moves or
-resizes (run 029). The figures of the record run, run 030, are given below
-beside release 1.2's.
+The compact's layout met the limits of the 1.1 GHz block in run 030. After
+routing, the last hold misses at FF (10 descriptor inputs, 3.7 ps short in
+run 028) are mended by a hold repair on the routed database, which reads the
+flow's own extraction and routes again only the nets of the cells it adds,
+moves or resizes (run 029). The figures of the compact's layout in the record
+run, run 030, are given below beside those of release 1.2's layout.
 
 ====================================  ==============  ==============
 Figure                                Release 1.2     Compact
@@ -1758,25 +1763,25 @@ Idle and half load of full, TT        12.6%, 46.9%    12.5%, 46.9%
 15.1 Gates
 ----------
 
-In release 1.2 the SRAM macros take the ungated clock (section 11.1). The
-kit's views charge 1.345 pJ at each rising and each falling edge of an SRAM
-clock pin whether or not the macro is accessed, which is 2.96 mW per pin at
-1.1 GHz. The nine clock pins (the histogram register file has a read and a
+In the 1.1 GHz block the SRAM macros take the ungated clock (section 11.1).
+The kit's views charge 1.345 pJ at each rising and each falling edge of an
+SRAM clock pin whether or not the macro is accessed, which is 2.96 mW per pin
+at 1.1 GHz. The nine clock pins (the histogram register file has a read and a
 write clock) draw 26.6 mW, more than twice the standard cells' full-load
 power, and they draw it at idle and in reset as well. A TV SoC with one
 display output in use parks the other instance, which then burns that power
 for nothing.
 
-The layout ``tmo-lp`` is the function of release 1.2 with every SRAM clock
-pin behind a clock gate of its own, which passes an edge only in a cycle in
-which its macro is accessed. It keeps the die, core, signal pins, pin order
-and supply pins of release 1.2 at 1.1 GHz, so it replaces release 1.2 in the
-same slot. The change is a set of patches that ``make lp-sources`` applies
-to a copy of release 1.2's patched sources, with a design file of its own
-that adds the gate wrapper, so the frozen RTL and the released databases
-rebuild unchanged. Its sign-off configuration keeps the limits of the
-1.1 GHz block and adds a goal on the whole-block power, ``power_mw`` at most
-63.0 mW.
+The layout ``tmo-lp`` is the function of the 1.1 GHz block with every SRAM
+clock pin behind a clock gate of its own, which passes an edge only in a
+cycle in which its macro is accessed. It keeps the die, core, signal pins,
+pin order and supply pins of the 1.1 GHz block at 1.1 GHz, so it replaces
+that block in the same slot. The change is a set of patches in ``lp/`` that
+``make lp-sources`` applies to a copy of the RTL and testbench, with a
+design file of its own that adds the gate wrapper, so neither the RTL nor the
+other configurations are changed by it. Its sign-off configuration keeps the
+limits of the 1.1 GHz block and adds a goal on the whole-block power,
+``power_mw`` at most 63.0 mW.
 
 The gate wrapper ``tmo_sram_clkgate`` holds one ``ICGx4_ASAP7_75t_R``
 (instance ``u_icg``) and has the ports ``clk``, ``en``, ``test_en`` and
@@ -1828,8 +1833,8 @@ operation and its read data holds.
 15.2 One Table Read per Pixel
 -----------------------------
 
-In release 1.2 a pixel held in stage 1 of ``tmo_pq`` or ``tmo_gain`` reads
-its table words again at every edge of a stall (``pixel_read = advance ?
+In the 1.1 GHz block a pixel held in stage 1 of ``tmo_pq`` or ``tmo_gain``
+reads its table words again at every edge of a stall (``pixel_read = advance ?
 enter : valid_1`` in ``tmo_pq``, ``lookup_ce = advance ? main_valid :
 valid_1`` in ``tmo_gain``). In the workload the first pixel of frames 1 and
 2 waits at ``tmo_stats`` through each curve build with the output of
@@ -1918,23 +1923,22 @@ access. The minimum reset lengths of section 8.2 are unchanged.
 
 In mode ``shift`` ``scan_en`` opens every SRAM gate through its test enable,
 as it opens every other gate (section 8.3), so the macros see the shift
-clock as in release 1.2.
+clock as in the 1.1 GHz block.
 
 15.4 SRAM Clocks and Enable Timing
 ----------------------------------
 
 Each SRAM clock pin leads the mean register arrival by one tree level, which
-the 50 ps hold of the SRAM inputs needs (section 9.8). In release 1.2 a large
-buffer beside the macro drives its clock pins, fed by a large repeater from
-the tree. The project's gate wrapper (``tmo_clkgate``, an ICGx2) would give
-about 167 ps of transition at SS into the 23 to 25 fF of an SRAM clock pin,
-over the limit of 80 ps, and about 60 ps more delay than the buffer, which is
-more than the level of lead (finding L2 in the Zugspitze-TMO Design Review,
-section 5). The SRAM gate therefore stands ahead of the large buffer and
-drives only the buffer's input over a few um.
-The clock path from the tree to each SRAM pin is given below in its order,
-with the transition at SS at the output of each stage at global route (run
-033).
+the 50 ps hold of the SRAM inputs needs (section 9.8). In the 1.1 GHz block a
+large buffer beside the macro drives its clock pins, fed by a large repeater
+from the tree. The project's gate wrapper (``tmo_clkgate``, an ICGx2) would
+give about 167 ps of transition at SS into the 23 to 25 fF of an SRAM clock
+pin, over the limit of 80 ps, and about 60 ps more delay than the buffer,
+which is more than the level of lead (finding L2 in the Zugspitze-TMO Design
+Review, section 5). The SRAM gate therefore stands ahead of the large buffer
+and drives only the buffer's input over a few um. The clock path from the tree
+to each SRAM pin is given below in its order, with the transition at SS at the
+output of each stage at global route (run 033).
 
 ================  ==================  ===================================  ==================
 Stage             Cell                Place                                Transition at SS
@@ -1996,7 +2000,8 @@ and hold is checked with 8 ps of uncertainty. For an input launched by a
 register at the mean arrival, with the SRAM pin 17 to 33 ps ahead at FF,
 the register's clock-to-output and the path must therefore take 25 to 41 ps,
 and the hold repair pads the paths that fall short. The repair
-placed 798 hold buffers in the whole block, against 894 in release 1.2.
+placed 798 hold buffers in the whole block, against 894 in release 1.2's
+layout.
 
 The gate enables are a path class of their own (``sram_enable``). An enable
 is launched by a register near the mean arrival, 346.0 ps at SS, and
@@ -2043,12 +2048,12 @@ All nine pins                                   26.643    10.114    16.529
 
 The sign-off figure ``power_mw`` holds the standard cells, the SRAMs' own
 power in the kit's views (26.64 mW of clock pins and 1.03 mW of leakage in
-release 1.2) and the 40 mW that the drop analysis adds at 5 mW per SRAM.
-It was 77.95 mW for release 1.2. Less the saving of 16.53 mW, the estimate
-for ``tmo-lp`` is 61.4 mW, against the goal of at most 63.0 mW. The 1.6 mW
-left to the goal must hold the nine gates, whose clock inputs toggle every
-cycle, and the change that a fresh layout makes in the standard cells, which
-must stay within 2% of release 1.2's 10.528 mW at full load. The figures
+release 1.2) and the 40 mW that the drop analysis adds at 5 mW per SRAM. It
+was 77.95 mW for release 1.2's layout. Less the saving of 16.53 mW, the
+estimate for ``tmo-lp`` is 61.4 mW, against the goal of at most 63.0 mW. The
+1.6 mW left to the goal must hold the nine gates, whose clock inputs toggle
+every cycle, and the change that a fresh layout makes in the standard cells,
+which must stay within 2% of release 1.2's 10.528 mW at full load. The figures
 rest on the kit's typical-only SRAM views, so they are estimates.
 
 In the idle run, configured and enabled with no descriptor, no SRAM pin is
@@ -2127,10 +2132,10 @@ FIGURE                                Runs                           Count
 15.7 Results
 ------------
 
-The layout met every limit and goal of ``tmo-lp`` with the structure of
-section 15.4 and no repair after routing. Sign-off passed every check but
-the record, which the record run writes (run 034). The figures of that run
-are given below beside release 1.2's.
+The layout of run 034 met every limit and goal of ``tmo-lp`` with the
+structure of section 15.4 and no repair after routing. Sign-off passed every
+check but the record, which the record run writes. The figures of that run
+are given below beside those of release 1.2's layout.
 
 ====================================  ==============  ==============
 Figure                                Release 1.2     ``tmo-lp``
@@ -2148,9 +2153,9 @@ SRAM gates and clock buffers          0.254 mW        0.169 mW
 Idle and half load of full, TT        12.6%, 46.9%    11.1%, 46.0%
 ====================================  ==============  ==============
 
-The SRAM macros' power at full load is within 0.01 mW of the estimate of
-section 15.5 once their leakage (1.03 mW) is added, and every pin's edges in
-the gate-level activity equal the counts of the clock gate checks. The
-standard cells draw 1.2% less than release 1.2's, within the 2% that a
-fresh layout of the same function allows. The block's power at each load
-and in core reset is given in the integration notes, section 14.
+In that run the SRAM macros' power at full load was within 0.01 mW of the
+estimate of section 15.5 once their leakage (1.03 mW) is added, and every
+pin's edges in the gate-level activity equalled the counts of the clock gate
+checks. The standard cells drew 1.2% less than release 1.2's, within the 2%
+that a fresh layout of the same function allows. The block's power at each
+load and in core reset is given in the integration notes, section 14.
