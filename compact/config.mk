@@ -45,5 +45,5 @@ export PLACE_DENSITY = 0.78
 # Hold repair on the routed database at the flow's extraction. Its margin is
 # the flow's 5 ps and the 2.4 ps by which sign-off read the worst descriptor
 # input lower than the flow's extraction (run 028), rounded up.
-export FINAL_HOLD_TCL    = $(COMPACT_DIR)/hold_eco.tcl
+export FINAL_HOLD_TCL    = $(COMPACT_DIR)/../flow/hold_repair.tcl
 export FINAL_HOLD_MARGIN = 8

@@ -78,6 +78,12 @@ export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 5
 
+# Hold repair on the routed database at the flow's extraction, with the same
+# margin. After the repair at global route alone, sign-off found scan_in[2]
+# 1.9 ps short of hold at FF (run 044).
+export FINAL_HOLD_TCL    = $(LAYOUT_DIR)/hold_repair.tcl
+export FINAL_HOLD_MARGIN = 5
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

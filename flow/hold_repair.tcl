@@ -1,12 +1,12 @@
 # ==============================================================================
-# hold_eco.tcl
-# Hold repair of the routed compact at its extraction
+# hold_repair.tcl
+# Hold repair of a routed layout at its extraction
 # ==============================================================================
 
-# The flow repairs hold at global route on its estimate. On the compact, a
-# few descriptor inputs lost up to 9 ps from that estimate to extraction
-# (run 028), so the last misses are mended here, on the routed database with
-# the flow's own extraction, and only the nets that change are routed again.
+# The flow repairs hold at global route on its estimate, and a few input
+# paths lose up to 9 ps from that estimate to extraction (run 028). The last
+# misses are mended here, on the routed database with the flow's own
+# extraction, and only the nets that change are routed again.
 
 read_db $::env(BASE_DB)
 set block [ord::get_db_block]
@@ -23,6 +23,10 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_sdc $::env(SDC)
+
+# The flow's list, which the repair would otherwise not know: HB1xp67 hold
+# buffers on SRAM write data were 100 ps over the slew limit at SS
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FINAL_PRE_TCL)
 read_spef -corner slow $::env(SPEF)
@@ -51,7 +55,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 remove_fillers
 global_route -start_incremental
 
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -verbose
+# With the flow's repair arguments, only the ends that miss the margin are
+# padded
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -verbose {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement
 report_worst_slack -min -digits 2

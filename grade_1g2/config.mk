@@ -26,3 +26,10 @@ export DROP_IN_LEF          = $(abspath $(GRADE_DIR)/../handoff/tmo.lef)
 
 # The grid of release 1.2 with the PQ tables on a denser SRAM grid
 export PDN_TCL = $(GRADE_DIR)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+# Hold closes at global route, so the final database is the flow's own
+export FINAL_HOLD_TCL =

@@ -31,3 +31,10 @@ export DROP_IN_LEF          = $(abspath $(LP_DIR)/../handoff/tmo.lef)
 # register tree after it, ahead of its SRAM's clock buffer
 export PRE_CTS_TCL  = $(LP_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(LP_DIR)/cts_post.tcl
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+# Hold closes at global route, so the final database is the flow's own
+export FINAL_HOLD_TCL =
