@@ -115,6 +115,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_FILES := flow/config.mk $(FLOW_CONFIG) $(FLOW_EXTRA_FILES) flow/tmo_flow.sdc constraints/tmo_func.sdc flow/macros.tcl \
+  flow/drop_in_pins.tcl handoff/tmo.lef \
   flow/sram_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
 PLACE_FILES := flow/scan_stitch.tcl flow/write_global.tcl
 
@@ -418,7 +419,7 @@ GRADE_RESULTS := $(GRADE)/tmo/results/asap7/tmo/base
 GRADE_PERIOD  := 833
 
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) RTL_DIR=$(GRADE_SOURCES)/rtl TB_DIR=$(GRADE_SOURCES)/tb \
-  CORE_PERIOD_PS=$(GRADE_PERIOD) FLOW_CONFIG=grade_1g2/config.mk FLOW_EXTRA_FILES="grade_1g2/pins.tcl grade_1g2/pdn.tcl handoff/tmo.lef"
+  CORE_PERIOD_PS=$(GRADE_PERIOD) FLOW_CONFIG=grade_1g2/config.mk FLOW_EXTRA_FILES="grade_1g2/pdn.tcl"
 
 .PHONY: grade-sources grade-place grade-grt grade-final grade-classes grade-handoff grade-bench \
         grade-gate-checks grade-checks grade-pins power-grades
@@ -532,7 +533,7 @@ COMPACT_CONFIG  := signoff/tmo_compact.toml
 COMPACT_RESULTS := $(COMPACT)/tmo/results/asap7/tmo/hold
 
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) FLOW_CONFIG=compact/config.mk \
-  FLOW_EXTRA_FILES="compact/macros.tcl compact/pins.tcl grade_1g2/pdn.tcl handoff/tmo.lef"
+  FLOW_EXTRA_FILES="compact/macros.tcl compact/pins.tcl grade_1g2/pdn.tcl"
 
 .PHONY: compact-place compact-grt compact-classes compact-final compact-handoff compact-checks compact-lock
 
@@ -668,7 +669,7 @@ LP_RESULTS   := $(LP)/tmo/results/asap7/tmo/base
 LP_CTS_FILES := lp/cts_pre.tcl lp/cts_post.tcl
 
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP) RTL_DIR=$(LP_SOURCES)/rtl TB_DIR=$(LP_SOURCES)/tb \
-  FLOW_CONFIG=lp/config.mk FLOW_EXTRA_FILES="grade_1g2/pins.tcl handoff/tmo.lef" CTS_FILES="$(LP_CTS_FILES)"
+  FLOW_CONFIG=lp/config.mk CTS_FILES="$(LP_CTS_FILES)"
 
 .PHONY: lp-place lp-grt lp-classes lp-clocks lp-final lp-handoff lp-pins lp-checks lp-lock
 

@@ -29,10 +29,11 @@ export SYNTH_NETLIST_FILES = $(abspath $(LAYOUT_DIR)/../build/synth/tmo.v)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# 3:2 core, where standard cells and SRAMs fill 54%
-export CORE_UTILIZATION  = 54
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN       = 2
+# The outline that 54% starting utilization gave the 3:2 core of release 1.1,
+# kept so that every later layout drops into the same place
+export CORE_UTILIZATION =
+export DIE_AREA         = 0 0 191.658 129.112
+export CORE_AREA        = 2 2 189.658 127.112
 
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 2
@@ -41,6 +42,13 @@ export TAPCELL_TCL         = $(LAYOUT_DIR)/tapcell.tcl
 export PDN_TCL             = $(LAYOUT_DIR)/pdn.tcl
 export IO_CONSTRAINTS      = $(LAYOUT_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(LAYOUT_DIR)/scan_swap.tcl
+
+# Every pin where the committed abstract has it. The placement stage forgets
+# the floorplan's FOOTPRINT_TCL and runs the pin placer, so the same script
+# puts the pins back before global placement.
+export FOOTPRINT_TCL        = $(LAYOUT_DIR)/drop_in_pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/drop_in_pins.tcl
+export DROP_IN_LEF          = $(abspath $(LAYOUT_DIR)/../handoff/tmo.lef)
 
 # ------------------------------------------------------------------------------
 # Placement

@@ -3,9 +3,10 @@
 # Floorplan targets of the release outline
 # ==============================================================================
 
-# Core sized by CORE_UTILIZATION
-set outline(sizing)      utilization
-set outline(utilization) 54
+# Die and core set explicitly, as 54% starting utilization sized them
+set outline(sizing)       explicit
+set outline(die_area_max) 24760
+set outline(utilization)  54
 
 # Wrapper, orientations allowed, edges it stands flush against
 set outline(srams) {

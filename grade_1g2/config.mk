@@ -11,20 +11,8 @@ include $(GRADE_DIR)/../flow/config.mk
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline of the 1.1 GHz grade, whose utilization of 54% sized it, so that
-# either grade drops into the same place
-export CORE_UTILIZATION =
-export DIE_AREA         = 0 0 191.658 129.112
-export CORE_AREA        = 2 2 189.658 127.112
-
-# Every pin where the 1.1 GHz grade's abstract has it. The placement stage
-# forgets the floorplan's FOOTPRINT_TCL and runs the pin placer, so the same
-# script puts the pins back before global placement.
-export FOOTPRINT_TCL        = $(GRADE_DIR)/pins.tcl
-export PRE_GLOBAL_PLACE_TCL = $(GRADE_DIR)/pins.tcl
-export DROP_IN_LEF          = $(abspath $(GRADE_DIR)/../handoff/tmo.lef)
-
-# The grid of release 1.2 with the PQ tables on a denser SRAM grid
+# The outline and pins of the 1.1 GHz grade come with its settings. The grid
+# is that of the 1.1 GHz grade with the PQ tables on a denser SRAM grid
 export PDN_TCL = $(GRADE_DIR)/pdn.tcl
 
 # ------------------------------------------------------------------------------

@@ -11,17 +11,8 @@ include $(LP_DIR)/../flow/config.mk
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline of release 1.2, which replaces it in its slot
-export CORE_UTILIZATION =
-export DIE_AREA         = 0 0 191.658 129.112
-export CORE_AREA        = 2 2 189.658 127.112
-
-# Every pin where release 1.2's abstract has it. The placement stage forgets
-# the floorplan's FOOTPRINT_TCL and runs the pin placer, so the same script
-# puts the pins back before global placement.
-export FOOTPRINT_TCL        = $(abspath $(LP_DIR)/../grade_1g2/pins.tcl)
-export PRE_GLOBAL_PLACE_TCL = $(abspath $(LP_DIR)/../grade_1g2/pins.tcl)
-export DROP_IN_LEF          = $(abspath $(LP_DIR)/../handoff/tmo.lef)
+# The outline and pins of the 1.1 GHz block, which it replaces in its slot,
+# come with the block's settings
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -1,6 +1,6 @@
 # ==============================================================================
-# pins.tcl
-# Pins placed as in the 1.1 GHz grade's abstract
+# drop_in_pins.tcl
+# Pins placed as in the committed abstract
 # ==============================================================================
 
 set block [ord::get_db_block]
