@@ -3,7 +3,7 @@
 # Functional mode constraints of the tmo block
 # ==============================================================================
 
-# Written by make handoff from constraints/tmo_func.sdc and 6_final.odb, sha256 ebf8289ff02e6321.
+# Written by make handoff from constraints/tmo_func.sdc and 6_final.odb, sha256 6ec7689214905af4.
 # It needs no helper: the port delays are plain values, derived below.
 
 # Times in ps, capacitances in fF
@@ -111,46 +111,46 @@ set_load 5 [concat $scan_core_out $scan_reg_out]
 # setup at SS and hold at FF are timed as at sign-off. Elsewhere (setup at
 # FF and TT, hold at SS and TT) input delays are pessimistic and output
 # delays optimistic by the difference between the arrivals, at most
-# 186.8 ps. The block's own constraints time those exactly. A path
+# 187.8 ps. The block's own constraints time those exactly. A path
 # under set_max_delay -ignore_clock_latency that ends at an output (from
 # rst_core_n) loses the reference arrival at sign-off and keeps it here, so
 # it gets the late arrival at SS more.
 #
 #   Clock     Corner    Mean   Early    Late  Reference register
-#   clk_core  SS       316.7   290.2   343.1  u_curve.span[4]$_DFF_P_/CLK
-#   clk_reg   SS       104.5    95.3   113.9  u_regport.xfer_wdata[24]$_DFF_P_/CLK
-#   clk_core  TT       222.8   205.1   240.6  u_csc.blue_carry_1[19]$_DFF_P_/CLK
-#   clk_reg   TT        72.9    66.1    79.8  u_regport.rdata_hold[12]$_DFF_P_/CLK
-#   clk_core  FF       170.1   156.3   183.9  g_lane[2].u_lane.beat0[35]$_DFF_P_/CLK
-#   clk_reg   FF        54.9    50.5    59.5  u_regport.xfer_addr[5]$_DFF_P_/CLK
+#   clk_core  SS       316.1   290.8   341.5  u_fetch.gen_slot[9].beat[120]$_DFF_P_/CLK
+#   clk_reg   SS       103.4    93.7   113.1  u_regport.xfer_wdata[16]$_DFF_P_/CLK
+#   clk_core  TT       221.0   203.4   238.5  u_fetch.gen_slot[15].beat[86]$_DFF_P_/CLK
+#   clk_reg   TT        72.0    65.1    78.8  u_regport.rdata_hold[15]$_DFF_P_/CLK
+#   clk_core  FF       167.4   153.7   181.2  g_lane[1].u_lane.field_width[1]$_DFF_P_/CLK
+#   clk_reg   FF        54.4    49.8    59.1  u_regport.xfer_addr[4]$_DFF_P_/CLK
 
 # AXI4 read and write
-set_input_delay  -clock clk_core -max 933.1   [concat $axi_read_in $axi_write_in]
-set_input_delay  -clock clk_core -min 156.3   [concat $axi_read_in $axi_write_in]
-set_output_delay -clock clk_core -max 246.9   [concat $axi_read_out $axi_write_out]
-set_output_delay -clock clk_core -min -156.3  [concat $axi_read_out $axi_write_out]
+set_input_delay  -clock clk_core -max 931.5   [concat $axi_read_in $axi_write_in]
+set_input_delay  -clock clk_core -min 153.7   [concat $axi_read_in $axi_write_in]
+set_output_delay -clock clk_core -max 248.5   [concat $axi_read_out $axi_write_out]
+set_output_delay -clock clk_core -min -153.7  [concat $axi_read_out $axi_write_out]
 
 # Descriptor and interrupt
-set_input_delay  -clock clk_core -max 753.1   $desc_in
-set_input_delay  -clock clk_core -min 156.3   $desc_in
-set_output_delay -clock clk_core -max 66.9    [concat $desc_out $irq_out]
-set_output_delay -clock clk_core -min -156.3  [concat $desc_out $irq_out]
+set_input_delay  -clock clk_core -max 751.5   $desc_in
+set_input_delay  -clock clk_core -min 153.7   $desc_in
+set_output_delay -clock clk_core -max 68.5    [concat $desc_out $irq_out]
+set_output_delay -clock clk_core -min -153.7  [concat $desc_out $irq_out]
 
 # Register port
-set_input_delay  -clock clk_reg  -max 2613.9  $reg_in
-set_input_delay  -clock clk_reg  -min 50.5    $reg_in
-set_output_delay -clock clk_reg  -max 2386.1  $reg_out
-set_output_delay -clock clk_reg  -min -50.5   $reg_out
+set_input_delay  -clock clk_reg  -max 2613.1  $reg_in
+set_input_delay  -clock clk_reg  -min 49.8    $reg_in
+set_output_delay -clock clk_reg  -max 2386.9  $reg_out
+set_output_delay -clock clk_reg  -min -49.8   $reg_out
 
 # Scan ports, by the clock of each chain
-set_input_delay  -clock clk_core -max 753.1   $scan_core_in
-set_input_delay  -clock clk_core -min 156.3   $scan_core_in
-set_output_delay -clock clk_core -max 66.9    $scan_core_out
-set_output_delay -clock clk_core -min -156.3  $scan_core_out
-set_input_delay  -clock clk_reg  -max 2113.9  $scan_reg_in
-set_input_delay  -clock clk_reg  -min 50.5    $scan_reg_in
-set_output_delay -clock clk_reg  -max 1886.1  $scan_reg_out
-set_output_delay -clock clk_reg  -min -50.5   $scan_reg_out
+set_input_delay  -clock clk_core -max 751.5   $scan_core_in
+set_input_delay  -clock clk_core -min 153.7   $scan_core_in
+set_output_delay -clock clk_core -max 68.5    $scan_core_out
+set_output_delay -clock clk_core -min -153.7  $scan_core_out
+set_input_delay  -clock clk_reg  -max 2113.1  $scan_reg_in
+set_input_delay  -clock clk_reg  -min 49.8    $scan_reg_in
+set_output_delay -clock clk_reg  -max 1886.9  $scan_reg_out
+set_output_delay -clock clk_reg  -min -49.8   $scan_reg_out
 
 # ------------------------------------------------------------------------------
 # Clock-domain crossings

@@ -3,7 +3,7 @@
 # Scan shift mode constraints of the tmo block
 # ==============================================================================
 
-# Written by make handoff from constraints/tmo_shift.sdc and 6_final.odb, sha256 72a151a261320439.
+# Written by make handoff from constraints/tmo_shift.sdc and 6_final.odb, sha256 fca22c610f3ef87f.
 # It needs no helper: the port delays are plain values, derived below.
 
 # Times in ps, capacitances in fF
@@ -105,42 +105,42 @@ set_load 5 [concat $scan_core_out $scan_reg_out]
 # setup at SS and hold at FF are timed as at sign-off. Elsewhere (setup at
 # FF and TT, hold at SS and TT) input delays are pessimistic and output
 # delays optimistic by the difference between the arrivals, at most
-# 126.9 ps. The block's own constraints time those exactly. A path
+# 186.1 ps. The block's own constraints time those exactly. A path
 # under set_max_delay -ignore_clock_latency that ends at an output (from
 # rst_core_n) loses the reference arrival at sign-off and keeps it here, so
 # it gets the late arrival at SS more.
 #
 #   Clock     Corner    Mean   Early    Late  Reference register
-#   clk_core  SS       241.8   221.6   261.9  g_lane[2].u_lane.bank0[21][0]$_DFF_P_/CLK
-#   clk_reg   SS        79.2    72.0    86.4  u_regport.rdata_hold[26]$_DFF_P_/CLK
-#   clk_core  TT       179.7   165.2   194.1  u_fetch.gen_slot[12].beat[78]$_DFF_P_/CLK
-#   clk_reg   TT        58.0    52.8    63.1  u_regport.rdata_hold[12]$_DFF_P_/CLK
-#   clk_core  FF       145.8   135.0   156.6  u_axi_wr.data1[86]$_DFF_P_/CLK
-#   clk_reg   FF        46.4    42.5    50.2  u_regport.rdata_hold[14]$_DFF_P_/CLK
+#   clk_core  SS       321.6   293.4   349.7  g_lane[2].u_lane.bank0[46][7]$_DFF_P_/CLK
+#   clk_reg   SS       123.4   114.8   132.0  u_regport.u_busy_sync.meta$_DFF_P_/CLK
+#   clk_core  TT       230.2   212.8   247.6  u_hdr.gen_landing[1].beat[20]$_DFF_P_/CLK
+#   clk_reg   TT        87.5    80.3    94.8  u_regport.xfer_addr[5]$_DFF_P_/CLK
+#   clk_core  FF       178.5   163.6   193.3  g_lane[2].u_lane.bank1[33][5]$_DFF_P_/CLK
+#   clk_reg   FF        67.2    61.7    72.7  u_regport.xfer_addr[4]$_DFF_P_/CLK
 
 # Scan chains: the tester takes 40% of the shift period on each side
-set_input_delay  -clock clk_core -max 2261.9  $scan_core_in
-set_input_delay  -clock clk_core -min 135.0   $scan_core_in
-set_output_delay -clock clk_core -max 1738.1  $scan_core_out
-set_output_delay -clock clk_core -min -135.0  $scan_core_out
-set_input_delay  -clock clk_reg  -max 2086.4  $scan_reg_in
-set_input_delay  -clock clk_reg  -min 42.5    $scan_reg_in
-set_output_delay -clock clk_reg  -max 1913.6  $scan_reg_out
-set_output_delay -clock clk_reg  -min -42.5   $scan_reg_out
+set_input_delay  -clock clk_core -max 2349.7  $scan_core_in
+set_input_delay  -clock clk_core -min 163.6   $scan_core_in
+set_output_delay -clock clk_core -max 1650.3  $scan_core_out
+set_output_delay -clock clk_core -min -163.6  $scan_core_out
+set_input_delay  -clock clk_reg  -max 2132.0  $scan_reg_in
+set_input_delay  -clock clk_reg  -min 61.7    $scan_reg_in
+set_output_delay -clock clk_reg  -max 1868.0  $scan_reg_out
+set_output_delay -clock clk_reg  -min -61.7   $scan_reg_out
 
 # Functional ports keep their functional budgets
-set_input_delay  -clock clk_core -max 803.9   [concat $axi_read_in $axi_write_in]
-set_input_delay  -clock clk_core -min 135.0   [concat $axi_read_in $axi_write_in]
-set_output_delay -clock clk_core -max 280.1   [concat $axi_read_out $axi_write_out]
-set_output_delay -clock clk_core -min -135.0  [concat $axi_read_out $axi_write_out]
-set_input_delay  -clock clk_core -max 636.9   $desc_in
-set_input_delay  -clock clk_core -min 135.0   $desc_in
-set_output_delay -clock clk_core -max 113.1   [concat $desc_out $irq_out]
-set_output_delay -clock clk_core -min -135.0  [concat $desc_out $irq_out]
-set_input_delay  -clock clk_reg  -max 2586.4  $reg_in
-set_input_delay  -clock clk_reg  -min 42.5    $reg_in
-set_output_delay -clock clk_reg  -max 2413.6  $reg_out
-set_output_delay -clock clk_reg  -min -42.5   $reg_out
+set_input_delay  -clock clk_core -max 891.7   [concat $axi_read_in $axi_write_in]
+set_input_delay  -clock clk_core -min 163.6   [concat $axi_read_in $axi_write_in]
+set_output_delay -clock clk_core -max 192.3   [concat $axi_read_out $axi_write_out]
+set_output_delay -clock clk_core -min -163.6  [concat $axi_read_out $axi_write_out]
+set_input_delay  -clock clk_core -max 724.7   $desc_in
+set_input_delay  -clock clk_core -min 163.6   $desc_in
+set_output_delay -clock clk_core -max 25.3    [concat $desc_out $irq_out]
+set_output_delay -clock clk_core -min -163.6  [concat $desc_out $irq_out]
+set_input_delay  -clock clk_reg  -max 2632.0  $reg_in
+set_input_delay  -clock clk_reg  -min 61.7    $reg_in
+set_output_delay -clock clk_reg  -max 2368.0  $reg_out
+set_output_delay -clock clk_reg  -min -61.7   $reg_out
 
 # ------------------------------------------------------------------------------
 # Clock-domain crossings

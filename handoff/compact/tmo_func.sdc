@@ -3,7 +3,7 @@
 # Functional mode constraints of the tmo block
 # ==============================================================================
 
-# Written by make handoff from constraints/tmo_func.sdc and 6_final.odb, sha256 82b73bc44eb82a88.
+# Written by make handoff from constraints/tmo_func.sdc and 6_final.odb, sha256 3a1a7e4e349bbf24.
 # It needs no helper: the port delays are plain values, derived below.
 
 # Times in ps, capacitances in fF
@@ -111,46 +111,46 @@ set_load 5 [concat $scan_core_out $scan_reg_out]
 # setup at SS and hold at FF are timed as at sign-off. Elsewhere (setup at
 # FF and TT, hold at SS and TT) input delays are pessimistic and output
 # delays optimistic by the difference between the arrivals, at most
-# 178.8 ps. The block's own constraints time those exactly. A path
+# 184.8 ps. The block's own constraints time those exactly. A path
 # under set_max_delay -ignore_clock_latency that ends at an output (from
 # rst_core_n) loses the reference arrival at sign-off and keeps it here, so
 # it gets the late arrival at SS more.
 #
 #   Clock     Corner    Mean   Early    Late  Reference register
-#   clk_core  SS       302.5   276.3   328.6  u_fetch.gen_slot[1].beat[68]$_DFF_P_/CLK
-#   clk_reg   SS       103.8    93.8   113.8  u_regport.xfer_wdata[5]$_DFF_P_/CLK
-#   clk_core  TT       213.0   194.9   231.1  u_fetch.gen_slot[31].beat[30]$_DFF_P_/CLK
-#   clk_reg   TT        72.3    66.0    78.7  u_regport.rdata_hold[24]$_DFF_P_/CLK
-#   clk_core  FF       162.5   149.8   175.3  u_axi_wr.data0[89]$_DFF_P_/CLK
-#   clk_reg   FF        54.6    50.5    58.6  u_reg_rst_sync.meta$_DFF_P_/CLK
+#   clk_core  SS       307.2   279.8   334.7  g_lane[0].u_lane.bank0[20][1]$_DFF_P_/CLK
+#   clk_reg   SS       103.9    94.2   113.5  u_regport.rdata_hold[4]$_DFF_P_/CLK
+#   clk_core  TT       214.9   197.1   232.7  u_fetch.gen_slot[13].beat[82]$_DFF_P_/CLK
+#   clk_reg   TT        72.4    66.0    78.9  u_regport.rdata_hold[0]$_DFF_P_/CLK
+#   clk_core  FF       163.4   149.9   176.8  u_fetch.gen_slot[8].beat[39]$_DFF_P_/CLK
+#   clk_reg   FF        54.7    50.2    59.3  u_regport.xfer_wdata[18]$_DFF_P_/CLK
 
 # AXI4 read and write
-set_input_delay  -clock clk_core -max 918.6   [concat $axi_read_in $axi_write_in]
-set_input_delay  -clock clk_core -min 149.8   [concat $axi_read_in $axi_write_in]
-set_output_delay -clock clk_core -max 261.4   [concat $axi_read_out $axi_write_out]
-set_output_delay -clock clk_core -min -149.8  [concat $axi_read_out $axi_write_out]
+set_input_delay  -clock clk_core -max 924.7   [concat $axi_read_in $axi_write_in]
+set_input_delay  -clock clk_core -min 149.9   [concat $axi_read_in $axi_write_in]
+set_output_delay -clock clk_core -max 255.3   [concat $axi_read_out $axi_write_out]
+set_output_delay -clock clk_core -min -149.9  [concat $axi_read_out $axi_write_out]
 
 # Descriptor and interrupt
-set_input_delay  -clock clk_core -max 738.6   $desc_in
-set_input_delay  -clock clk_core -min 149.8   $desc_in
-set_output_delay -clock clk_core -max 81.4    [concat $desc_out $irq_out]
-set_output_delay -clock clk_core -min -149.8  [concat $desc_out $irq_out]
+set_input_delay  -clock clk_core -max 744.7   $desc_in
+set_input_delay  -clock clk_core -min 149.9   $desc_in
+set_output_delay -clock clk_core -max 75.3    [concat $desc_out $irq_out]
+set_output_delay -clock clk_core -min -149.9  [concat $desc_out $irq_out]
 
 # Register port
-set_input_delay  -clock clk_reg  -max 2613.8  $reg_in
-set_input_delay  -clock clk_reg  -min 50.5    $reg_in
-set_output_delay -clock clk_reg  -max 2386.2  $reg_out
-set_output_delay -clock clk_reg  -min -50.5   $reg_out
+set_input_delay  -clock clk_reg  -max 2613.5  $reg_in
+set_input_delay  -clock clk_reg  -min 50.2    $reg_in
+set_output_delay -clock clk_reg  -max 2386.5  $reg_out
+set_output_delay -clock clk_reg  -min -50.2   $reg_out
 
 # Scan ports, by the clock of each chain
-set_input_delay  -clock clk_core -max 738.6   $scan_core_in
-set_input_delay  -clock clk_core -min 149.8   $scan_core_in
-set_output_delay -clock clk_core -max 81.4    $scan_core_out
-set_output_delay -clock clk_core -min -149.8  $scan_core_out
-set_input_delay  -clock clk_reg  -max 2113.8  $scan_reg_in
-set_input_delay  -clock clk_reg  -min 50.5    $scan_reg_in
-set_output_delay -clock clk_reg  -max 1886.2  $scan_reg_out
-set_output_delay -clock clk_reg  -min -50.5   $scan_reg_out
+set_input_delay  -clock clk_core -max 744.7   $scan_core_in
+set_input_delay  -clock clk_core -min 149.9   $scan_core_in
+set_output_delay -clock clk_core -max 75.3    $scan_core_out
+set_output_delay -clock clk_core -min -149.9  $scan_core_out
+set_input_delay  -clock clk_reg  -max 2113.5  $scan_reg_in
+set_input_delay  -clock clk_reg  -min 50.2    $scan_reg_in
+set_output_delay -clock clk_reg  -max 1886.5  $scan_reg_out
+set_output_delay -clock clk_reg  -min -50.2   $scan_reg_out
 
 # ------------------------------------------------------------------------------
 # Clock-domain crossings

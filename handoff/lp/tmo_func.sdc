@@ -3,7 +3,7 @@
 # Functional mode constraints of the tmo block
 # ==============================================================================
 
-# Written by make handoff from constraints/tmo_func.sdc and 6_final.odb, sha256 5bb12d3dd74aa72a.
+# Written by make handoff from constraints/tmo_func.sdc and 6_final.odb, sha256 c4235f2b5e3d0270.
 # It needs no helper: the port delays are plain values, derived below.
 
 # Times in ps, capacitances in fF
@@ -111,46 +111,46 @@ set_load 5 [concat $scan_core_out $scan_reg_out]
 # setup at SS and hold at FF are timed as at sign-off. Elsewhere (setup at
 # FF and TT, hold at SS and TT) input delays are pessimistic and output
 # delays optimistic by the difference between the arrivals, at most
-# 189.6 ps. The block's own constraints time those exactly. A path
+# 179.1 ps. The block's own constraints time those exactly. A path
 # under set_max_delay -ignore_clock_latency that ends at an output (from
 # rst_core_n) loses the reference arrival at sign-off and keeps it here, so
 # it gets the late arrival at SS more.
 #
 #   Clock     Corner    Mean   Early    Late  Reference register
-#   clk_core  SS       326.7   298.6   354.8  u_fetch.gen_slot[3].beat[10]$_DFF_P_/CLK
-#   clk_reg   SS        90.9    81.0   101.0  u_regport.rdata_hold[3]$_DFF_P_/CLK
-#   clk_core  TT       232.8   213.5   252.1  u_fetch.gen_slot[22].beat[99]$_DFF_P_/CLK
-#   clk_reg   TT        63.5    57.2    70.5  u_regport.xfer_wdata[1]$_DFF_P_/CLK
-#   clk_core  FF       179.6   165.2   194.0  u_fetch.gen_slot[2].beat[69]$_DFF_P_/CLK
-#   clk_reg   FF        48.5    43.4    53.1  u_regport.rdata_hold[31]$_DFF_P_/CLK
+#   clk_core  SS       304.2   276.6   331.7  g_lane[2].u_lane.beat0[3]$_DFF_P_/CLK
+#   clk_reg   SS       100.6    91.3   109.7  u_regport.rdata_hold[20]$_DFF_P_/CLK
+#   clk_core  TT       215.9   197.6   234.3  u_fetch.gen_queue[0].entry[4]$_DFF_P_/CLK
+#   clk_reg   TT        70.1    63.9    76.2  u_regport.rdata_hold[20]$_DFF_P_/CLK
+#   clk_core  FF       166.3   152.6   180.1  g_lane[1].u_lane.beat3[68]$_DFF_P_/CLK
+#   clk_reg   FF        52.9    49.1    56.8  u_regport.u_busy_sync.stable$_DFF_P_/CLK
 
 # AXI4 read and write
-set_input_delay  -clock clk_core -max 944.8   [concat $axi_read_in $axi_write_in]
-set_input_delay  -clock clk_core -min 165.2   [concat $axi_read_in $axi_write_in]
-set_output_delay -clock clk_core -max 235.2   [concat $axi_read_out $axi_write_out]
-set_output_delay -clock clk_core -min -165.2  [concat $axi_read_out $axi_write_out]
+set_input_delay  -clock clk_core -max 921.7   [concat $axi_read_in $axi_write_in]
+set_input_delay  -clock clk_core -min 152.6   [concat $axi_read_in $axi_write_in]
+set_output_delay -clock clk_core -max 258.3   [concat $axi_read_out $axi_write_out]
+set_output_delay -clock clk_core -min -152.6  [concat $axi_read_out $axi_write_out]
 
 # Descriptor and interrupt
-set_input_delay  -clock clk_core -max 764.8   $desc_in
-set_input_delay  -clock clk_core -min 165.2   $desc_in
-set_output_delay -clock clk_core -max 55.2    [concat $desc_out $irq_out]
-set_output_delay -clock clk_core -min -165.2  [concat $desc_out $irq_out]
+set_input_delay  -clock clk_core -max 741.7   $desc_in
+set_input_delay  -clock clk_core -min 152.6   $desc_in
+set_output_delay -clock clk_core -max 78.3    [concat $desc_out $irq_out]
+set_output_delay -clock clk_core -min -152.6  [concat $desc_out $irq_out]
 
 # Register port
-set_input_delay  -clock clk_reg  -max 2601.0  $reg_in
-set_input_delay  -clock clk_reg  -min 43.4    $reg_in
-set_output_delay -clock clk_reg  -max 2399.0  $reg_out
-set_output_delay -clock clk_reg  -min -43.4   $reg_out
+set_input_delay  -clock clk_reg  -max 2609.7  $reg_in
+set_input_delay  -clock clk_reg  -min 49.1    $reg_in
+set_output_delay -clock clk_reg  -max 2390.3  $reg_out
+set_output_delay -clock clk_reg  -min -49.1   $reg_out
 
 # Scan ports, by the clock of each chain
-set_input_delay  -clock clk_core -max 764.8   $scan_core_in
-set_input_delay  -clock clk_core -min 165.2   $scan_core_in
-set_output_delay -clock clk_core -max 55.2    $scan_core_out
-set_output_delay -clock clk_core -min -165.2  $scan_core_out
-set_input_delay  -clock clk_reg  -max 2101.0  $scan_reg_in
-set_input_delay  -clock clk_reg  -min 43.4    $scan_reg_in
-set_output_delay -clock clk_reg  -max 1899.0  $scan_reg_out
-set_output_delay -clock clk_reg  -min -43.4   $scan_reg_out
+set_input_delay  -clock clk_core -max 741.7   $scan_core_in
+set_input_delay  -clock clk_core -min 152.6   $scan_core_in
+set_output_delay -clock clk_core -max 78.3    $scan_core_out
+set_output_delay -clock clk_core -min -152.6  $scan_core_out
+set_input_delay  -clock clk_reg  -max 2109.7  $scan_reg_in
+set_input_delay  -clock clk_reg  -min 49.1    $scan_reg_in
+set_output_delay -clock clk_reg  -max 1890.3  $scan_reg_out
+set_output_delay -clock clk_reg  -min -49.1   $scan_reg_out
 
 # ------------------------------------------------------------------------------
 # Clock-domain crossings
