@@ -1184,7 +1184,20 @@ four-state simulator with a rule for each gate enable. While ``scan_en``
 and ``test_mode`` are both high, each of the 218 register clock gates must
 rise at every edge of its clock, and in ``tmo-lp`` so must each SRAM clock
 pin. The enable rules pause from the first shift edge until the core reset
-that follows.
+that follows. In a register reset the read-data gate of ``tmo_regport`` must
+be open and its request field gate closed. The stage 1 gate of ``tmo_pq``
+must stay closed while a first pixel waits for a table update, and the
+tables run prints the edges and cycles of that wait (``make pq-wait``).
+
+Two unit tests run beside the bench (``make unit-tests``). The register
+crossing test joins ``tmo_regport`` and ``tmo_regs`` with a transport delay
+of 100 to 800 ps on each of the 39 request field bits, drawn anew for every
+step, and sweeps a register reset of minimum length across the core's copy
+of a write that waits out a core reset, at six times and 1,000 phases of
+``clk_reg`` each. Every write that the core performs must be one that the
+master issued. The histogram test preloads bins of ``tmo_stats`` to within
+four counts of 2^24 - 1 and drives runs, alternating bins, spaced pixels
+and a stall into them. Every count must end saturated and every sum exact.
 
 The bench differs from that of release 1.5 in the files below. Two runs
 gained a last step, and nothing before it changed. The other ten runs have
@@ -1215,13 +1228,24 @@ File                             Change
                                  both-resets run.
 ``tb/tmo_gate_checks.sv``        The shift rule of the 218 register clock
                                  gates, the pause of the enable rules, and
-                                 the shift figures.
+                                 the shift figures. The request field gate
+                                 closed in a register reset. The stage 1
+                                 gate rule and the wait figures that
+                                 release 1.5 took from the ECO's patch.
+``tb/tmo_regport_tb.sv``         The register crossing unit test.
+``tb/tmo_stats_tb.sv``           The histogram count unit test.
 ``lp/gate_checks.patch``         The shift rule of the nine SRAM clock pins
                                  in place of a waiver that took any edge.
 ``tb/pending``                   The open known check of ``m_axi_araddr``
                                  (it replaces ``signoff/pending``).
 ``model/gen_cases.py``           The generator of the odd case.
 ``tests/cases/odd``              The odd case, as the generator writes it.
+``model/tmo_model.py``           The saturating bin count.
+``model/check_model.py``         A whole frame in one bin.
+``tb/tmo_timing_tb.sv``          A probe of port timings for the documents
+                                 (run 042), not part of ``make test``.
+``tb/tmo_wbound_tb.sv``          A probe of W ahead of AW (run 042), not part
+                                 of ``make test``.
 ===============================  ============================================
 
 13. Speed Grade at 1.2 GHz
@@ -1244,8 +1268,7 @@ Same in both grades                           Own to the 1.2 GHz grade
 Function and RTL                              ``clk_core`` period of 833 ps and every
                                               figure derived from it
 Testbench and reference model                 Port budgets of the ``clk_core`` ports
-Outline, 191.658 x 129.112 um                 Layout settings, with the outline and pins
-                                              fixed instead of sized from utilization
+Outline, 191.658 x 129.112 um                 Layout settings
 Signal pins, supply pins and their M8 and     Cell mix (drive strengths and Vt share)
 M9 straps
 Eight SRAM macros                             Placement, clock tree, hold buffers and
