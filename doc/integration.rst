@@ -58,9 +58,9 @@ SDC            Constraints of the modes ``func`` and           yes
 =============  ==============================================  ==========
 
 ``make check-handoff`` times the LEF and Liberty views as a macro in an empty
-top against the flat routed block at each corner in mode ``func``. On the
-views of release 1.2's layout it found all 612 ports within 3.7 ps at SS,
-3.3 ps at TT and 2.8 ps at FF (runs 020 and 021).
+top against the flat routed block at each corner in mode ``func``. Its
+result for the committed views is given in the table at the end of this
+section.
 
 The Liberty arcs are nominal, so the SoC must apply its 5% OCV derates to the
 macro instance as to its own cells. Without them, outputs came 14 to 30 ps
@@ -86,6 +86,19 @@ The SoC must merge the layouts of the SRAMs (``fakeram_256x64``,
 ``fakeram_256x128``) into the empty cells of the GDS. Timing that rests on the
 SRAMs' typical-only views is an estimate, and the block's constraints derate
 those views by 10% instead of 5%.
+
+The run whose layout the committed views come from is given below.
+
+=====================  ======================================
+Item                   Value
+=====================  ======================================
+Run of the views       run 045, ``make signoff RECORD=1`` from
+                       commit f2bfe7c
+Final database         ``6_final.odb`` after the hold repair,
+                       sha256 6ec7689214905af4
+View check             all 612 ports within 2.8 ps at SS,
+                       2.6 ps at TT and 2.1 ps at FF
+=====================  ======================================
 
 3. Placement
 ============
