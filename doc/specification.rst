@@ -606,8 +606,8 @@ the handshake outputs of the ports. While a synchronized reset is asserted,
 every clock gate of its domain is forced open, so that the synchronous reset
 reaches every flip-flop. The exceptions are the gates of the read-data hold
 in ``tmo_regs`` and of the request fields in ``tmo_regport``, which stay
-closed in reset. In ``tmo-lp`` the SRAM clock
-gates are further exceptions, described in section 15.3.
+closed in reset. In ``tmo-lp`` the SRAM clock gates are further exceptions,
+described in section 15.3.
 
 The minimum reset lengths are given below. Each covers the two synchronizer
 stages of the domain copy, one cycle for the forced gate enables to pass the gate latches, one
@@ -633,11 +633,11 @@ request that it interrupts before the acknowledge has been seen is performed
 again after it ends. Such a write lands after the reset, so a repeated
 ``CTRL`` write can set ``ENABLE`` before software has loaded the tables
 (section 6.3). Software's first access after a core reset therefore writes
-``CTRL`` with ``ENABLE`` 0. The
-core takes no request for 32 cycles after its synchronized reset ends, so
-that a front end that saw an acknowledge just before the reset has dropped
-its request first. The read-data hold keeps its value through the reset, so an
-acknowledge already on its way returns the data that was read.
+``CTRL`` with ``ENABLE`` 0. The core takes no request for 32 cycles after
+its synchronized reset ends, so that a front end that saw an acknowledge
+just before the reset has dropped its request first. The read-data hold
+keeps its value through the reset, so an acknowledge already on its way
+returns the data that was read.
 
 A register reset alone abandons the front end's request. An access that the
 core has copied is always performed, and the core's busy level keeps the next

@@ -48,9 +48,13 @@ core can still copy it. The clock gate checks hold the field gate closed
 in a register reset, and a copy with the released front end fails them at
 the first register reset of every run.
 
-Delays sit on the three field buses only, not on the request, acknowledge,
-busy or read data, and no step lands the reset after the acknowledge has
-reached the port.
+The other registers that cross were read for the same fault. The request,
+acknowledge and busy levels are single bits behind two-flop synchronizers,
+which a reset may clear as the handshake intends, and the read-data hold of
+``tmo_regs`` has no reset and a gate that stays closed in reset. Delays sit
+on the three field buses only, not on the request, acknowledge, busy or
+read data, and no step lands the reset after the acknowledge has reached
+the port.
 
 2. Bin Count
 ============
