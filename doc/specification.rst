@@ -761,7 +761,11 @@ The outline is sized from the synthesized netlist, before the flip-flops are
 swapped for scan flip-flops. In run 008 synthesis gave 48,564 cells with
 8,275.7 um2 of standard cells, and the eight macros take 4,406.6 um2. The 3:2
 core of 187.6 x 124.7 um (23,400.7 um2) therefore starts at 54.2%
-utilisation. With about 2 um of margin the die is 191.7 x 129.1 um.
+utilisation. With about 2 um of margin the die is 191.7 x 129.1 um. The
+layout settings keep that die and core (191.658 x 129.112 um, core from
+(2, 2) um) and place every pin where the committed abstract has it, so that
+each later layout drops into the same place. The netlist of run 045 fills
+53.6% of that core at synthesis.
 
 After the floorplan every plain flip-flop except the four of the domain reset
 synchronizers becomes the scan flip-flop of the same drive (section 12.1). The
