@@ -14,6 +14,7 @@ module tmo_timing_tb;
     localparam logic [9:0]  ADDRESS_IRQ_STATUS  = 10'h002;
     localparam logic [9:0]  ADDRESS_FRAME_COUNT = 10'h004;
     localparam logic [9:0]  ADDRESS_MATRIX      = 10'h010;
+    localparam logic [9:0]  ADDRESS_PQ          = 10'h100;
 
     localparam logic [31:0] CTRL_ENABLE         = 32'h0000_0001;
     localparam logic [31:0] CTRL_IRQ_ENABLE     = 32'h0000_0010;
@@ -899,10 +900,16 @@ module tmo_timing_tb;
     // Register access times
     // ------------------------------------------------------------------------
 
-    int write_length [$];
-    int read_length  [$];
-    int ack_spacing  [$];
-    int core_phase   [$];
+    int write_length    [$];
+    int read_length     [$];
+    int ack_spacing     [$];
+    int pq_write_length [$];
+    int pq_read_length  [$];
+    int pq_ack_spacing  [$];
+    int core_phase      [$];
+
+    // PQ table words written by the register probe, for the read checks
+    logic [27:0] pq_shadow [int];
 
     // Time from the last clk_core edge to the clk_reg edge that samples the request
     task automatic note_phase();
@@ -914,18 +921,28 @@ module tmo_timing_tb;
         if (address >= ADDRESS_MATRIX && address < ADDRESS_MATRIX + 9) begin
             return {16'd0, matrix_shadow[address - ADDRESS_MATRIX]};
         end
+        if (address >= ADDRESS_PQ && address < ADDRESS_PQ + 192 && pq_shadow.exists(int'(address))) begin
+            return {4'd0, pq_shadow[int'(address)]};
+        end
         return 'x;
     endfunction
 
-    // Plain registers only; writes go to the matrix shadow, which no frame uses
-    task automatic pick_access(input bit write, output logic [9:0] address, output logic [31:0] data);
+    // Plain registers (writes go to the matrix shadow, which no frame uses),
+    // or PQ table words (0x100 to 0x1BF), which no frame uses after the probe
+    task automatic pick_access(input bit pq, input bit write, output logic [9:0] address,
+                               output logic [31:0] data);
         logic [63:0] draw;
 
-        draw    = next_random();
-        address = ADDRESS_MATRIX + 10'(draw[7:0] % 9);
-        data    = {{16{draw[8]}}, draw[31:16]};
-        if (!write && draw[11:9] < 3) begin
-            address = draw[10:9] == 0 ? ADDRESS_CTRL : draw[10:9] == 1 ? ADDRESS_STATUS : ADDRESS_FRAME_COUNT;
+        draw = next_random();
+        if (pq) begin
+            address = ADDRESS_PQ + 10'(draw[7:0] % 192);
+            data    = {4'd0, draw[59:32]};
+        end else begin
+            address = ADDRESS_MATRIX + 10'(draw[7:0] % 9);
+            data    = {{16{draw[8]}}, draw[31:16]};
+            if (!write && draw[11:9] < 3) begin
+                address = draw[10:9] == 0 ? ADDRESS_CTRL : draw[10:9] == 1 ? ADDRESS_STATUS : ADDRESS_FRAME_COUNT;
+            end
         end
     endtask
 
@@ -936,6 +953,9 @@ module tmo_timing_tb;
         if (write) begin
             if (address >= ADDRESS_MATRIX && address < ADDRESS_MATRIX + 9) begin
                 matrix_shadow[address - ADDRESS_MATRIX] = data_in[15:0];
+            end
+            if (address >= ADDRESS_PQ && address < ADDRESS_PQ + 192) begin
+                pq_shadow[int'(address)] = data_in[27:0];
             end
         end else begin
             expected = expected_read(address);
@@ -956,7 +976,7 @@ module tmo_timing_tb;
         repeat (2) @(posedge clk_reg);
     endtask
 
-    task automatic single_accesses();
+    task automatic single_accesses(input bit pq);
         bit          write;
         logic [9:0]  address;
         logic [31:0] data_in;
@@ -965,7 +985,7 @@ module tmo_timing_tb;
 
         for (int i = 0; i < 2 * SINGLE_ACCESSES; i++) begin
             write = i % 2 == 0;
-            pick_access(write, address, data_in);
+            pick_access(pq, write, address, data_in);
             rephase_core();
             fork
                 reg_access(write, address, data_in, data_out, length);
@@ -975,7 +995,13 @@ module tmo_timing_tb;
                 end
             join
             note_access(write, address, data_in, data_out);
-            if (write) begin
+            if (pq) begin
+                if (write) begin
+                    pq_write_length.push_back(length);
+                end else begin
+                    pq_read_length.push_back(length);
+                end
+            end else if (write) begin
                 write_length.push_back(length);
             end else begin
                 read_length.push_back(length);
@@ -984,7 +1010,7 @@ module tmo_timing_tb;
     endtask
 
     // Each next request follows in the cycle after the acknowledge, with reg_req kept high
-    task automatic back_to_back_accesses();
+    task automatic back_to_back_accesses(input bit pq);
         bit          write     [0:BURST_LENGTH-1];
         logic [9:0]  address   [0:BURST_LENGTH-1];
         logic [31:0] data_in   [0:BURST_LENGTH-1];
@@ -994,7 +1020,7 @@ module tmo_timing_tb;
         for (int b = 0; b < BURSTS; b++) begin
             for (int i = 0; i < BURST_LENGTH; i++) begin
                 write[i] = next_random() % 2 == 0;
-                pick_access(write[i], address[i], data_in[i]);
+                pick_access(pq, write[i], address[i], data_in[i]);
             end
             rephase_core();
             @(posedge clk_reg);
@@ -1014,7 +1040,9 @@ module tmo_timing_tb;
                 end else begin
                     reg_req = 1'b0;
                 end
-                if (i > 0) begin
+                if (i > 0 && pq) begin
+                    pq_ack_spacing.push_back(int'(ack_edge[i] - ack_edge[i - 1]));
+                end else if (i > 0) begin
                     ack_spacing.push_back(int'(ack_edge[i] - ack_edge[i - 1]));
                 end
             end
@@ -1080,11 +1108,20 @@ module tmo_timing_tb;
         for (int i = 0; i < 9; i++) begin
             matrix_shadow[i] = matrix[i];
         end
-        single_accesses();
-        back_to_back_accesses();
+        single_accesses(1'b0);
+        back_to_back_accesses(1'b0);
+        // PQ table accesses, with no frame in tmo_pq
+        if (dut.u_pq.frame_inside !== 1'b0) begin
+            fail("a frame is in tmo_pq before the PQ table accesses");
+        end
+        single_accesses(1'b1);
+        back_to_back_accesses(1'b1);
         spread("reg_write_cycles", write_length);
         spread("reg_read_cycles", read_length);
         spread("reg_back_to_back_spacing", ack_spacing);
+        spread("pq_write_cycles", pq_write_length);
+        spread("pq_read_cycles", pq_read_length);
+        spread("pq_back_to_back_spacing", pq_ack_spacing);
         phase_spread();
     endtask
 
