@@ -288,11 +288,11 @@ drives the reset of its flip-flops directly.
 The register port is a 32-bit request/acknowledge port in ``clk_reg`` with a
 10-bit word address. The bus adapter holds the request and its fields stable
 until the one-cycle acknowledge, as given in the Interface, section 5. An
-access takes 6 to 8 ``clk_reg`` cycles (Interface, section 5.1), and a PQ
-access made without the
-table-update hold waits until the frame in ``tmo_pq`` has left it. That takes
-the frame's pixels and up to one curve build (8,192 cycles) while the write
-channel keeps up, and longer while it is stalled. The adapter's time-out on
+access takes 6 to 8 ``clk_reg`` cycles and a PQ table access 7 to 9
+(Interface, section 5.1). A PQ access made without the table-update hold
+waits until the frame in ``tmo_pq`` has left it. That takes the frame's
+pixels and up to one curve build (8,192 cycles) while the write channel
+keeps up, and longer while it is stalled. The adapter's time-out on
 the port must therefore exceed the time of the largest frame (2^24 pixels)
 plus 8,192 ``clk_core`` cycles, 15.3 ms at 909 ps and 14.0 ms at 833 ps, and
 the longest write stall that the interconnect can impose.

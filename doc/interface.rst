@@ -244,12 +244,14 @@ master
 lowers ``reg_req`` in the cycle after ``reg_ack``, or keeps it high with new
 fields for the next access.
 
-An access took 6 ``clk_reg`` cycles in simulation, from the edge that first
-samples ``reg_req`` to the edge that samples ``reg_ack``, at both core clock
-periods, and back-to-back acknowledges came 7 cycles apart (run 042). Each
-crossing's synchronizer can resolve one cycle later in silicon, so an access
-takes 6 to 8 cycles. A PQ table access made while ``HOLD`` is
-0 waits until the frame in ``tmo_pq`` has left it. That takes the frame's
+An access takes 6 ``clk_reg`` cycles, and a PQ table access made while no
+frame is in ``tmo_pq`` takes 7, from the edge that first samples ``reg_req``
+to the edge that samples ``reg_ack``. Back-to-back acknowledges come 7
+cycles apart, and 8 for PQ table accesses. These are the simulated figures
+at both core clock periods (run 046). Each crossing's synchronizer can
+resolve one cycle later in silicon, so an access takes 6 to 8 cycles and
+such a PQ table access 7 to 9. A PQ table access made while ``HOLD`` is 0
+waits until the frame in ``tmo_pq`` has left it. That takes the frame's
 pixels and up to one curve build (8,192 cycles, Specification, section 4.4)
 while the write channel keeps up, and longer while it is stalled.
 Accesses to unused addresses complete normally, read 0 and write nothing.

@@ -1247,7 +1247,8 @@ File                             Change
 ``model/tmo_model.py``           The saturating bin count.
 ``model/check_model.py``         A whole frame in one bin.
 ``tb/tmo_timing_tb.sv``          A probe of port timings for the documents
-                                 (run 042), not part of ``make test``.
+                                 (runs 042 and 046), not part of ``make
+                                 test``.
 ``tb/tmo_wbound_tb.sv``          A probe of W ahead of AW (run 042), not part
                                  of ``make test``.
 ===============================  ============================================

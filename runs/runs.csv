@@ -46,3 +46,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 043,2026-12-26,93381c6,register reset and bin count tests,,,,,,,released front end: 119 of 6000 steps performed writes never issued (CTRL IRQ_STATUS MATRIX_COMMIT MATRIX0-4) and mended 0; wrapping count: 9 bins wrong (run bin at 6) and saturating 16777215 with exact sums; model check 692/1 failed against 693 passed
 044,2026-12-26,22f72e4,layouts of the mended RTL,20.4,,3.4,,,,ECO script no longer applies (no single reader of the hold registers): stage 1 gate now in the RTL; release 1.1 outline and pins kept (sized anew it came out 191.617 x 129.084 um with every pin moved); hold repair on the routed 1.1 GHz block with the flow cell list and missed ends only (7 or 9 buffers instead of 922; compact 59 instead of 1168 and no slew fault); sign-off setup/hold tmo +20.4/+3.4 1g2 +20.3/+0.5 compact +42.8/+5.4 lp +17.4/+3.8 ps
 045,2026-12-26,f2bfe7c,signoff record,20.4,,3.4,,0,,make signoff RECORD=1 from a clean checkout in 1 h 16 min: the four databases as in run 044 (6ec7689214905af4 fca22c610f3ef87f 3a1a7e4e349bbf24 c4235f2b5e3d0270); SIGNOFF PASS for tmo tmo-1g2 tmo-compact and tmo-lp; every own check passed; drops within shares; power_mw 77.90 85.33 78.11 61.25
+046,2026-12-26,2b29a5f,PQ table access time,,,,,,,port timing probe with PQ table accesses and no frame in tmo_pq: PQ table access 7 clk_reg cycles and back-to-back acknowledges 8 apart at 909 and 833 ps (400 accesses and 200 spacings each); other registers 6 and 7 as in run 042; seeds 2 and 3 the same

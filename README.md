@@ -66,40 +66,22 @@ against 10.461 mW), with the SLVT share at 8.5% against 4.4%.
 
 ## Status
 
-The layouts of main are those of commit f2bfe7c, signed off in run 045
-(later commits change only documents and run records), and no release has
-been made of them. They carry two RTL mends that change every layout:
+The layouts of main are those of commit f2bfe7c, signed off in run 045;
+later commits change only documents, probes and run records. No release
+has been made of them. In the RTL of every layout:
 
 - The register request fields of `tmo_regport` (`xfer_we`, `xfer_addr`,
-  `xfer_wdata`) have no reset, and their clock gate stays closed in reset.
-  A register reset used to clear them while the core could still copy
-  them, and with the crossing's wire delays the core then performed writes
-  that the master never issued, `CTRL` with data 0 among them. Now an
-  access that the core copies while the reset takes effect is performed as
-  issued (specification, sections 8.1 and 8.2).
-- The histogram bin count saturates at 2^24 - 1 instead of wrapping to 0
-  when all 2^24 pixels of a 4096 x 4096 frame fall into one bin
-  (specification, section 4.3). The model saturates with it.
+  `xfer_wdata`) have no reset, and their clock gate is closed in reset, so
+  an access that the core copies while a register reset takes effect is
+  performed as issued (specification, sections 8.1 and 8.2).
+- The histogram bin count saturates at 2^24 - 1 (specification, section
+  4.3), and the model with it.
+- The stage 1 clock gate of `tmo_pq` is enabled only in a cycle in which a
+  pixel enters (specification, section 11.1).
 
-Unit tests of both run in `make test` and fail on the released RTL (run
-043): with delays of 100 to 800 ps on each crossing bit and the register
-reset swept across the copy, the released front end performed 119 writes
-that were never issued in 6,000 steps, and the wrapping count left nine
-bins wrong.
-
-The two mends change the netlist of every configuration, and the stage 1
-gate ECO of release 1.2 no longer applied to a new layout of release 1.1's
-RTL (run 044). Its RTL and testbench change is now in `rtl/` and `tb/`, so
-the 1.1 GHz block (`tmo`) is the flow's own layout of the RTL, on release
-1.1's die and core with every pin where the committed abstract has it, and
-it carries the hand-off views. A hold repair on the routed database, the
-compact's, now also runs on it with the flow's margin, and the repair no
-longer uses cells that the flow bars or pads ends that meet the margin.
-The 1.2 GHz grade, the compact and the gated SRAM clocks are laid out from
-the same RTL. The ECO's patch and scripts stay in `eco/`, outside the build
-and CI. They run at commit 5aa5018, whose `make eco` applies them to
-release 1.1's layout, and `signoff/tmo_eco.toml` of that commit signs the
-result off.
+`make test` runs a unit test of each of the first two (run 043). The 1.1
+GHz block and the compact get a hold repair on the routed database with
+the flow's margin.
 
 The record run, `make signoff RECORD=1` from a clean checkout of commit
 f2bfe7c, rebuilt the four layouts with the sha256 of the working build
@@ -109,12 +91,7 @@ those it built, gave SIGNOFF PASS for all four configurations, passed
 every own check on all four layouts and held each drop to its share, in
 1 hour 16 minutes (run 045).
 
-The documents were brought in line with the design: the mended crossing
-and count, the outcomes of a repeated `CTRL` write after a core reset and
-of a repeated `IRQ_STATUS` clear after a register reset, and eight timings
-and rules that were missing or estimated, measured by two probes (run 042).
-
-The releases so far are given below. Each release run was `make signoff
+The releases are given below. Each release run was `make signoff
 RELEASE=1` from a clean checkout with an empty build folder, and each
 README was written before its release run.
 
@@ -127,20 +104,17 @@ README was written before its release run.
 | 1.4 | ad10bbb | run 031 | The compact outline (`compact/`) |
 | 1.5 | e52d18b | run 036 | The gated SRAM clocks (`lp/`) |
 
-After release 1.5 the bench was made exact in four states (run 037). Every
-compare of an output with the model or an expected value uses `!==` or
-`===` after a known check of its own, and the handshake and control
-outputs are held known at every strobe from the release of the first reset
-on. The checks found `m_axi_araddr` unknown, with `m_axi_arvalid` at 0,
-from the first core strobe after the initial reset until the second read
-request, in the RTL of every configuration and on every netlist. The check
-stays in, `tb/pending` lists it, and every run of the four-state bench ends
-with it open, so no release is made from this bench. The core reset run
-ends with an idle core reset after a case with a committed matrix and an
-odd number of staging segments, which kills mutant 21 in the sign-off draw
-(runs 039 and 040). The both-resets run ends with a scan shift, in which
-the clock gate checks hold every register clock gate, and in `tmo-lp` every
-SRAM clock pin, to an edge at every clock (run 038).
+The bench is exact in four states (run 037): every compare of an output
+with the model or an expected value uses `!==` or `===` after a known check
+of its own, and the handshake and control outputs are held known at every
+strobe from the release of the first reset on. Its known check of
+`m_axi_araddr` is open (listed below), so every run of the four-state bench
+ends with it open and no release is made from this bench. The core reset
+run ends with an idle core reset after a case with a committed matrix and
+an odd number of staging segments, which kills mutant 21 in the sign-off
+draw (runs 039 and 040). The both-resets run ends with a scan shift, in
+which the clock gate checks hold every register clock gate, and in
+`tmo-lp` every SRAM clock pin, to an edge at every clock (run 038).
 
 `tb/pending` holds that one open item, a check of the project's own. No
 sign-off item is open.
@@ -163,13 +137,14 @@ below.
   histogram test preloads bins near the limit rather than streaming 2^24
   pixels through the RTL. Both run in the four-state simulator only, not in
   sign-off's bench (run 043).
-- A register access took 6 `clk_reg` cycles in every simulated phase, and
-  back-to-back acknowledges came 7 apart. A synchronizer that resolves a
-  cycle late was not simulated, so the interface document's 6 to 8 cycles
-  rest on reasoning (run 042).
+- The register access times of the interface document, section 5.1 (6
+  `clk_reg` cycles, 7 for a PQ table access), were simulated at both core
+  clock periods over random phases (run 046). A synchronizer that resolves
+  a cycle late was not simulated, so its 6 to 8 and 7 to 9 cycles rest on
+  reasoning.
 - Mutants 92 and 95 survive in the sign-off count. They change no output,
   and the clock gate checks fail both, but only in copies of the RTL made
-  by hand (run 012). Mutant 21 is caught since runs 039 and 040 by the
+  by hand (run 012). Mutant 21 is caught (runs 039 and 040) by the
   matrix and the staging buffer pointer that the units behind the coarse
   gates would keep through an idle core reset. Only the core reset run
   plays a frame with an odd number of segments, without stalls or register
@@ -280,7 +255,7 @@ bars. `make handoff` alone builds the views of the 1.1 GHz block into
 `build/handoff/`, `make power` the three power results, and `make
 hold-causes` counts the hold buffers by the timing of the paths that they
 delay. `make timing-probe` and `make wbound-probe` measure the port timings
-that the documents give (run 042).
+that the documents give (runs 042 and 046).
 
 Required tools:
 
